@@ -357,3 +357,70 @@ Minimum reset lengths:
        through the port's synchronizer (3 ``reg_clk`` edges)
 
 At power-up both resets are asserted together for at least these lengths, with both clocks running.
+
+Tile ports
+----------
+
+The tile, ``cdeq_tile``, is handed off as a hardened block with views of its own, so its ports are an interface
+too. At the top every tile port is driven and read by spine registers on ``clk``, and the tile's ``rst_n`` is
+the synchronous reset of the ``clk`` domain. Everything below is sampled on the rising edge of ``clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 62
+
+   * - port
+     - dir
+     - meaning
+   * - ``clk``
+     - in
+     - clock
+   * - ``rst_n``
+     - in
+     - synchronous active-low reset of the valid pipeline
+   * - ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, out
+     - scan shift enable and the four chains; ``scan_en`` is 0 in operation
+   * - ``in_valid``
+     - in
+     - ``in_i`` and ``in_q`` hold 16 samples to filter
+   * - ``in_i[127:0]``, ``in_q[127:0]``
+     - in
+     - samples x[m], m = 0 to 15, at bits 8m+7 to 8m, signed
+   * - ``coef_write``, ``coef_beat[1:0]``, ``coef_data[63:0]``
+     - in
+     - write beat b into the shadow coefficients of taps 4b to 4b+3; tap 4b+k takes I from bits 16k+7 to 16k
+       and Q from bits 16k+15 to 16k+8
+   * - ``coef_swap``
+     - in
+     - copy every shadow coefficient into the active coefficients
+   * - ``out_valid``
+     - out
+     - ``out_i`` and ``out_q`` hold a new result
+   * - ``out_i[9:0]``, ``out_q[9:0]``
+     - out
+     - the result, signed
+
+A set of samples taken with ``in_valid`` high at edge S gives its result with ``out_valid`` high after edge
+S+5, five edges later. The result is the Function section's s = sum over t of h_t x[15-t], with h_t the active coefficient of
+tap t, rounded half up at bit 7 and saturated to -512..511. It uses the active coefficients as they stand
+after edge S. ``out_i`` and ``out_q`` change only at an edge after which ``out_valid`` is high, and hold the
+last result otherwise, through a reset too. Before the first result they hold whatever value they
+powered up with.
+
+Coefficients:
+
+* a beat taken with ``coef_write`` high at edge E is in the shadow coefficients after edge E+1;
+* a swap taken with ``coef_swap`` high at edge E copies the shadow coefficients as they stand after edge E
+  into the active ones at edge E+1, so a beat taken at the same edge E is not copied, and samples taken at
+  edge E+1 or later use the new coefficients;
+* the shadow and active coefficients have no reset and no other way to change. Beats and swaps act the same
+  while ``rst_n`` is low;
+* the registers that take ``coef_write``, ``coef_beat``, ``coef_data`` and ``coef_swap`` have no reset either,
+  so at power-up a stray beat or swap may act at the first edge. At the top, software loads and swaps a bank
+  before it sends windows, and a bench of the tile alone must do the same.
+
+Reset: at every edge at which ``rst_n`` is low, all six valid bits of the pipeline clear at once. One such
+edge is enough, so no set of samples taken before it gives a result, ``out_valid`` is low after it, and
+``in_valid`` taken at it is ignored. Samples taken with ``in_valid`` high at the first edge with ``rst_n``
+high give their result as usual. The tile has no minimum reset length beyond that one edge.

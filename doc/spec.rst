@@ -206,7 +206,9 @@ coefficient would leave rows at zero for some banks (127 recodes to +2, 0, 0, -1
 draw more current than the power virus.
 
 Each data stage is clock gated by the valid bit of its input, and the valid bits are the only reset
-registers of the datapath. Data therefore holds while no window arrives.
+registers of the datapath. Data therefore holds while no window arrives. The tile's output register is
+also held while ``rst_n`` is low, so a result in flight when a reset starts never replaces the last
+valid output.
 
 Coefficient bus timing
 ~~~~~~~~~~~~~~~~~~~~~~
