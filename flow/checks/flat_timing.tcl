@@ -33,6 +33,34 @@ proc clock_arrivals {} {
   return $found
 }
 
+# Whether a driver pin reaches an input pin or a top-level port, across one level of hierarchy
+proc drives_a_load {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net in {"" NULL}} {
+    return 0
+  }
+  set nets [list $net]
+  foreach other [get_pins -quiet -of_objects $net] {
+    if {[get_property $other is_hierarchical]} {
+      set outer [get_nets -quiet -of_objects $other]
+      if {$outer ni {"" NULL}} {
+        lappend nets $outer
+      }
+    }
+  }
+  foreach net $nets {
+    if {[llength [get_ports -quiet -of_objects $net]] > 0} {
+      return 1
+    }
+    foreach other [get_pins -quiet -of_objects $net] {
+      if {![get_property $other is_hierarchical] && [get_property $other direction] eq "input"} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 # One session: one mode at one corner
 proc time_one {mode corner} {
   global signoff_dir out_dir tiles
@@ -55,30 +83,54 @@ proc time_one {mode corner} {
   }
   link_design cdeq_top
 
-  # Parasitics of each tile copy, then of the top
-  set tile_spef $signoff_dir/cdeq_tile/parasitics/$corner.spef
-  set top_spef $signoff_dir/cdeq_top/parasitics/$corner.spef
-  foreach spef [list $tile_spef $top_spef] {
-    if {![file readable $spef]} {
-      error "cannot read $spef"
+  # Parasitics of each tile copy without its port nets, then the top's, joined across every tile pin
+  set joined $out_dir/spef/$corner
+  foreach spef {tile_inner top_joined} {
+    if {![file readable $joined/$spef.spef]} {
+      error "cannot read $joined/$spef.spef"
     }
   }
   for {set tile 0} {$tile < $tiles} {incr tile} {
-    read_spef -path u_tile$tile $tile_spef
+    read_spef -path u_tile$tile $joined/tile_inner.spef
   }
-  read_spef $top_spef
-  with_output_to_variable annotation { report_parasitic_annotation }
+  read_spef $joined/top_joined.spef
+
+  # Every driver of a net must be fully annotated. A driver pin that has no net (an unused output such as
+  # a full adder's CON) is listed but drives nothing.
+  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
   puts $report $annotation
-  with_output_to_variable text { report_parasitic_annotation -report_unannotated }
-  puts $report $text
   if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
       || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
     error "cannot read the count of unannotated drivers"
   }
+  set unconnected 0
+  set listed 0
+  set section ""
+  foreach line [split $annotation \n] {
+    if {[regexp {Found \d+ (partially )?unannotated drivers} $line -> part]} {
+      set section [expr {$part eq "" ? "none" : "partial"}]
+      continue
+    }
+    set name [string trim $line]
+    if {$name eq "" || $section eq ""} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      error "cannot find the unannotated driver $name"
+    }
+    incr listed
+    if {$section eq "none" && ![drives_a_load $pin]} {
+      incr unconnected
+    }
+  }
+  if {$listed != $unannotated + $partial} {
+    error "read $listed unannotated drivers of [expr {$unannotated + $partial}]"
+  }
 
   # Port budgets follow the built tree, as at sign-off
   set ::clock_tree_built 1
-  read_sdc constraints/cdeq_top/$mode.sdc
+  foreach sdc [dict get {func {func.sdc func_mode.sdc} shift {shift.sdc}} $mode] {
+    read_sdc constraints/cdeq_top/$sdc
+  }
   set_propagated_clock [all_clocks]
 
   # OpenSTA passes no rising edge through a clock gate whose SE is held at 1, so shift mode as written
@@ -134,6 +186,7 @@ proc time_one {mode corner} {
   dict set figures unclocked [dict get $arrivals unclocked]
   dict set figures gated_off $gated_off
   dict set figures unannotated $unannotated
+  dict set figures unconnected $unconnected
   dict set figures partial $partial
   close $report
   puts "FIGURES $figures"
@@ -181,11 +234,32 @@ proc report_session {mode corner figures seconds} {
     }
     set freed [expr {$scan_en_free ? ", timed with scan_en free" : ""}]
     lappend lines "$verdict flat/$mode/$corner/clocked: $unclocked flops without a clk arrival ($gated_off as the constraints give it$freed)"
-    lappend lines "  drivers without parasitics $unannotated, partly without $partial; $seconds s"
+    set missing [expr {$unannotated - $unconnected + $partial}]
+    if {$missing == 0} {
+      set verdict pass
+      incr good
+    } else {
+      set verdict FAIL
+      incr bad
+    }
+    lappend lines "$verdict flat/$mode/$corner/annotated: $missing drivers of a net without full parasitics\
+      ($unannotated without any, $unconnected of them driving no load; $partial partly); $seconds s"
   }
   puts [join $lines \n]
   incr passed $good
   incr failed $bad
+}
+
+# The parasitics of each corner, joined across the tile pins
+foreach corner $corners {
+  set joined $out_dir/spef/$corner
+  file mkdir $joined
+  if {[catch {exec python3 flow/checks/join_spef.py $signoff_dir/cdeq_top/parasitics/$corner.spef \
+      $signoff_dir/cdeq_tile/parasitics/$corner.spef {u_tile[0-7]} $joined 2>@1} message]} {
+    puts "FAIL flat/$corner/join: $message"
+    exit 1
+  }
+  puts "$corner: $message"
 }
 
 # Every mode and corner at once, each in a session of its own with one thread
@@ -213,12 +287,12 @@ foreach session $sessions {
   if {$status || ![regexp -line {^FIGURES (.*)$} $text -> figures]} {
     set reason [expr {[regexp -line {^ERROR (.*)$} $text -> error] ? $error : "session ended without figures"}]
     puts "FAIL flat/$mode/$corner: $reason (see $out_dir/$mode.$corner.log)"
-    incr failed 3
+    incr failed 4
     continue
   }
   if {[catch {report_session $mode $corner $figures $seconds} message]} {
     puts "FAIL flat/$mode/$corner: cannot read its figures: $message"
-    incr failed 3
+    incr failed 4
   }
 }
 puts "flat timing: $passed passed, $failed failed"
