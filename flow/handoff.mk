@@ -1,28 +1,78 @@
-# Hand-off views of the block for chip integration: GDS, abstract LEF, Liberty for each corner, netlist,
-# parasitics and constraints, gathered in build/handoff, with the tile's own views beside them for flat
-# simulation and timing
+# Hand-off views of both levels for chip integration: GDS, DEF, abstract LEF, Liberty for each corner,
+# netlist, parasitics and stand-alone constraints of each mode, gathered in build/handoff/LEVEL
 
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 MACRO_TYPICAL_LIBS_cdeq_top := $(RAM_LIB) $(TILE_VIEW_DIR)/cdeq_tile_typical.lib
+HANDOFF_MODES := func shift
+MODE_SDCS_func = constraints/$(1)/func.sdc constraints/$(1)/func_mode.sdc
+MODE_SDCS_shift = constraints/$(1)/shift.sdc
+SDC_TOLERANCE_PS ?= 5
 
-.PHONY: handoff handoff-view-corner
+.PHONY: handoff handoff-level handoff-view-corner handoff-check
 handoff: cdeq_top-final views
-	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/constraints
-	@for corner in $(VIEW_CORNERS); do \
-	  $(MAKE) --no-print-directory handoff-view-corner CORNER=$$corner || exit 1; \
-	done
-	@for kind in gds v spef def; do cp $(BUILD_DIR)/cdeq_top/final.$$kind $(HANDOFF_DIR)/cdeq_top.$$kind; done
-	@cp constraints/cdeq_top/*.sdc $(HANDOFF_DIR)/constraints/
-	@mkdir -p $(HANDOFF_DIR)/cdeq_tile
-	@for kind in gds v spef def; do cp $(BUILD_DIR)/cdeq_tile/final.$$kind $(HANDOFF_DIR)/cdeq_tile/cdeq_tile.$$kind; done
-	@cp $(TILE_VIEW_DIR)/cdeq_tile.lef $(TILE_VIEW_DIR)/cdeq_tile_*.lib $(HANDOFF_DIR)/cdeq_tile/
-	@rm -f $(HANDOFF_DIR)/*_view.sdc $(HANDOFF_DIR)/*.log
+	@rm -rf $(HANDOFF_DIR)
+	@for level in $(LEVELS); do $(MAKE) --no-print-directory handoff-level HANDOFF_LEVEL=$$level || exit 1; done
 	@ls -R $(HANDOFF_DIR)
 
-# The top's timing model of one corner, in a session of its own, from its routed layout
+# One level: layout files, parasitics by OpenROAD's extractor, constraints resolved on them, and Liberty
+handoff-level:
+	@mkdir -p $(HANDOFF_DIR)/$(HANDOFF_LEVEL)
+	@for kind in gds v def; do \
+	  cp $(BUILD_DIR)/$(HANDOFF_LEVEL)/final.$$kind $(HANDOFF_DIR)/$(HANDOFF_LEVEL)/$(HANDOFF_LEVEL).$$kind; \
+	done
+	@echo "$(HANDOFF_LEVEL) parasitics"
+	@EXTRACT_DEF=$(BUILD_DIR)/$(HANDOFF_LEVEL)/final.def EXTRACT_MACRO_LEFS="$(MACRO_LEFS_$(HANDOFF_LEVEL))" \
+	  EXTRACT_SPEF=$(HANDOFF_DIR)/$(HANDOFF_LEVEL)/$(HANDOFF_LEVEL).spef \
+	  $(VIEWER) -no_splash -no_init -threads 4 -exit flow/handoff/extract.tcl \
+	  > $(HANDOFF_DIR)/$(HANDOFF_LEVEL)/extract.log 2>&1 || { tail -n 20 $(HANDOFF_DIR)/$(HANDOFF_LEVEL)/extract.log; exit 1; }
+	@for mode in $(HANDOFF_MODES); do \
+	  echo "$(HANDOFF_LEVEL) $$mode constraints"; \
+	  sdcs="$(call MODE_SDCS_func,$(HANDOFF_LEVEL))"; \
+	  [ $$mode = shift ] && sdcs="$(call MODE_SDCS_shift,$(HANDOFF_LEVEL))"; \
+	  $(call handoff_sdc_env,$(HANDOFF_LEVEL)) SDC_STEP=write SDC_FILES="$$sdcs" \
+	    SDC_OUT=$(HANDOFF_DIR)/$(HANDOFF_LEVEL)/$(HANDOFF_LEVEL)_$$mode.sdc \
+	    sta -no_init -no_splash -threads 4 -exit flow/handoff/sdc.tcl \
+	    > $(HANDOFF_DIR)/$(HANDOFF_LEVEL)/sdc_$$mode.log 2>&1 || { tail -n 20 $(HANDOFF_DIR)/$(HANDOFF_LEVEL)/sdc_$$mode.log; exit 1; }; \
+	done
+	@if [ $(HANDOFF_LEVEL) = cdeq_tile ]; then \
+	  cp $(TILE_VIEW_DIR)/cdeq_tile.lef $(TILE_VIEW_DIR)/cdeq_tile_*.lib $(HANDOFF_DIR)/cdeq_tile/; \
+	else \
+	  for corner in $(VIEW_CORNERS); do \
+	    $(MAKE) --no-print-directory handoff-view-corner CORNER=$$corner || exit 1; \
+	  done; \
+	  rm -f $(HANDOFF_DIR)/cdeq_top/*_view.sdc $(HANDOFF_DIR)/cdeq_top/views_*.log; \
+	fi
+
+handoff_sdc_env = SDC_LEVEL=$(1) SDC_WRITE_CORNERS="SS FF" SDC_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v \
+  SDC_SPEF_SS=$(HANDOFF_DIR)/$(1)/$(1).spef SDC_SPEF_FF=$(HANDOFF_DIR)/$(1)/$(1).spef \
+  SDC_MACRO_SLOW_LIBS="$(MACRO_SLOW_LIBS_$(1))" SDC_MACRO_FAST_LIBS="$(MACRO_FAST_LIBS_$(1))"
+
+# The top's timing model of one corner, in a session of its own, from its final layout
 handoff-view-corner:
 	@echo "cdeq_top views, $(CORNER) corner"
-	@$(call level_env,cdeq_top) STAGE_INPUT=$(BUILD_DIR)/cdeq_top/$(FINAL_STAGE_cdeq_top).odb VIEW_DIR=$(HANDOFF_DIR) \
-	  VIEW_CORNER=$(CORNER) PNR_HOOKS=$(PNR_HOOKS) MACRO_TYPICAL_LIBS="$(MACRO_TYPICAL_LIBS_cdeq_top)" \
-	  $(PNR) $(PNR_FLAGS) -log $(HANDOFF_DIR)/views_$(CORNER).log flow/common/views.tcl > /dev/null \
-	  || { tail -n 30 $(HANDOFF_DIR)/views_$(CORNER).log; exit 1; }
+	@$(call level_env,cdeq_top) STAGE_INPUT=$(BUILD_DIR)/cdeq_top/$(FINAL_STAGE_cdeq_top).odb \
+	  VIEW_DIR=$(HANDOFF_DIR)/cdeq_top VIEW_CORNER=$(CORNER) PNR_HOOKS=$(PNR_HOOKS) \
+	  MACRO_TYPICAL_LIBS="$(MACRO_TYPICAL_LIBS_cdeq_top)" \
+	  $(PNR) $(PNR_FLAGS) -log $(HANDOFF_DIR)/cdeq_top/views_$(CORNER).log flow/common/views.tcl > /dev/null \
+	  || { tail -n 30 $(HANDOFF_DIR)/cdeq_top/views_$(CORNER).log; exit 1; }
+
+# Each hand-off SDC, read alone with the hand-off netlist and parasitics in a fresh session of one corner,
+# against the slack of the sign-off run in CHECK_SIGNOFF_DIR
+.PHONY: handoff-check-level
+handoff-check:
+	@failed=0; for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory handoff-check-level HANDOFF_LEVEL=$$level || failed=1; \
+	done; exit $$failed
+
+handoff-check-level:
+	@failed=0; \
+	for mode in $(HANDOFF_MODES); do \
+	  for corner in SS FF; do \
+	    result=$$($(call handoff_sdc_env,$(HANDOFF_LEVEL)) SDC_STEP=check SDC_MODE=$$mode SDC_CORNER=$$corner \
+	      SDC_OUT=$(HANDOFF_DIR)/$(HANDOFF_LEVEL)/$(HANDOFF_LEVEL)_$$mode.sdc \
+	      SDC_REPORT=$(CHECK_SIGNOFF_DIR)/$(HANDOFF_LEVEL)/report.json SDC_TOLERANCE_PS=$(SDC_TOLERANCE_PS) \
+	      sta -no_init -no_splash -threads 4 -exit flow/handoff/sdc.tcl 2>&1 | grep -E '^(pass|FAIL|ERROR|note)'); \
+	    echo "$$result"; \
+	    [ "$$(echo "$$result" | grep -c '^pass')" = 2 ] || { failed=1; echo "FAIL $(HANDOFF_LEVEL)/$$mode/$$corner: not both checks passed"; }; \
+	  done; \
+	done; exit $$failed

@@ -1,0 +1,86 @@
+# Stand-alone constraints of one level and mode for chip integration, and their check. Run in sta.
+# SDC_STEP=write: read the mode's SDC files on the final netlist and parasitics of both corners, so that the
+# port budgets resolve against this layout's clock tree, and write them out as plain SDC.
+# SDC_STEP=check: read the written SDC alone in a fresh session of one corner (SDC_CORNER) and hold its worst
+# setup and hold slack to the sign-off run's (SDC_REPORT, report.json) within SDC_TOLERANCE_PS.
+
+source flow/common/platform.tcl
+set level $::env(SDC_LEVEL)
+set step $::env(SDC_STEP)
+set corners [expr {$step eq "write" ? $::env(SDC_WRITE_CORNERS) : [list $::env(SDC_CORNER)]}]
+
+# Cells and macros of each corner
+define_corners {*}$corners
+foreach corner $corners {
+  set macros [dict get {SS SDC_MACRO_SLOW_LIBS FF SDC_MACRO_FAST_LIBS} $corner]
+  foreach lib [concat [cell_libs $corner] $::env($macros)] {
+    read_liberty -corner $corner $lib
+  }
+}
+
+# Final netlist and its parasitics
+read_verilog $::env(SDC_NETLIST)
+link_design $level
+foreach corner $corners {
+  read_spef -corner $corner $::env(SDC_SPEF_$corner)
+}
+set ::clock_tree_built 1
+
+if {$step eq "write"} {
+  foreach sdc $::env(SDC_FILES) {
+    read_sdc $sdc
+  }
+  write_sdc -no_timestamp -digits 3 $::env(SDC_OUT)
+  puts "wrote $::env(SDC_OUT)"
+  exit 0
+}
+
+read_sdc $::env(SDC_OUT)
+
+# OpenSTA passes no clock edge through a clock gate whose SE is held at 1, so with shift mode's case
+# analysis the gated flops would go untimed. We then free scan_en, which times every flop on D and SI at
+# the shift clock, a superset of shift mode's checks.
+set clocked 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {[string is double -strict $arrival] && ![string match -nocase *inf* $arrival]} {
+    incr clocked
+  }
+}
+set total [llength [all_registers -edge_triggered -clock_pins]]
+if {$clocked < $total && [get_ports -quiet scan_en] ne ""} {
+  puts "note: $clocked of $total register clock pins have an arrival; scan_en freed"
+  unset_case_analysis [get_ports scan_en]
+}
+
+# Sign-off figures of this mode and corner, in ns
+package require json
+set report [open $::env(SDC_REPORT)]
+set figures [dict get [json::json2dict [read $report]] figures]
+close $report
+set mode $::env(SDC_MODE)
+set corner $::env(SDC_CORNER)
+set failed 0
+foreach {check delay} {setup max hold min} {
+  set key ${check}_slack_${mode}_${corner}_ns
+  if {![dict exists $figures $key]} {
+    puts "FAIL $level/$mode/$corner/$check: the sign-off report has no $key"
+    incr failed
+    continue
+  }
+  set signoff [expr {[dict get $figures $key] * 1000.0}]
+  set slack [worst_slack -$delay]
+  if {![string is double -strict $slack]} {
+    puts "FAIL $level/$mode/$corner/$check: no slack"
+    incr failed
+    continue
+  }
+  set gap [expr {$slack - $signoff}]
+  set verdict [expr {abs($gap) <= $::env(SDC_TOLERANCE_PS) ? "pass" : "FAIL"}]
+  if {$verdict ne "pass"} {
+    incr failed
+  }
+  puts [format "%s %s/%s/%s/%s: %.1f ps with the hand-off SDC, %.1f ps at sign-off, %+.1f ps" \
+    $verdict $level $mode $corner $check $slack $signoff $gap]
+}
+exit [expr {$failed > 0}]
