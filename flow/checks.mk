@@ -1,7 +1,7 @@
-# Checks across both levels on the last sign-off runs' output: flat timing, the drop budget and the power
-# of other workloads against the virus
+# Checks across both levels on the last sign-off runs' output: flat timing, the drop budget, the power
+# of other workloads against the virus and the IR-drop maps
 
-.PHONY: flat-timing ir-budget power-compare
+.PHONY: flat-timing ir-budget power-compare ir-maps
 
 CHECK_SIGNOFF_DIR ?= $(BUILD_DIR)/signoff
 CHECK_OUT_DIR ?= $(BUILD_DIR)/checks
@@ -15,6 +15,45 @@ flat-timing:
 # Both levels' worst rail and the tile's M6 term against 2.4% at the virus power
 ir-budget:
 	python3 flow/checks/ir_budget.py $(CHECK_SIGNOFF_DIR)
+
+# Static IR-drop maps of the last sign-off run, one picture per level and rail in runs/ir. Each level and
+# rail has a fixed top of scale in mV, so that maps of other runs drawn with it compare directly. The top's
+# maps without the centre pair of M7 straps come from the run kept in build/ir/so-2:
+#   make ir-maps IR_MAP_LEVELS=cdeq_top IR_MAP_RUN_cdeq_top=build/ir/so-2 \
+#     IR_MAP_LABEL_cdeq_top="wide M8 and M9, no centre pair" IR_MAP_NAME_cdeq_top=wide
+IR_MAP_LEVELS ?= cdeq_tile cdeq_top
+IR_MAP_DIR ?= runs/ir
+IR_MAP_RUN_cdeq_tile ?= $(CHECK_SIGNOFF_DIR)/cdeq_tile
+IR_MAP_RUN_cdeq_top ?= $(CHECK_SIGNOFF_DIR)/cdeq_top
+IR_MAP_LABEL_cdeq_tile ?= before ECO
+IR_MAP_LABEL_cdeq_top ?= after
+IR_MAP_NAME_cdeq_tile ?= before
+IR_MAP_NAME_cdeq_top ?= after
+IR_MAP_MAX_MV_cdeq_tile_VDD ?= 3.5
+IR_MAP_MAX_MV_cdeq_tile_VSS ?= 2.5
+IR_MAP_MAX_MV_cdeq_top_VDD ?= 17
+IR_MAP_MAX_MV_cdeq_top_VSS ?= 16
+
+# Die, tiles, SRAM and keep-out in um, from the top's DEF
+IR_MAP_ARGS_cdeq_tile := --die 62.262,62.37 --pixel 0.5
+IR_MAP_ARGS_cdeq_top := --die 360.72,200.61 \
+  --box u_tile0:10.368,133.11,72.63,195.48 --box u_tile1:10.368,5.13,72.63,67.5 \
+  --box u_tile2:82.944,133.11,145.206,195.48 --box u_tile3:82.944,5.13,145.206,67.5 \
+  --box u_tile4:155.52,133.11,217.782,195.48 --box u_tile5:155.52,5.13,217.782,67.5 \
+  --box u_tile6:228.096,133.11,290.358,195.48 --box u_tile7:228.096,5.13,290.358,67.5 \
+  --box SRAM:326.376,151.2,359.626,198 --box keep-out:300.72,0,360.72,60
+
+IR_MAPS := $(foreach level,$(IR_MAP_LEVELS),ir-map-$(level)-VDD ir-map-$(level)-VSS)
+map_level = $(word 1,$(subst -, ,$*))
+map_rail = $(word 2,$(subst -, ,$*))
+
+ir-maps: $(IR_MAPS)
+
+ir-map-%:
+	python3 flow/checks/ir_map.py --level $(map_level) --rail $(map_rail) $(IR_MAP_ARGS_$(map_level)) \
+	  --max-mv $(IR_MAP_MAX_MV_$(map_level)_$(map_rail)) \
+	  --map $(IR_MAP_RUN_$(map_level))/ir/$(map_rail).voltage.csv "$(IR_MAP_LABEL_$(map_level))" \
+	  $(IR_MAP_DIR)/$(map_level)_$(map_rail)_$(IR_MAP_NAME_$(map_level)).png
 
 # Power under traffic and under the +119/-119 bank against the virus, from the bench on the routed tile
 # (in the top's RTL) and on the routed top with its tiles
