@@ -1,0 +1,54 @@
+# Sign-off settings of cdeq_tile that its configurations share
+design = "designs/cdeq_tile.json"
+
+[files]
+synth = "build/cdeq_tile/1_synth.v"
+def = "build/cdeq_tile/final.def"
+gds = "build/cdeq_tile/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cdeq_tile/func.sdc", "constraints/cdeq_tile/func_mode.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cdeq_tile/shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/fakeram7_64x256.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first global placement"
+
+# Port budgets, from the top's column registers (Kahoolawe-CDEQ specification, Timing)
+[[timing.port]]
+name = ["in_valid", "in_i", "in_q", "coef_write", "coef_beat", "coef_data", "coef_swap", "rst_n", "scan_en", "scan_in"]
+modes = ["func"]
+input_ns = [0.020, 0.400]
+
+[[timing.port]]
+name = ["out_valid", "out_i", "out_q", "scan_out"]
+modes = ["func"]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+# The tile's own bench drives its ports directly (Kahoolawe-CDEQ interface, Tile ports), where the top's bench
+# reaches them only through the spine registers and the reset synchronizer
+[[extra_bench]]
+top = "cdeq_tile_tb"
+files = ["tb/cdeq_tile_tb.sv"]
+plusargs = ["+test=tile_traffic", "+test=tile_reset", "+test=tile_extremes"]

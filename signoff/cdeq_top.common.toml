@@ -1,0 +1,66 @@
+# Sign-off settings of cdeq_top that its configurations share
+include = "signoff/cdeq_top.sources.toml"
+design = "designs/cdeq_top.json"
+
+[files]
+synth = "build/cdeq_top/1_synth.v"
+def = "build/cdeq_top/final.def"
+gds = "build/cdeq_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cdeq_top/func.sdc", "constraints/cdeq_top/func_mode.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cdeq_top/shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/fakeram7_64x256.v"]
+
+[[macro]]
+name = "cdeq_tile"
+lef = "build/cdeq_tile/views/cdeq_tile.lef"
+gds = "build/cdeq_tile/final.gds"
+lib = { slow = "build/cdeq_tile/views/cdeq_tile_slow.lib", fast = "build/cdeq_tile/views/cdeq_tile_fast.lib", typical = "build/cdeq_tile/views/cdeq_tile_typical.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first global placement"
+
+# Crossings (Kahoolawe-CDEQ specification, Clocks, resets and crossings)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request", "u_engine.acknowledge", "u_clk_reset_sync.retimed_n"]
+reason = "the handshake's request into clk and acknowledge into reg_clk, and the clk domain's reset state for IN_RESET"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously at the ports and released through the reset synchronizers"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_tile*.scan_in"]
+modes = ["func"]
+reason = "scan data is idle in functional operation, where scan_en is 0; shift mode times these paths"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode"]
+reason = "held low in functional operation; it selects the reset synchronizers' bypass for scan test"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_engine.active_bank", "u_engine.shadow_bank", "u_bist.done", "u_bist.pass", "u_bist.fail_word", "u_bist.fail_element", "u_bist.fail_background"]
+reason = "the status word, held still while the acknowledge is high and copied on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.g_stage[*].stage", "u_reg_port.command_code", "u_reg_port.command_bank"]
+reason = "the staging word, code and bank, held still from request to acknowledge and captured on the synchronized request"
