@@ -127,9 +127,22 @@ $(BUILD_DIR)/%/5_route.odb $(BUILD_DIR)/%/5_route.def $(BUILD_DIR)/%/5_route.v $
     $(BUILD_DIR)/%/5_route.inputs.sha
 	$(call layout_stage,route,$(BUILD_DIR)/$*/4_cts.odb)
 
+# IR ECO on the routed database: added straps, vias and pins, and the nets that they displace routed again.
+# The routed database stays as the ECO's frozen start.
+$(BUILD_DIR)/%/6_eco.inputs.sha: $(BUILD_DIR)/%/5_route.odb flow/%/eco_ir.tcl flow/common/eco.tcl \
+    flow/common/report.tcl $$(SDC_$$*) $$(MODE_SDC_$$*) $$(MACRO_SLOW_LIBS_$$*) $$(MACRO_FAST_LIBS_$$*) \
+    $(LAYOUT_COMMON) FORCE
+	$(call stamp,$(VT_FLAVOURS) $(PNR_FLAGS),$(PNR) -version)
+
+$(BUILD_DIR)/%/6_eco.odb $(BUILD_DIR)/%/6_eco.def $(BUILD_DIR)/%/6_eco.v $(BUILD_DIR)/%/6_eco.spef: \
+    $(BUILD_DIR)/%/6_eco.inputs.sha
+	$(call layout_stage,eco_ir,$(BUILD_DIR)/$*/5_route.odb)
+
+%-eco: $(BUILD_DIR)/%/6_eco.odb ;
+
 # The last layout stage of a level, whose DEF, netlist and parasitics sign-off, the views and the equivalence
 # check read
-FINAL_STAGE_cdeq_tile ?= 5_route
+FINAL_STAGE_cdeq_tile ?= 6_eco
 FINAL_STAGE_cdeq_top ?= 5_route
 
 # The top's clock and routing stages also read its clock report

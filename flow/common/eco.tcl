@@ -1,0 +1,84 @@
+# Steps that the IR ECOs of both levels share
+
+# Signal nets with a wire or via on LAYER (or a cut layer next to it) that comes within CLEAR of the band
+# from Y_LOW to Y_HIGH, or of the box X_LOW Y_LOW X_HIGH Y_HIGH where the X bounds are given
+proc eco_nets_on_layer {block layer y_low y_high clear {x_low ""} {x_high ""}} {
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    set shape [odb::dbShape]
+    while {[$shapes next $shape]} {
+      set shape_layer [$shape getTechLayer]
+      if {$shape_layer eq "NULL" || [$shape_layer getName] ne $layer} continue
+      if {[$shape yMin] >= $y_high + $clear || [$shape yMax] <= $y_low - $clear} continue
+      if {$x_low ne "" && ([$shape xMin] >= $x_high + $clear || [$shape xMax] <= $x_low - $clear)} continue
+      lappend found [$net getName]
+      break
+    }
+  }
+  return $found
+}
+
+# Wires (not vias) of a supply net on one layer, over all of its special wiring
+proc eco_supply_boxes {block net layer} {
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  set boxes {}
+  foreach wire [[$block findNet $net] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $tech_layer} {
+        lappend boxes $box
+      }
+    }
+  }
+  return $boxes
+}
+
+# Vias from a new vertical strap on M7 (CENTER, WIDTH) down to each M6 strap and up to each M8 strap of the
+# same net that it crosses inside REGION, with the vias that the grid uses at such crossings
+proc eco_strap_vias {block wire net center width region} {
+  set tech [ord::get_db_tech]
+  set count 0
+  foreach {layer via_name} {M6 via6_7_544_288_4_7_78_78 M8 via7_8_544_2000_26_7_78_78} {
+    set via [$block findVia $via_name]
+    if {$via eq "NULL"} {
+      error "eco: the grid has no via $via_name"
+    }
+    foreach box [eco_supply_boxes $block $net $layer] {
+      if {[$box xMin] > $center || [$box xMax] < $center} continue
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$y < [lindex $region 1] || $y > [lindex $region 3]} continue
+      odb::dbSBox_create $wire $via $center $y STRIPE
+      incr count
+    }
+  }
+  return $count
+}
+
+# Route the nets whose wires the ECO took away, check the router's work, and write the stage's database,
+# DEF, netlist, parasitics and reports. The cells and their places are those of the routed database.
+proc eco_finish {stage} {
+  global report_dir platform_dir
+  detailed_route -output_drc $report_dir/$stage.drc.rpt -droute_end_iter 64 -verbose 1
+  detailed_route -check_only -output_drc $report_dir/$stage.check.rpt
+  if {[file size $report_dir/$stage.check.rpt] != 0} {
+    error "eco: the router's check reports violations in $report_dir/$stage.check.rpt"
+  }
+  global_connect
+  check_placement
+  set faults [run_hook check_wiring]
+  if {$faults ne "" && $faults > 0} {
+    error "eco: $faults wiring faults"
+  }
+
+  write_db $::env(STAGE_OUTPUT)
+  write_def [file rootname $::env(STAGE_OUTPUT)].def
+  write_verilog -remove_cells [list TAPCELL* FILLER*] [file rootname $::env(STAGE_OUTPUT)].v
+
+  extract_routed $platform_dir/rcx_patterns.rules
+  write_spef [file rootname $::env(STAGE_OUTPUT)].spef
+  stage_report $stage
+}
