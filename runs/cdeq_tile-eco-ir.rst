@@ -68,7 +68,65 @@ The before figures of timing come from ``signoff run signoff/cdeq_tile.toml --on
 the start database with the functional mode's ``func_mode.sdc`` (runs/closure-shift-timing.rst), and those
 of the drop from the whole run of 83ee390.
 
-After round 1 both rails' worst pins are clock leaf buffers (BUFx12f) in the middle of the tile:
+After round 1 the worst pins of both rails are clock leaf buffers (BUFx12f) in the middle of the tile:
 ``clkbuf_leaf_11__02584_`` at (47.8, 30.2) um abuts ``clkbuf_leaf_19__02585_`` at (48.3, 30.5) um, and
 ``clkbuf_leaf_6__02586_`` sits 4 um west of them. A column of 1.8 to 2.0 mV also runs along the west core
 edge around y = 31 um, where the first VDD M5 strap stands 2.7 um inside the edge.
+
+Round 2: a VDD strap along the west core edge, and one clock buffer moved
+-------------------------------------------------------------------------
+
+The west column is the south band's twin: the VDD M5 strap that would lie on the west core edge is left
+out as well, so the cells within 2.7 um of that edge are fed along their M2 rails from the strap at
+3.78 um. The ECO adds a VDD M5 strap at x = 1.404 um, the nearest M3 track to 0.3 um inside the edge, with
+a via to each VDD M6 strap and the grid's stack of vias (V2 to V4) down to each of the 112 VDD rails. The
+stack's M3 pads form a cross, which the layer's rule of rectangles forbids, so each gets the grid's own fill
+to a rectangle. A first try without the stacks left the column at 1.98 mV, since a strap that no rail
+reaches feeds nothing, and a second try off the M3 track grid broke the rule of rectangles 224 times.
+
+``clkbuf_leaf_11__02584_`` and ``clkbuf_leaf_19__02585_`` sit in adjacent rows 0.5 um apart and draw on
+one VDD rail, between M5 straps 2.7 um apart. The ECO moves ``clkbuf_leaf_19__02585_`` to the nearest free
+place six rows up (44.928, 32.130 um), onto rails of its own, with every other cell locked. The router then
+connects it again, together with the nets that the west strap displaced (44 nets rerouted in all in
+sign-off's count). The tree's skew and latency did not move.
+
+Run: ``make cdeq_tile-eco``, then ``signoff run signoff/cdeq_tile-eco.toml --record --out
+build/signoff/cdeq_tile``, SIGNOFF PASS with 28 checks, at the commit of this section. ``[frozen]`` lists the
+moved buffer with its reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - after round 1
+     - after round 2
+   * - VDD drop, worst pin
+     - 2.22 mV, 0.317%, ``clkbuf_leaf_11__02584_``
+     - 2.03 mV, 0.290%, ``clkbuf_1_1__f__02586_``
+   * - VDD drop, west column (x below 3 um)
+     - 1.98 mV
+     - 0.95 mV
+   * - VSS drop, worst pin
+     - 2.14 mV, 0.306%, ``clkbuf_leaf_23__02585_``
+     - the same
+   * - setup, func SS
+     - +28.3 ps
+     - +28.3 ps
+   * - hold, func and shift FF
+     - +10.4 ps
+     - +9.5 ps (``u_coef_regs.active[6]`` to a partial-product flop's SI)
+   * - clock skew, latency, slew
+     - 15.4 ps, 152.8 ps, 28.4 ps
+     - 15.4 ps, 152.9 ps, 28.4 ps
+   * - frozen
+     - no cell moved, 19 nets rerouted
+     - one listed buffer moved, 44 nets rerouted
+   * - power at the virus
+     - 19.60 mW
+     - 19.61 mW
+
+The tile's worst drop is now 0.306%, on VSS at a lone clock leaf buffer with no other clock buffer within
+6 um, against the ECO's goal of 0.40% and the tile's limit of 0.5%. The hold slack fell by 0.9 ps where a
+rerouted scan path moved; it is the smallest margin of the tile, and flat timing reads it again inside the
+top.

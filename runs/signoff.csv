@@ -24,13 +24,13 @@ cdeq_tile-eco,core_area_um2,3618.74
 cdeq_tile-eco,die_area_um2,3883.28
 cdeq_tile-eco,excepted_endpoints,0
 cdeq_tile-eco,exceptions,2
-cdeq_tile-eco,hold_slack_ns,0.010428
+cdeq_tile-eco,hold_slack_ns,0.009532
 cdeq_tile-eco,period_ns,0.6667
-cdeq_tile-eco,power_mw,19.6048
-cdeq_tile-eco,setup_slack_ns,0.028268
+cdeq_tile-eco,power_mw,19.6063
+cdeq_tile-eco,setup_slack_ns,0.028259
 cdeq_tile-eco,synth_cells,15101
 cdeq_tile-eco,timed_endpoints,10392
-cdeq_tile-eco,wire_length_um,66522.2
+cdeq_tile-eco,wire_length_um,66529.8
 cdeq_top,bench_latency_cycles,10
 cdeq_top,bench_samples_per_cycle,8
 cdeq_top,bench_virus_end_ns,3178

@@ -58,14 +58,64 @@ proc eco_strap_vias {block wire net center width region} {
   return $count
 }
 
-# Route the nets whose wires the ECO took away, check the router's work, and write the stage's database,
-# DEF, netlist, parasitics and reports. The cells and their places are those of the routed database.
-proc eco_finish {stage} {
+# The free place nearest to INST, ROWS rows away (an even count keeps the orientation) and at most MAX_DX
+# from it, on the site grid. Fillers must be out.
+proc eco_free_spot {block inst rows max_dx} {
+  lassign [$inst getLocation] x y
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set site [[lindex [$block getRows] 0] getSite]
+  set step [$site getWidth]
+  foreach offset $rows {
+    set row_y [expr {$y + $offset * $height}]
+    set row ""
+    foreach candidate [$block getRows] {
+      if {[lindex [$candidate getOrigin] 1] == $row_y} {
+        set row $candidate
+      }
+    }
+    if {$row eq ""} continue
+    set row_x [lindex [$row getOrigin] 0]
+    set row_end [[$row getBBox] xMax]
+    set taken {}
+    foreach other [$block getInsts] {
+      set box [$other getBBox]
+      if {[$box yMin] >= $row_y + $height || [$box yMax] <= $row_y} continue
+      if {[$box xMax] < $x - $max_dx - $width || [$box xMin] > $x + $max_dx + $width} continue
+      lappend taken [list [$box xMin] [$box xMax]]
+    }
+    set best ""
+    for {set shift 0} {$shift <= $max_dx} {incr shift $step} {
+      foreach candidate_x [list [expr {$x + $shift}] [expr {$x - $shift}]] {
+        set candidate_x [expr {$row_x + (($candidate_x - $row_x) / $step) * $step}]
+        if {$candidate_x < $row_x || $candidate_x + $width > $row_end} continue
+        set free 1
+        foreach span $taken {
+          if {[lindex $span 0] < $candidate_x + $width && [lindex $span 1] > $candidate_x} {
+            set free 0
+            break
+          }
+        }
+        if {$free} {
+          return [list $candidate_x $row_y]
+        }
+      }
+    }
+  }
+  return ""
+}
+
+# Route the nets whose wires the ECO took away, check the router's work, fill the rows again where the ECO took
+# the fillers out, and write the stage's database, DEF, netlist, parasitics and reports
+proc eco_finish {stage {fillers {}}} {
   global report_dir platform_dir
   detailed_route -output_drc $report_dir/$stage.drc.rpt -droute_end_iter 64 -verbose 1
   detailed_route -check_only -output_drc $report_dir/$stage.check.rpt
   if {[file size $report_dir/$stage.check.rpt] != 0} {
     error "eco: the router's check reports violations in $report_dir/$stage.check.rpt"
+  }
+  if {[llength $fillers] > 0} {
+    filler_placement $fillers
   }
   global_connect
   check_placement
