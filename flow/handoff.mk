@@ -1,12 +1,15 @@
 # Hand-off views of both levels for chip integration: GDS, DEF, abstract LEF, Liberty for each corner,
-# netlist, parasitics and stand-alone constraints of each mode, gathered in build/handoff/LEVEL
+# netlist, parasitics and stand-alone constraints of each mode and corner, gathered in build/handoff/LEVEL
 
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 MACRO_TYPICAL_LIBS_cdeq_top := $(RAM_LIB) $(TILE_VIEW_DIR)/cdeq_tile_typical.lib
 HANDOFF_MODES := func shift
 MODE_SDCS_func = constraints/$(1)/func.sdc constraints/$(1)/func_mode.sdc
 MODE_SDCS_shift = constraints/$(1)/shift.sdc
-SDC_TOLERANCE_PS ?= 5
+SDC_TOLERANCE_PS ?= 3
+
+# The south-east keep-out of the top's floorplan, in um, which the abstract leaves open
+KEEPOUT_UM := 300.72 0 360.72 60
 
 .PHONY: handoff handoff-level handoff-view-corner handoff-check
 handoff: cdeq_top-final views
@@ -26,13 +29,16 @@ handoff-level:
 	  $(VIEWER) -no_splash -no_init -threads 4 -exit flow/handoff/extract.tcl \
 	  > $(HANDOFF_DIR)/$(HANDOFF_LEVEL)/extract.log 2>&1 || { tail -n 20 $(HANDOFF_DIR)/$(HANDOFF_LEVEL)/extract.log; exit 1; }
 	@for mode in $(HANDOFF_MODES); do \
-	  echo "$(HANDOFF_LEVEL) $$mode constraints"; \
-	  sdcs="$(call MODE_SDCS_func,$(HANDOFF_LEVEL))"; \
-	  [ $$mode = shift ] && sdcs="$(call MODE_SDCS_shift,$(HANDOFF_LEVEL))"; \
-	  $(call handoff_sdc_env,$(HANDOFF_LEVEL)) SDC_STEP=write SDC_FILES="$$sdcs" \
-	    SDC_OUT=$(HANDOFF_DIR)/$(HANDOFF_LEVEL)/$(HANDOFF_LEVEL)_$$mode.sdc \
-	    sta -no_init -no_splash -threads 4 -exit flow/handoff/sdc.tcl \
-	    > $(HANDOFF_DIR)/$(HANDOFF_LEVEL)/sdc_$$mode.log 2>&1 || { tail -n 20 $(HANDOFF_DIR)/$(HANDOFF_LEVEL)/sdc_$$mode.log; exit 1; }; \
+	  for corner in SS FF; do \
+	    echo "$(HANDOFF_LEVEL) $$mode constraints, $$corner"; \
+	    sdcs="$(call MODE_SDCS_func,$(HANDOFF_LEVEL))"; \
+	    [ $$mode = shift ] && sdcs="$(call MODE_SDCS_shift,$(HANDOFF_LEVEL))"; \
+	    $(call handoff_sdc_env,$(HANDOFF_LEVEL)) SDC_STEP=write SDC_WRITE_CORNERS=$$corner SDC_FILES="$$sdcs" \
+	      SDC_OUT=$(HANDOFF_DIR)/$(HANDOFF_LEVEL)/$(HANDOFF_LEVEL)_$${mode}_$$corner.sdc \
+	      sta -no_init -no_splash -threads 4 -exit flow/handoff/sdc.tcl \
+	      > $(HANDOFF_DIR)/$(HANDOFF_LEVEL)/sdc_$${mode}_$$corner.log 2>&1 \
+	      || { tail -n 20 $(HANDOFF_DIR)/$(HANDOFF_LEVEL)/sdc_$${mode}_$$corner.log; exit 1; }; \
+	  done; \
 	done
 	@if [ $(HANDOFF_LEVEL) = cdeq_tile ]; then \
 	  cp $(TILE_VIEW_DIR)/cdeq_tile.lef $(TILE_VIEW_DIR)/cdeq_tile_*.lib $(HANDOFF_DIR)/cdeq_tile/; \
@@ -41,9 +47,10 @@ handoff-level:
 	    $(MAKE) --no-print-directory handoff-view-corner CORNER=$$corner || exit 1; \
 	  done; \
 	  rm -f $(HANDOFF_DIR)/cdeq_top/*_view.sdc $(HANDOFF_DIR)/cdeq_top/views_*.log; \
+	  python3 flow/handoff/lef_keepout.py $(HANDOFF_DIR)/cdeq_top/cdeq_top.lef $(KEEPOUT_UM); \
 	fi
 
-handoff_sdc_env = SDC_LEVEL=$(1) SDC_WRITE_CORNERS="SS FF" SDC_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v \
+handoff_sdc_env = SDC_LEVEL=$(1) SDC_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v \
   SDC_SPEF_SS=$(HANDOFF_DIR)/$(1)/$(1).spef SDC_SPEF_FF=$(HANDOFF_DIR)/$(1)/$(1).spef \
   SDC_MACRO_SLOW_LIBS="$(MACRO_SLOW_LIBS_$(1))" SDC_MACRO_FAST_LIBS="$(MACRO_FAST_LIBS_$(1))"
 
@@ -69,7 +76,7 @@ handoff-check-level:
 	for mode in $(HANDOFF_MODES); do \
 	  for corner in SS FF; do \
 	    result=$$($(call handoff_sdc_env,$(HANDOFF_LEVEL)) SDC_STEP=check SDC_MODE=$$mode SDC_CORNER=$$corner \
-	      SDC_OUT=$(HANDOFF_DIR)/$(HANDOFF_LEVEL)/$(HANDOFF_LEVEL)_$$mode.sdc \
+	      SDC_OUT=$(HANDOFF_DIR)/$(HANDOFF_LEVEL)/$(HANDOFF_LEVEL)_$${mode}_$$corner.sdc \
 	      SDC_REPORT=$(CHECK_SIGNOFF_DIR)/$(HANDOFF_LEVEL)/report.json SDC_TOLERANCE_PS=$(SDC_TOLERANCE_PS) \
 	      sta -no_init -no_splash -threads 4 -exit flow/handoff/sdc.tcl 2>&1 | grep -E '^(pass|FAIL|ERROR|note)'); \
 	    echo "$$result"; \

@@ -1,6 +1,8 @@
 # Stand-alone constraints of one level and mode for chip integration, and their check. Run in sta.
-# SDC_STEP=write: read the mode's SDC files on the final netlist and parasitics of both corners, so that the
-# port budgets resolve against this layout's clock tree, and write them out as plain SDC.
+# SDC_STEP=write: read the mode's SDC files on the final netlist and parasitics of one corner
+# (SDC_WRITE_CORNERS), so that the port budgets resolve against this layout's clock tree at that corner, and
+# write them out as plain SDC. No one register sits at the mean arrival at both corners, so each corner gets
+# its own file.
 # SDC_STEP=check: read the written SDC alone in a fresh session of one corner (SDC_CORNER) and hold its worst
 # setup and hold slack to the sign-off run's (SDC_REPORT, report.json) within SDC_TOLERANCE_PS.
 
@@ -38,8 +40,8 @@ if {$step eq "write"} {
 read_sdc $::env(SDC_OUT)
 
 # OpenSTA passes no clock edge through a clock gate whose SE is held at 1, so with shift mode's case
-# analysis the gated flops would go untimed. We then free scan_en, which times every flop on D and SI at
-# the shift clock, a superset of shift mode's checks.
+# analysis the gated flops would go untimed. We then hold the flops' own SE pins at 1 in place of the port,
+# so every flop takes SI and each clock gate passes the clock as an ordinary gate.
 set clocked 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set arrival [get_property $pin arrival_max_rise]
@@ -49,8 +51,12 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 }
 set total [llength [all_registers -edge_triggered -clock_pins]]
 if {$clocked < $total && [get_ports -quiet scan_en] ne ""} {
-  puts "note: $clocked of $total register clock pins have an arrival; scan_en freed"
+  set scan_enables [concat [get_pins -quiet -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] \
+    -filter "name == SE"] [get_pins -quiet */scan_en]]
+  puts "note: $clocked of $total register clock pins have an arrival; scan_en held at the\
+    [llength $scan_enables] flops' SE pins instead"
   unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 $scan_enables
 }
 
 # Sign-off figures of this mode and corner, in ns
@@ -70,6 +76,9 @@ foreach {check delay} {setup max hold min} {
   }
   set signoff [expr {[dict get $figures $key] * 1000.0}]
   set slack [worst_slack -$delay]
+  if {[info exists ::env(SDC_REPORT_PATHS)]} {
+    report_checks -path_delay $delay -format full_clock_expanded -digits 1
+  }
   if {![string is double -strict $slack]} {
     puts "FAIL $level/$mode/$corner/$check: no slack"
     incr failed
