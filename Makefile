@@ -143,7 +143,7 @@ $(BUILD_DIR)/%/6_eco.odb $(BUILD_DIR)/%/6_eco.def $(BUILD_DIR)/%/6_eco.v $(BUILD
 # The last layout stage of a level, whose DEF, netlist and parasitics sign-off, the views and the equivalence
 # check read
 FINAL_STAGE_cdeq_tile ?= 6_eco
-FINAL_STAGE_cdeq_top ?= 5_route
+FINAL_STAGE_cdeq_top ?= 6_eco
 
 # The top's clock and routing stages also read its clock report
 $(BUILD_DIR)/cdeq_top/4_cts.inputs.sha $(BUILD_DIR)/cdeq_top/5_route.inputs.sha: flow/cdeq_top/clock_report.tcl

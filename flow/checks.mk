@@ -17,17 +17,15 @@ ir-budget:
 	python3 flow/checks/ir_budget.py $(CHECK_SIGNOFF_DIR)
 
 # Static IR-drop maps of the last sign-off run, one picture per level and rail in runs/ir. Each level and
-# rail has a fixed top of scale in mV, so that maps of other runs drawn with it compare directly. The top's
-# maps without the centre pair of M7 straps come from the run kept in build/ir/so-2:
-#   make ir-maps IR_MAP_LEVELS=cdeq_top IR_MAP_RUN_cdeq_top=build/ir/so-2 \
-#     IR_MAP_LABEL_cdeq_top="wide M8 and M9, no centre pair" IR_MAP_NAME_cdeq_top=wide
+# rail has a fixed top of scale in mV, so that maps of other runs drawn with it compare directly;
+# runs/ir/README.rst gives the command lines of the maps before the ECOs.
 IR_MAP_LEVELS ?= cdeq_tile cdeq_top
 IR_MAP_DIR ?= runs/ir
 IR_MAP_RUN_cdeq_tile ?= $(CHECK_SIGNOFF_DIR)/cdeq_tile
 IR_MAP_RUN_cdeq_top ?= $(CHECK_SIGNOFF_DIR)/cdeq_top
-IR_MAP_LABEL_cdeq_tile ?= before ECO
-IR_MAP_LABEL_cdeq_top ?= after
-IR_MAP_NAME_cdeq_tile ?= before
+IR_MAP_LABEL_cdeq_tile ?= after ECO
+IR_MAP_LABEL_cdeq_top ?= after ECO
+IR_MAP_NAME_cdeq_tile ?= after
 IR_MAP_NAME_cdeq_top ?= after
 IR_MAP_MAX_MV_cdeq_tile_VDD ?= 3.5
 IR_MAP_MAX_MV_cdeq_tile_VSS ?= 2.5

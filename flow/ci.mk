@@ -56,7 +56,8 @@ signoff-function-%:
 # Every check of both levels, the tile first since the top needs its pass, and then the project's own scripts.
 # Both levels are built to GDS first; the run continues past a failing level so that every result is seen.
 PROJECT_CHECKS := $(foreach level,$(LEVELS),route-check-$(level) floorplan-check-$(level) slvt-check-$(level) \
-  $(level)-equiv scan-shift-$(level)) sources-check reset-x-check flat-timing ir-budget power-compare
+  $(level)-equiv scan-shift-$(level)) sources-check reset-x-check flat-timing ir-budget power-compare \
+  handoff handoff-check
 
 signoff: cdeq_top-final
 	@status=0; \
@@ -65,8 +66,14 @@ signoff: cdeq_top-final
 	done; \
 	exit $$status
 
+# Each level's final configuration is its ECO's, which holds every check of the level's own configuration and
+# adds the frozen start and the ECO's targets
+SIGNOFF_CONFIG_cdeq_tile ?= cdeq_tile-eco
+SIGNOFF_CONFIG_cdeq_top ?= cdeq_top-eco
+SIGNOFF_FLAGS ?=
+
 signoff-%: %-final
-	signoff run signoff/$*.toml --out $(BUILD_DIR)/signoff/$*
+	signoff run signoff/$(SIGNOFF_CONFIG_$*).toml --out $(BUILD_DIR)/signoff/$* $(SIGNOFF_FLAGS)
 
 # The committed bump sources are the ones the top's floorplan writes
 sources-check: $(BUILD_DIR)/cdeq_top/2_floorplan.odb

@@ -48,3 +48,20 @@ cdeq_top,setup_slack_ns,0.08013
 cdeq_top,synth_cells,6670
 cdeq_top,timed_endpoints,20539
 cdeq_top,wire_length_um,441383
+cdeq_top-eco,bench_latency_cycles,10
+cdeq_top-eco,bench_samples_per_cycle,8
+cdeq_top-eco,bench_virus_end_ns,3178
+cdeq_top-eco,bench_virus_start_ns,1098
+cdeq_top-eco,cell_area_um2,2597.73
+cdeq_top-eco,core_area_um2,49180.1
+cdeq_top-eco,die_area_um2,72364
+cdeq_top-eco,excepted_endpoints,1274
+cdeq_top-eco,exceptions,24
+cdeq_top-eco,hold_slack_ns,0.010686
+cdeq_top-eco,max_delays_ns,10.6667
+cdeq_top-eco,period_ns,0.6667
+cdeq_top-eco,power_mw,189.288
+cdeq_top-eco,setup_slack_ns,0.071923
+cdeq_top-eco,synth_cells,6670
+cdeq_top-eco,timed_endpoints,17676
+cdeq_top-eco,wire_length_um,399839

@@ -8,13 +8,19 @@ analysis feeds each tile and the SRAM at the top through one point near its cent
 disc labelled with its drop in mV inside its outline. The worst pin of the map is circled, and the title
 gives its drop in mV and in % of 0.7 V.
 
-``flow/checks/ir_map.py`` draws the maps with matplotlib, and ``make ir-maps`` redraws the current ones from
-the last sign-off run. Each level and rail has one fixed scale, so a map of a later run drawn with the same
-``--max-mv`` compares directly. The top's scales of 17 mV (VDD) and 16 mV (VSS) also cover the first grid's
-16.5 and 15.6 mV. The wide-strap maps were drawn with::
+``flow/checks/ir_map.py`` draws the maps with matplotlib. Each level and rail has one fixed scale, so maps of
+different runs compare directly. ``make ir-maps`` draws the final ("after ECO") maps of both levels from the
+sign-off runs in ``build/signoff``; the other maps were drawn with::
 
+   make ir-maps IR_MAP_LEVELS=cdeq_tile IR_MAP_RUN_cdeq_tile=RUN IR_MAP_LABEL_cdeq_tile="before ECO" IR_MAP_NAME_cdeq_tile=before
+   make ir-maps IR_MAP_LEVELS=cdeq_top IR_MAP_RUN_cdeq_top=build/signoff/cdeq_top-start \
+     IR_MAP_LABEL_cdeq_top="before ECO" IR_MAP_NAME_cdeq_top=before
    make ir-maps IR_MAP_LEVELS=cdeq_top IR_MAP_RUN_cdeq_top=build/ir/so-2 \
      IR_MAP_LABEL_cdeq_top="wide M8 and M9, no centre pair" IR_MAP_NAME_cdeq_top=wide
+
+The tile's "before ECO" run is its whole sign-off on the layout of 83ee390, and the top's is
+``signoff run signoff/cdeq_top.toml --only power,ir`` on the ECO's start database. The ECOs and their
+rounds are recorded in ``runs/cdeq_tile-eco-ir.rst`` and ``runs/cdeq_top-eco-ir.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -25,28 +31,44 @@ the last sign-off run. Each level and rail has one fixed scale, so a map of a la
      - worst drop
      - scale
    * - ``cdeq_tile_VDD_before.png``
-     - tile, signed-off layout
-     - 3.20 mV (0.46%)
+     - tile, layout of 83ee390, before the ECO
+     - 3.20 mV (0.457%)
      - 3.5 mV
    * - ``cdeq_tile_VSS_before.png``
-     - tile, signed-off layout
-     - 2.14 mV (0.31%)
+     - the same
+     - 2.14 mV (0.306%)
      - 2.5 mV
+   * - ``cdeq_tile_VDD_after.png``
+     - tile after both ECO rounds, ``signoff/cdeq_tile-eco.toml``
+     - 2.03 mV (0.290%)
+     - 3.5 mV
+   * - ``cdeq_tile_VSS_after.png``
+     - the same
+     - 2.14 mV (0.306%)
+     - 2.5 mV
+   * - ``cdeq_top_VDD_before.png``
+     - top, the ECO's start database
+     - 8.33 mV (1.190%)
+     - 17 mV
+   * - ``cdeq_top_VSS_before.png``
+     - the same
+     - 9.00 mV (1.285%)
+     - 16 mV
+   * - ``cdeq_top_VDD_after.png``
+     - top after the ECO, ``signoff/cdeq_top-eco.toml``
+     - 8.26 mV (1.180%)
+     - 17 mV
+   * - ``cdeq_top_VSS_after.png``
+     - the same
+     - 8.96 mV (1.280%)
+     - 16 mV
    * - ``cdeq_top_VDD_wide.png``
-     - top, 2.0 um M8 and M9 without the M7 centre pair (power and ir checks only)
+     - top, an earlier grid: 2.0 um M8 and M9 without the M7 centre pair (power and ir checks only)
      - 14.05 mV (2.01%)
      - 17 mV
    * - ``cdeq_top_VSS_wide.png``
      - the same
      - 13.54 mV (1.94%)
-     - 16 mV
-   * - ``cdeq_top_VDD_after.png``
-     - top, signed-off layout (2.0 um M8 and M9 and the centre pair)
-     - 9.33 mV (1.33%)
-     - 17 mV
-   * - ``cdeq_top_VSS_after.png``
-     - top, signed-off layout
-     - 9.06 mV (1.29%)
      - 16 mV
    * - ``cdeq_top_VDD_first.png``
      - top, first grid (1.6 um M8 and M9)
@@ -57,11 +79,8 @@ the last sign-off run. Each level and rail has one fixed scale, so a map of a la
      - 15.6 mV (2.23%)
      - own worst
 
-The tile's maps are labelled "before ECO", and the run after the ECO must be drawn with the same scale
-(``make ir-maps IR_MAP_LEVELS=cdeq_tile IR_MAP_LABEL_cdeq_tile="after ECO" IR_MAP_NAME_cdeq_tile=after``).
-The tile's worst VDD pin is an input buffer at the south pin edge, (54.1, 1.4) um. That edge reads 2.5 to
-3.2 mV from x = 40 to 57 um, while no pin more than 6 um from it exceeds 2.2 mV.
-
-The voltage tables of the top's first grid were not kept, so its two maps are still the earlier drawings,
-each coloured from green to red up to its own worst drop, with no legend and no axes. They can be redrawn at
-the scales above only after sign-off's power and ir checks are run again on that grid.
+The tile's worst VDD pin before the ECO was an input buffer at the south pin edge, (54.1, 1.4) um, in a band
+that read 2.5 to 3.2 mV from x = 40 to 57 um. The voltage tables of the top's first grid were not kept, so
+its two maps are still the earlier drawings, each coloured from green to red up to its own worst drop, with
+no legend and no axes. They can be redrawn at the scales above only after sign-off's power and ir checks
+are run again on that grid.

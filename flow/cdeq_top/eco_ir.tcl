@@ -1,0 +1,94 @@
+# cdeq_top IR ECO on the routed database: M7 straps between the grid's own over the spine
+
+source $::env(FLOW_DIR)/common/setup.tcl
+source $::env(FLOW_DIR)/common/report.tcl
+source $::env(FLOW_DIR)/common/eco.tcl
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set m6 [$tech findLayer M6]
+set m7 [$tech findLayer M7]
+set m8 [$tech findLayer M8]
+
+# The spine lies between the two rows of tiles, and the first column's east edge is that of u_tile0
+proc eco_spine_box {block} {
+  set north [[$block findInst u_tile0] getBBox]
+  set south [[$block findInst u_tile1] getBBox]
+  list [$north xMin] [expr {[$south yMax] + 200}] [$north xMax] [expr {[$north yMin] - 200}]
+}
+
+proc eco_columns_east {block} {
+  set east 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "cdeq_tile"} {
+      set east [expr {max($east, [[$inst getBBox] xMax])}]
+    }
+  }
+  return $east
+}
+
+# Region of the added straps: the spine from the west core edge to the east edge of the last tile column.
+# The window's input and column registers sit there, with the root of the clock tree and the column output
+# registers, and the map before the ECO puts the highest drop outside the tiles' feed points at the spine's
+# west end and over the channels between the columns. The spine's M7 straps of each net stand 8 um apart.
+set spine [eco_spine_box $block]
+set region [list [[$block getCoreArea] xMin] [lindex $spine 1] [eco_columns_east $block] [lindex $spine 3]]
+puts [format "eco: region %.2f %.2f %.2f %.2f um" {*}[lmap value $region {expr {double($value) / $dbu}}]]
+
+# Each new strap goes midway between two regular M7 straps of the two nets, takes the net of the strap 4 um
+# to its west, and has the regular straps' width, vias and spacing.
+set straps {}
+foreach net {VDD VSS} {
+  foreach box [eco_supply_boxes $block $net M7] {
+    set overlap [expr {min([$box yMax], [lindex $region 3]) - max([$box yMin], [lindex $region 1])}]
+    if {$overlap < ([lindex $region 3] - [lindex $region 1]) / 2} continue
+    set center [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {$center < [lindex $region 0] || $center > [lindex $region 2]} continue
+    lappend straps [list $center $net [$box dx]]
+  }
+}
+set straps [lsort -integer -index 0 $straps]
+set added {}
+foreach west [lrange $straps 0 end-1] east [lrange $straps 1 end] {
+  set gap [expr {[lindex $east 0] - [lindex $west 0]}]
+  if {$gap < 3 * [lindex $west 2]} continue
+  set center [expr {([lindex $west 0] + [lindex $east 0]) / 2 / 2 * 2}]
+  lappend added [list $center [lindex $west 1] [lindex $west 2]]
+}
+if {[llength $added] == 0} {
+  error "eco: no room for an M7 strap in the region"
+}
+
+# Signal wires on M7 near the new straps are routed again around them
+set keep_clear 160
+set touched {}
+foreach strap $added {
+  lassign $strap center net width
+  set half [expr {$width / 2}]
+  foreach name [eco_nets_on_layer $block M7 [lindex $region 1] [lindex $region 3] $keep_clear \
+      [expr {$center - $half}] [expr {$center + $half}]] {
+    if {$name ni $touched} {
+      lappend touched $name
+    }
+  }
+}
+puts "eco: [llength $added] straps, [llength $touched] nets to route again"
+
+global_route -start_incremental
+set vias 0
+foreach strap $added {
+  lassign $strap center net width
+  set half [expr {$width / 2}]
+  set wire [lindex [[$block findNet $net] getSWires] 0]
+  odb::dbSBox_create $wire $m7 [expr {$center - $half}] [lindex $region 1] [expr {$center + $half}] \
+    [lindex $region 3] STRIPE
+  incr vias [eco_strap_vias $block $wire $net $center $width $region]
+}
+puts "eco: $vias via arrays to the M6 and M8 straps"
+foreach name $touched {
+  odb::dbWire_destroy [[$block findNet $name] getWire]
+}
+global_route -end_incremental
+
+eco_finish 6_eco

@@ -1,0 +1,13 @@
+# cdeq_top after the IR ECO, judged against the routed database that the ECO starts from
+include = ["signoff/cdeq_top.limits.toml", "signoff/cdeq_top.common.toml"]
+
+[frozen]
+start = "build/cdeq_top/5_route.def"
+keep = ["netlist", "logic", "ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
+
+# The ECO's own target. Before it the spine read up to 6.5 mV at its west end and 5.5 mV over the channels,
+# below the tiles' feed points (up to 8.3 mV VDD and 9.0 mV VSS, 1.285%), which follow from the distance to
+# the nearest bump of the net. The straps aim to lower the spine and to leave the top's worst drop no higher.
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.29
