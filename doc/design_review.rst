@@ -4,7 +4,8 @@ Design review
 The plan was reviewed twice against the requirements alone, by reviewers who had no part in it and who
 worked concrete cases through it. Each row gives the failing case, its severity, the fix now in the
 specification or the reason for none, and the test or run that covers it. Rows R1 to R9 and N1 come from the
-first review, S1 to S4 from the second. Every bench run named below passes on the RTL, the sign-off checks
+first review, S1 to S4 from the second, C1 to C5 from a read of the signed-off runs, constraints and pictures,
+and E1 to E3 from the IR ECO. Every bench run named below passes on the RTL, the sign-off checks
 named pass at both levels, and the project's scripts named pass on the last sign-off runs.
 
 .. list-table::
@@ -109,3 +110,58 @@ named pass at both levels, and the project's scripts named pass on the last sign
      - medium
      - Such a write is acknowledged, changes nothing and sets REFUSED, the refresh included.
      - bench run ``test=registers``
+   * - C1
+     - Shift mode, held at ``scan_en`` = 1, might time only the ungated flops, since OpenSTA gives no clock
+       arrival past an ICG whose SE is held high (22,144 flops untimed in our flat script). The functional
+       mode left ``scan_en`` free, so its worst setup was a test path.
+     - medium
+     - Sign-off was counted to time the SI pin of every scan flop in shift mode at both corners (tile 2,580,
+       top 2,837), so only the flat script needed its superset. The functional mode now holds ``scan_en``
+       and ``test_mode`` at 0 (``func_mode.sdc``); the flow keeps them free.
+     - ``runs/closure-shift-timing.rst``; sign-off slack, worst functional path on its own row in the README
+   * - C2
+     - Flat timing kept only the tile's part of each net that crosses a tile pin (1,956 nets), so a tile
+       output to the column output register read +3.5 ps of hold at FF with 9 fF of the top's wire left
+       out.
+     - medium
+     - The tile's port nets are joined into the top's nets at the pins, and the check fails on any loaded
+       net without full parasitics.
+     - ``make flat-timing`` (``runs/flat-timing-joined.rst``)
+   * - C3
+     - The hand-off SDC sourced the sign-off command's helper for the port budgets, which chip integration
+       cannot read.
+     - medium
+     - ``make handoff`` writes plain SDC of each mode and corner with the budgets resolved, on OpenROAD's
+       extraction with the platform's via resistance.
+     - ``make handoff-check`` (each SDC alone within 3 ps of sign-off's slack)
+   * - C4
+     - Three tile control mutants survived because the top's bench reaches the tile only through spine
+       registers and a long reset, although the tile is handed off with views of its own.
+     - medium
+     - The interface specifies the tile's ports (Tile ports), and a bench of the tile alone checks them.
+     - ``tb/cdeq_tile_tb.sv`` run ``tile_reset`` catches mutants 91, 97 and 98 (``runs/cdeq_tile-bench.rst``)
+   * - C5
+     - The README's skew row mixed the port registers' distance from the mean with the spread of the tree,
+       and the IR maps had no scale.
+     - low
+     - Port skew and spread get rows of their own. The maps have a colour bar in mV at one scale for each
+       level and rail.
+     - README; ``make ir-maps`` (``runs/ir/README.rst``)
+   * - E1
+     - The tile's lowest VDD M6 strap stood 5.4 um above the core edge, so the band of port buffers and input
+       registers along the pin edge read 0.457% under the virus, against 0.5%.
+     - medium
+     - The ECO adds a VDD M6 strap and pin along the south core edge and a VDD M5 strap along the west edge.
+     - ``signoff/cdeq_tile-eco.toml`` (goal 0.40%; ``runs/cdeq_tile-eco-ir.rst``)
+   * - E2
+     - Two clock leaf buffers (BUFx12f) in adjacent rows shared one VDD rail and became the worst pin once the
+       band was fed.
+     - low
+     - The ECO moves one of them six rows up; the router reconnects it and the tree's skew stays at 15.4 ps.
+     - ``signoff/cdeq_tile-eco.toml`` (frozen lists the buffer; clocks, slack)
+   * - E3
+     - The top's M7 straps over the west end of the spine stand 8 um apart per net, where the window's input
+       registers draw current far from a bump.
+     - low
+     - The ECO adds an M7 strap midway between each pair there, with vias to M6 and M8.
+     - ``signoff/cdeq_top-eco.toml`` (``runs/cdeq_top-eco-ir.rst``)

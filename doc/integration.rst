@@ -1,62 +1,545 @@
-Integration notes
-=================
+Kahoolawe-CDEQ integration notes
+================================
 
-These notes are for the chip team that places Kahoolawe-CDEQ in the coherent DSP. The block is a hard
-macro, ``cdeq_top``, with its own power grid on M1 to M9, signal pins on M7 and below, and views for each
-corner. Its ports and registers are in Kahoolawe-CDEQ interface.
+Kahoolawe-CDEQ goes into the coherent DSP as one hard macro, ``cdeq_top``. Inside it, eight hardened lane
+tiles (``cdeq_tile``) sit in two rows of four on either side of a horizontal spine, and the coefficient SRAM
+and the command logic fill the north-east corner. Windows come in on the west edge from the DSP's delay
+line, and the equalized samples leave on the east edge towards the demultiplexer. The register port, the
+test pins, both clocks and both resets are on the south edge. The block has its own power grid on M1 to M9,
+routes its signals on M2 to M7 and takes its supply from bumps that land on its M9 straps. Its ports and
+registers are specified in Kahoolawe-CDEQ interface, and its structure and budgets in Kahoolawe-CDEQ
+specification.
 
-Placement
----------
+Outline and keep-out
+--------------------
 
-The window pins are on the west edge in sample order, so the DSP's delay line should sit directly west.
-The samples go out on the east edge in lane order, towards the demultiplexer beyond the east channel. The
-register port, the scan pins, both clocks and both resets are on the south edge, with ``clk`` near its
-middle.
+The die and the keep-out come from the DIEAREA and BLOCKAGES of the routed top, in DEF units of 1000 per um,
+with the origin at the south-west corner. The core stands four cell rows (1.080 um) inside the die, so the
+block's rails and straps end short of its edge.
 
-The south-east corner holds a 60 by 60 um keep-out for the DSP's process and thermal monitor. The block
-has no cells, no wires on any layer, no grid and no bump there, and the monitor's own wiring may use every
-layer inside it.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - area
+     - corners (um)
+     - corners (DEF units)
+   * - die
+     - (0, 0) to (360.720, 200.610)
+     - (0 0) (360720 200610)
+   * - core
+     - (1.080, 1.080) to (359.640, 199.530)
+     - (1080 1080) (359640 199530)
+   * - keep-out
+     - (300.720, 0) to (360.720, 60.000)
+     - (300720 0) (360720 60000)
+
+The die is 72,364 um2 at 1.80:1. The keep-out in the south-east corner is left for the DSP's process and
+thermal monitor. The block has no cells, no wire or via on any layer, no grid, no pin and no bump over
+it, and the routed layout holds a placement blockage and routing blockages on M1 to M9 there.
+
+The abstract LEF obstructs M1 to M9 and the threshold-voltage implant layers over the outline but for the
+keep-out, which ``make handoff`` cuts out of each obstruction, so the monitor and its wiring can be placed
+there. Elsewhere the obstructions stand, so the chip routes nothing over the block.
+
+Pins
+----
+
+Every signal pin is on the west, east or south edge, on M4 (0.240 by 0.024 um) at the west and east edges
+and on M3 (0.018 by 0.240 um) at the south edge. The counts below are from the PINS section of the routed
+top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 10 30 38
+
+   * - edge
+     - layer
+     - pins
+     - span (um)
+     - ports
+   * - west
+     - M4
+     - 369
+     - y = 68.508 to 131.964
+     - ``win_valid``, ``win_i``, ``win_q``
+   * - east
+     - M4
+     - 161
+     - y = 68.508 to 131.724
+     - ``out_valid``, ``out_i``, ``out_q``
+   * - south
+     - M3
+     - 163
+     - x = 73.161 to 300.141
+     - clocks, resets, register port, scan and test
+   * - north
+     -
+     - 0
+     -
+     -
+   * - all
+     -
+     - 693
+     -
+     -
+
+The window pins span the spine's height (y = 67.5 to 133.1 um), so the delay line should sit directly west.
+From south to north they run ``win_valid`` and then, for each sample k from 0 (oldest) to 22 (newest),
+``win_i[8k]`` to ``win_i[8k+7]`` followed by ``win_q[8k]`` to ``win_q[8k+7]``. The east pins run
+``out_valid`` and then, for each lane j from 0 to 7, ``out_i[10j]`` to ``out_i[10j+9]`` followed by
+``out_q[10j]`` to ``out_q[10j+9]``, again from south to north.
+
+Each south group sits at the foot of a channel between tile columns, or of the gap west of the keep-out,
+so its wires run straight north to the spine. A chain's pins come in pairs, ``scan_in[k]`` then
+``scan_out[k]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 66
+
+   * - x (um)
+     - pins
+     - ports, west to east
+   * - 73.161 to 82.197
+     - 32
+     - chains 0 to 15
+   * - 145.737 to 148.761
+     - 6
+     - ``rst_n``, ``scan_en``, chains 32 and 33
+   * - 150.273
+     - 1
+     - ``clk``
+   * - 151.389 to 154.305
+     - 5
+     - ``test_mode``, chains 34 and 35
+   * - 218.313 to 227.349
+     - 32
+     - chains 16 to 31
+   * - 290.889 to 300.141
+     - 87
+     - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_write``, ``reg_addr[0]`` to ``[15]``,
+       ``reg_wdata[0]`` to ``[31]``, ``reg_ack``, ``reg_rdata[0]`` to ``[31]``, chain 36
+
+The supply pins, VDD and VSS, are the grid's M9 straps, 57 of each net. They are 2.0 um wide and run
+north to south over the core (y = 1.071 to 199.539 um), one of each net every 6.25 um, with every VSS
+strap 3.125 um east of a VDD strap. The nine VDD and ten VSS straps that cross the keep-out's columns
+begin at y = 61.000 um. The bumps land on them.
 
 Supply
 ------
 
-VDD and VSS are fed from bumps on a 50 um array over the outline, alternating in a checkerboard, with none
-over the keep-out. The sign-off's IR analysis assumes such a bump over every array point outside the
-keep-out. M8 and M9 carry power only. The IR limits of 1.8% at the top and 0.5% in each tile are judged at
-the virus power, which stands for the worst traffic. The block draws about 190 mW under the virus.
+The block is fed from bumps on a 50 um array centred on the die, VDD and VSS in a checkerboard, with none
+whose pad touches the keep-out. Every pad lies over three M9 straps of its own net, and sign-off feeds
+each rail at three points on each of them. The drop figures hold for this array only, so the chip's bump
+map must put a bump of the stated net at each of these positions and none over the keep-out.
 
-Clocks and resets
------------------
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
 
-``clk`` must be balanced to the block's clock pin like any other 1.5 GHz sink. Port timing is specified
-against the mean clock arrival at the block's registers, so the budgets of 267 ps (window in) and 333 ps
-(samples out) apply as stated with the clock at the pin. ``reg_clk`` runs at 100 MHz and is asynchronous to
-``clk``.
+   * - item
+     - value
+   * - pitch
+     - 50 um both ways
+   * - pad
+     - 16 um square
+   * - array
+     - 7 columns (c = 0 to 6) by 4 rows (r = 0 to 3), centres at (30.360 + 50c, 25.305 + 50r) um
+   * - net
+     - VDD where c + r is even, VSS elsewhere
+   * - left out
+     - the VDD bump at (330.360, 25.305) um, over the keep-out
+   * - bumps
+     - 13 VDD, 14 VSS
+   * - feed points at sign-off
+     - 117 VDD, 126 VSS
 
-At power-up both resets must be held low together, with both clocks running, for the minimum lengths in
-the interface. Either reset may later be used alone. A reset of the ``clk`` domain alone keeps the
-coefficients and the SRAM, so traffic resumes with the same taps.
+The grid below is the top's own. The tiles carry their rails and M5 and M6 straps inside, with their
+supply pins on M6, and the top's M7 straps join those pins at every crossing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 14 20 42
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch of a net (um)
+     - where
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - rails along the cell rows
+   * - M5
+     - vertical
+     - 0.12
+     - 2.7
+     - outside the tiles, and the SRAM's own straps
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - outside the tiles
+   * - M7
+     - vertical
+     - 0.544
+     - 8.0
+     - spine, channels and strips
+   * - M7
+     - vertical
+     - 0.544
+     - 7.88
+     - over each tile, 8 straps of each net and one VDD and VSS pair beside the middle of its M6 pins
+   * - M8
+     - horizontal
+     - 2.0
+     - 6.25
+     - core but the keep-out, 1.125 um between VDD and VSS
+   * - M9
+     - vertical
+     - 2.0
+     - 6.25
+     - core but the keep-out, lined up with the bump columns, the supply pins
+
+Power is judged under the power virus, which draws more than any traffic and is defined in Kahoolawe-CDEQ
+specification, Power grid and IR drop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 16 40
+
+   * - figure
+     - value
+     - basis
+   * - supply (V)
+     - 0.7
+     - nominal, 0.63 at the SS corner
+   * - power at the virus, whole block (mW)
+     - 189.3
+     - whole sign-off of ``cdeq_top-eco``, with the SRAM at 3 mW and each tile at 19.61 mW
+
+IR drop
+-------
+
+The requirement is 3% of 0.7 V (21 mV) at 1.25 times the virus power, for both levels together with the
+drop along a tile's M6 straps between the top's M7 vias, which neither level's analysis sees. Static drop
+is linear in current, so the drop at 1.25 times the virus power is 1.25 times the drop at the virus power.
+Sign-off holds each level to its share at the virus power, given in the limit column, and the M6 term has
+the rest. The tile and top rows are sign-off's static drop at the virus power in the whole run of each
+level's final configuration, after the ECOs. The M6 term is the specification's estimate at 6 W/mm2 in
+the tile (Kahoolawe-CDEQ specification, Power grid and IR drop).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - item
+     - virus power (% of 0.7 V)
+     - 1.25 times (% of 0.7 V)
+     - limit, 1 and 1.25 times
+   * - tile, VDD
+     - 0.290
+     - 0.363
+     - 0.5, 0.625
+   * - tile, VSS
+     - 0.306
+     - 0.382
+     - 0.5, 0.625
+   * - top, VDD
+     - 1.180
+     - 1.475
+     - 1.8, 2.25
+   * - top, VSS
+     - 1.280
+     - 1.600
+     - 1.8, 2.25
+   * - tile's M6 straps between the top's M7 vias
+     - 0.086
+     - 0.108
+     - 0.1, 0.125
+   * - both levels, VDD
+     - 1.556
+     - 1.946
+     - 2.4, 3.0
+   * - both levels, VSS
+     - 1.672
+     - 2.090
+     - 2.4, 3.0
+
+Clocks
+------
+
+``clk`` runs at 1.5 GHz (666.7 ps) and ``reg_clk`` at 100 MHz, asynchronous to ``clk``. Every crossing
+between them is handled inside the block by synchronizers and a handshake, and no path joins the two
+clocks at the ports.
+
+The port budgets count from the mean arrival of each clock at the block's registers, not from the clock
+pin. The table gives that arrival, measured from the pin on the routed top by the whole sign-off of
+``cdeq_top-eco``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - clock
+     - slow corner, SS (ps)
+     - fast corner, FF (ps)
+   * - ``clk``
+     - 321.1
+     - 195.8
+   * - ``reg_clk``
+     - 152.3
+     - 92.8
+
+The chip's clock tree must be balanced to the block's clock pins with these figures as the pins' insertion
+delay, so that the clock reaches the block's registers together with the delay line's and the
+demultiplexer's registers. The window's 267 ps then run from that common edge to the data at the west pins,
+and the samples' 333 ps from the data at the east pins to the demultiplexer's capturing edge. A tree
+balanced to the pin itself would clock the block late by the whole latency, which moves that much of the
+cycle from the output budget to the input budget. ``reg_clk`` is treated the same way, although its 5 ns
+budgets leave room. The Liberty views carry the latency in their arcs from the clock pins, so chip timing
+with them is right however the tree is built.
+
+Port timing
+-----------
+
+Inside the block, sign-off closed setup and hold at the slow corner (SS, 0.63 V, 100 C) and the fast corner
+(FF) with 5% on-chip variation and clock uncertainties of 20 ps (setup) and 8 ps (hold). Every input is driven
+by a ``BUFx4_ASAP7_75t_L``, the clocks included, and every output carries 10 fF. The outside delays are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 34 12 10 12 12
+
+   * - interface
+     - ports
+     - clock
+     - mode
+     - in, max and min
+     - out, max and min
+   * - window
+     - ``win_valid``, ``win_i``, ``win_q``
+     - clk
+     - func
+     - 267, 0 ps
+     -
+   * - samples out
+     - ``out_valid``, ``out_i``, ``out_q``
+     - clk
+     - func
+     -
+     - 333, 0 ps
+   * - register port
+     - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``
+     - reg_clk
+     - func
+     - 5, 0 ns
+     - 5, 0 ns
+   * - resets
+     - ``rst_n``, ``reg_rst_n``
+     - own
+     - func
+     - 0 ps
+     -
+   * - scan
+     - ``scan_in``, ``scan_out``
+     - by chain
+     - func
+     - 0 ps
+     - 0 ps
+   * - all
+     - every port but the clocks, ``scan_en`` and ``test_mode``
+     - own
+     - shift
+     - 4, 0 ns
+     - 4, 0 ns
+
+The functional mode holds ``scan_en`` and ``test_mode`` at 0, and the shift mode holds both at 1, so
+sign-off never times a change of either. The resets have no budget outside because each is released through
+a synchronizer, and their paths inside are bounded by one period of their own clock, with no removal
+check. The scan ports have no functional budget either, and their paths inside are bounded by one cycle of
+their clock.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``reg_rst_n`` the ``reg_clk`` domain. Both are active low, may be
+asserted asynchronously and are released inside through a synchronizer of their own clock, so the chip can
+drive them from any clock. At power-up both must be held low together, with both clocks running, for at
+least these lengths:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - reset
+     - minimum length
+   * - ``rst_n``
+     - 64 ``clk`` cycles and 6 ``reg_clk`` cycles
+   * - ``reg_rst_n``
+     - 8 ``reg_clk`` cycles
+
+Holding both for 8 ``reg_clk`` cycles (80 ns) covers both rows. Either reset may later be used alone. A
+reset of the ``clk`` domain alone keeps the coefficients, the SRAM and the bank numbers, so traffic resumes
+with the same taps, and the register port keeps working and shows IN_RESET. The edges at which each reset
+takes effect and what it clears are in Kahoolawe-CDEQ interface, Resets.
 
 Software
 --------
 
+After power-up, software waits for STATUS to read BUSY = 0 and IN_RESET = 0 (the port runs a status
+refresh when ``reg_rst_n`` ends). It then runs the BIST if wanted, writes the banks it will use, and loads
+and swaps one of them before the first window. The coefficient registers have no reset, so the outputs are
+undefined until that first LOAD and SWAP.
+
 A bank change goes as follows:
 
-#. Wait for STATUS.BUSY and STATUS.IN_RESET to read 0.
-#. Write STAGE0 to STAGE7 and BANK, then write 1 (WRITE) to COMMAND, and wait for BUSY to read 0.
-#. Write 2 (LOAD) to COMMAND with BANK holding the bank, and wait for BUSY to read 0. SHADOW_BANK then shows
-   the bank.
+#. Wait for STATUS to read BUSY = 0 and IN_RESET = 0.
+#. Write the bank's 256 bits to STAGE0 to STAGE7 and its number to BANK, write 1 (WRITE) to COMMAND and
+   wait for BUSY to read 0. A bank already written skips this step, apart from the write to BANK.
+#. Write 2 (LOAD) to COMMAND with BANK holding the bank and wait for BUSY to read 0. SHADOW_BANK then
+   shows the bank.
 #. Write 3 (SWAP) to COMMAND and wait for BUSY to read 0. ACTIVE_BANK then shows the bank, and every lane
    uses it from one output cycle on.
 
-Check STATUS.REFUSED after each command and clear it by writing 1 to bit 1. Writing all 64 banks once after
-power-up takes about 64 x 16 register transfers. A BIST destroys every bank, so run it before the banks are
-written.
+BUSY stays high for at most 6 ``reg_clk`` cycles after a WRITE, LOAD or SWAP and at most 92 after a BIST,
+which software can use as time-outs. Check STATUS.REFUSED after each command. A refused command changed
+nothing, and writing 1 to STATUS bit 1 clears the flag. A STAGE or BANK write while BUSY reads 1 is refused
+too. Writing all 64 banks once takes about 64 x 16 register transfers.
 
-Scan
+A BIST runs as follows:
+
+#. Wait for STATUS to read BUSY = 0 and IN_RESET = 0, write 4 (BIST) to COMMAND and check that REFUSED
+   stays 0.
+#. Wait for BUSY to read 0. STATUS then shows BIST_DONE = 1.
+#. BIST_PASS = 1 is a pass, and BIST_FAIL then reads 0. With BIST_PASS = 0, BIST_FAIL gives the first read
+   that differed, in the order of the test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - BIST_FAIL bits
+     - field
+     - value
+   * - [5:0]
+     - word
+     - SRAM word, which is also the bank number, 0 to 63
+   * - [10:8]
+     - March element
+     - 1 ⇑(r0,w1), 2 ⇑(r1,w0), 3 ⇓(r0,w1), 4 ⇓(r1,w0), 5 ⇕(r0)
+   * - [12]
+     - background
+     - 0 solid, 1 checkerboard
+   * - others
+     -
+     - 0
+
+Element 0 only writes, so a failure always reports an element from 1 to 5 and BIST_FAIL is never 0 after
+one. For example, 0x0000_1325 is a failing read of word 37 in element 3 with the checkerboard background.
+The BIST leaves the checkerboard "0" in every word, so every bank must be written again before the next
+LOAD. The tiles keep filtering with their active coefficients throughout, so a BIST can run under traffic.
+
+Scan and test
+-------------
+
+The block has 37 scan chains, each in one clock domain. The flop counts below come from the scan shift
+bench on the routed netlists (Project simulations, Scan shift). A bit leaves ``scan_out`` as many shifts
+after it entered as the chain has flops, inverted when that number is odd, because the kit's scan flop
+shifts through its inverted output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 12 14 20
+
+   * - chains
+     - part
+     - clock
+     - flops each
+     - at ``scan_out``
+   * - 0 to 31
+     - tiles, lane k on chains 4k to 4k+3
+     - clk
+     - 645
+     - inverted
+   * - 32
+     - top
+     - clk
+     - 625
+     - inverted
+   * - 33 to 35
+     - top
+     - clk
+     - 626
+     - not inverted
+   * - 36
+     - top, register port
+     - reg_clk
+     - 334
+     - not inverted
+
+Shift runs at 100 MHz on both clocks with ``scan_en`` and ``test_mode`` at 1, and every port has 4 ns of the
+10 ns cycle outside the block. ``test_mode`` at 1 bypasses the five flops of the reset synchronizers (three
+on ``clk``, two on ``reg_clk``), which are on no chain, so the reset ports reach the rest of the reset path
+directly during test. In operation both ``scan_en`` and ``test_mode`` must be 0.
+
+``scan_en`` drives the SE pin of every scan flop and every clock gate through a buffer tree, and at 1 it
+forces every clock gate open. The top's clock-tree stage reports that tree with 2,865 pins and 396 buffers
+and inverters on 15 levels, with a largest fanout of 31. The flow times ``scan_en`` and ``test_mode``
+against one 666.7 ps cycle from their pins, but sign-off holds both constant in each mode and does not
+check how fast a change settles.
+
+SRAM
 ----
 
-There are 37 chains: 0 to 31 in the tiles (4 per lane), 32 to 35 in the top's ``clk`` domain and 36 in
-its ``reg_clk`` domain. Each chain holds at most about 1,000 flops and inverts, since the scan flops have
-only an inverted output. ``test_mode`` high bypasses the five reset synchronizer flops, which are not on a
-chain. Shift runs at 100 MHz on both clocks with ``scan_en`` high.
+The coefficient SRAM is the kit's ``fakeram7_64x256``, instance ``u_coef_ram.u_ram``, placed R0 at
+(326.376, 151.200) um and 33.25 by 46.80 um in size, with its signal pins on M4 along its west edge. The
+kit has no layout for it. The block's GDS therefore holds it as an empty cell of that name, a black box,
+and nothing inside that cell has been through DRC or LVS. The chip team must merge a real macro's layout
+into that cell, matching the kit's abstract in size, pins and M4 supply rails.
+
+The kit gives a typical timing view only (0.7 V, 25 C), which sign-off uses at both corners with the SRAM's
+own arcs derated by 10% either way. Its power is taken as 3 mW at the virus. The figures that rest on it are
+therefore estimates, namely the slack of the paths to and from the SRAM, the top's power and the top's drop.
+
+Hand-off
+--------
+
+``make handoff`` builds both levels to GDS and writes the views of each into ``build/handoff/cdeq_top`` and
+``build/handoff/cdeq_tile``. The chip places ``cdeq_top``, whose GDS already holds the tile's layout in all
+eight tiles. The tile's own files serve to time or check a tile alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - file
+     - contents
+   * - ``LEVEL.gds``
+     - the layout, with the SRAM as a black box at the top
+   * - ``LEVEL.def``
+     - the routed layout
+   * - ``LEVEL.lef``
+     - the abstract, with its pins and obstructions
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - timing models of the functional mode at the slow, typical and fast corners
+   * - ``LEVEL.v``
+     - the final netlist, scan chains included
+   * - ``LEVEL.spef``
+     - parasitics of the routed layout
+   * - ``LEVEL_MODE_CORNER.sdc``
+     - stand-alone constraints of the func and shift modes at SS and FF
+
+OpenROAD extracts the SPEF with the kit's rules, taking the via resistance from the platform's RC settings
+because the technology LEF gives none. The kit has one set of rules, so the one SPEF serves every corner.
+
+Each SDC is the mode's constraints read on the hand-off netlist and SPEF at one corner and written out as
+plain SDC. The port budgets, which count from the mean clock arrival, are resolved there to a reference
+register, the one nearest that arrival. No one register sits at the mean arrival at both corners, so each
+corner has a file of its own. ``make handoff-check`` reads each SDC alone with the hand-off netlist and
+SPEF in a fresh session of its corner, and passes when its worst setup and hold slack are within 3 ps of
+sign-off's. In the shift mode it holds the flops' own SE pins at 1 in place of ``scan_en``, because OpenSTA
+passes no clock through a clock gate whose SE is held at 1, and anyone timing the shift SDC in OpenSTA
+will meet the same limit.

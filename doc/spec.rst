@@ -298,8 +298,9 @@ Units
 Clocks, resets and crossings
 ----------------------------
 
-``clk`` runs at 666.7 ps and ``reg_clk`` at 10 ns, asynchronous to each other. Both enter at the middle of
-the south edge.
+``clk`` runs at 666.7 ps and ``reg_clk`` at 10 ns, asynchronous to each other. Both enter on the south edge:
+``clk`` in the middle channel between the tile columns (x = 150.3 um) and
+``reg_clk`` at x = 290.9 um, just west of the keep-out.
 
 Each reset is asserted asynchronously at its port and released through a synchronizer of the kit's flop with
 an asynchronous reset (``DFFASRHQNx1``), three stages into ``clk`` and two into ``reg_clk``. Its output then

@@ -14,4 +14,7 @@ cdeq_top-whole-signoff,cdeq_top,signoff,83ee390,0.0000,0.0000,0.0100,0,0,16399,2
 cdeq_top-ir-wide-m8m9,cdeq_top,signoff,49e5cf5-dirty,0.0000,0.0000,0.0105,0,0,,,M8 and M9 straps at 2.0 um; sign-off power and ir only: IR 2.01% VDD (14.0 mV) and 1.93% VSS against 1.8% fails; power 193.6 mW
 cdeq_top-ir-grid,cdeq_top,signoff,49e5cf5-dirty,0.0000,0.0000,0.0105,0,0,16125,35566.3,M8 and M9 at 2.0 um and an M7 pair at each tile's M6 pin centre; sign-off power and ir only: IR 1.33% VDD (9.33 mV) and 1.29% VSS pass; power 193.6 mW; flow setup +75.8 ps; area counts the tiles and SRAM
 cdeq_top-grid-signoff,cdeq_top,signoff,b7497a0,0.0000,0.0000,0.0100,0,0,16116,2944.0,whole sign-off SIGNOFF PASS (29 checks) on the widened grid; IR 1.333% VDD and 1.294% VSS against 1.8%; power 193.6 mW
-cdeq_tile-eco-round1,cdeq_tile,eco,d18fe7b+eco,0.0000,0.0000,0.0104,0,0,17874,2724.6,VDD strap and pin on M6 along the south core edge; 19 nets rerouted; SIGNOFF PASS (29 checks); IR 0.317% VDD (was 0.457%) and 0.306% VSS; setup +28.3 ps
+cdeq_tile-eco-round1,cdeq_tile,eco,e9d2ec1,0.0000,0.0000,0.0104,0,0,17874,2724.6,VDD strap and pin on M6 along the south core edge; 19 nets rerouted; SIGNOFF PASS (29 checks); IR 0.317% VDD (was 0.457%) and 0.306% VSS; setup +28.3 ps
+cdeq_tile-eco-round2,cdeq_tile,eco,c3d7f52,0.0000,0.0000,0.0095,0,0,17874,2724.6,VDD M5 strap with rail vias along the west core edge and clkbuf_leaf_19__02585_ moved six rows; 44 nets rerouted; SIGNOFF PASS (28 checks) and release PASS (29); IR 0.290% VDD and 0.306% VSS; setup +28.3 ps; skew 15.4 ps
+cdeq_top-eco-start,cdeq_top,route,c3d7f52,0.0000,0.0000,0.0113,0,0,16297,35220.1,the ECO start rebuilt with the tile's ECO views; flow setup +74.2 ps; sign-off power and ir only: IR 1.190% VDD and 1.285% VSS; power 189.3 mW
+cdeq_top-eco,cdeq_top,eco,06f9b53,0.0000,0.0000,0.0107,0,0,16288,2597.7,71 M7 straps over the spine with 1597 via arrays; 656 nets rerouted; SIGNOFF PASS (30 checks); IR 1.180% VDD and 1.280% VSS; spine worst 7.34 to 6.83 mV; setup +71.9 ps
