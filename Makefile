@@ -228,7 +228,7 @@ pictures: $(addprefix picture-,$(LEVELS))
 
 picture-%:
 	@mkdir -p $(BUILD_DIR)/$*/logs
-	@for stage in 6_final 5_route 4_cts 3_place 2_floorplan; do \
+	@for stage in 6_eco 5_route 4_cts 3_place 2_floorplan; do \
 	  def=$(BUILD_DIR)/$*/$$stage.def; \
 	  if [ -f $$def ]; then \
 	    png=runs/$*_$${stage#*_}.png; \

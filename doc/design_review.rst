@@ -128,7 +128,7 @@ named pass at both levels, and the project's scripts named pass on the last sign
        net without full parasitics.
      - ``make flat-timing`` (``runs/flat-timing-joined.rst``)
    * - C3
-     - The hand-off SDC sourced the sign-off command's helper for the port budgets, which chip integration
+     - The hand-off SDC sourced the sign-off command's SDC procedures for the port budgets, which chip integration
        cannot read.
      - medium
      - ``make handoff`` writes plain SDC of each mode and corner with the budgets resolved, on OpenROAD's

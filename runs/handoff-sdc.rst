@@ -1,14 +1,14 @@
 Stand-alone constraints for chip integration
 =============================================
 
-The flow's SDC files source the sign-off command's helper, which places each port budget against the
+The flow's SDC files source the sign-off command's SDC procedures, which place each port budget against the
 register nearest the mean clock arrival once the tree is built. Chip integration cannot read that, so
 ``make handoff`` now writes plain SDC. ``flow/handoff/sdc.tcl`` reads a mode's SDC files in OpenSTA on the
-hand-off netlist and SPEF, lets the helper resolve the budgets there, and writes the result with
+hand-off netlist and SPEF, lets those procedures resolve the budgets there, and writes the result with
 ``write_sdc``: every port delay is a number with ``-reference_pin`` on one register's clock pin.
 
 The first version wrote one file a mode, with both corners loaded. It missed sign-off by up to 8.3 ps: no
-register sits at the mean arrival at both corners, and the helper picks one per session. The second cause
+register sits at the mean arrival at both corners, and the procedures pick one per session. The second cause
 was the SPEF. The flow's own extraction read setup 4 ps apart from sign-off's, and OpenROAD's extractor
 with the technology LEF alone 8 ps apart at the top, since that LEF gives no via resistance. The hand-off
 SPEF is now OpenROAD's extraction after the platform's RC settings, which set the via resistance, and each
