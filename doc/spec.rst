@@ -469,8 +469,8 @@ to about 141,000 placed cells at 16 taps, 46% of the plan's estimate. The multip
 estimate assumed (a radix-4 Booth multiplier of 8 by 8 bits with carry-save output takes about 150 cells).
 ``TAPS`` is already at its maximum, so it stays at 16 and the planned size is corrected to about 141,000
 placed cells. No logic is added to reach the earlier figure. After clock trees, hold repair and routing
-the tile has 17,874 cells and the top 16,116, so the routed block holds 159,108. The counts and their runs
-are in runs/.
+the tile has 17,874 cells and the top 16,288, so the routed block holds 159,280 after the IR ECOs, which
+move one cell and add none. The counts and their runs are in runs/.
 
 RTL freeze
 ----------
