@@ -439,8 +439,13 @@ each rail every 7.88 um, the drop midway between two vias is 0.47 mV (0.068% of 
 at a strap end 4.44 um past its last via. The term stays under 0.1% up to about 7 W/mm2. Each tile gets its
 own M7 straps, laid from the span of its M6 pins, so every copy sees the same vias. Each tile also gets one more
 VDD and one more VSS M7 strap beside the middle of its M6 pins, where its current is heaviest, and the M8 and
-M9 straps are 2.0 um wide, the kit's widest. With these the top's own drop at the virus power is 1.33%, so
-the block's total is 0.46% + 1.33% + 0.09% = 1.88% against 2.4%.
+M9 straps are 2.0 um wide, the kit's widest. With these the top's own drop at the virus power was 1.33%, so
+the block's total was 0.46% + 1.33% + 0.09% = 1.88% against 2.4%.
+
+The IR ECOs then added the straps that the grid generator leaves out at the tile's south and west core
+edges, moved one clock leaf buffer off a shared rail, and doubled the top's M7 straps over the spine. The
+final drops are 0.31% in the tile and 1.28% at the top, so the total is 0.31% + 1.28% + 0.09% = 1.67% at the
+virus power and 2.09% at 1.25 times it, against 3%.
 
 The power virus drives uniformly random full-range samples on every lane against a bank whose taps alternate
 between 127+j127 and -127-j127, and loads and swaps that bank back to back. It keeps every datapath and spine
