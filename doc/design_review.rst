@@ -22,7 +22,8 @@ named pass at both levels, and the project's scripts named pass on the last sign
        straps that neither level sees, so both levels could pass at 2.5%, 21.9 mV against 21.0 mV.
      - high
      - Tile 0.5%, top 1.8%, unseen M6 term 0.1%. The tile's limit is 0.5.
-     - sign-off ir at both levels (tile 0.46%, top 1.33%), and ``make ir-budget`` (1.88% against 2.4%)
+     - sign-off ir at both levels (tile 0.31%, top 1.28%, after the ECOs), and ``make ir-budget`` (1.67%
+       against 2.4%)
    * - R2
      - ``reg_rst_n`` during a BIST: the idle port accepts WRITE bank 3 and takes the BIST's late acknowledge
        as the write's, so bank 3 keeps the March pattern and STATUS is wrong.
@@ -96,8 +97,8 @@ named pass at both levels, and the project's scripts named pass on the last sign
        while a legal +119/-119 bank switches all four.
      - medium
      - The multiplier recodes the sample. The power comparison is to include the +119/-119 bank.
-     - RTL structure of ``cdeq_cmul``; ``make power-compare`` (the +119/-119 bank draws 97.9% of the
-       virus)
+     - RTL structure of ``cdeq_cmul``; ``make power-compare`` (the +119/-119 bank draws 97.8% of the
+       virus at the top)
    * - S3
      - A reset that clears the swap strobe after the engine has acknowledged leaves STATUS and the tiles on
        different banks.
