@@ -101,8 +101,9 @@ $(BUILD_DIR)/%/2_floorplan.inputs.sha: $(BUILD_DIR)/%/1_synth.v flow/%/floorplan
 $(BUILD_DIR)/%/2_floorplan.odb $(BUILD_DIR)/%/2_floorplan.def: $(BUILD_DIR)/%/2_floorplan.inputs.sha
 	$(call layout_stage,floorplan,$(BUILD_DIR)/$*/1_synth.v)
 
-# Placement with the scan chains; the DEF is what sign-off and OpenROAD read
+# Placement with the spare cells and the scan chains; the DEF is what sign-off and OpenROAD read
 $(BUILD_DIR)/%/3_place.inputs.sha: $(BUILD_DIR)/%/2_floorplan.odb flow/%/place.tcl flow/common/report.tcl \
+    flow/common/spares.tcl \
     $$(SDC_$$*) $$(MODE_SDC_$$*) $$(MACRO_SLOW_LIBS_$$*) $$(MACRO_FAST_LIBS_$$*) $(LAYOUT_COMMON) FORCE
 	$(call stamp,$(VT_FLAVOURS) $(PNR_FLAGS),$(PNR) -version)
 
@@ -147,6 +148,9 @@ FINAL_STAGE_cdeq_top ?= 6_eco
 
 # The top's clock and routing stages also read its clock report
 $(BUILD_DIR)/cdeq_top/4_cts.inputs.sha $(BUILD_DIR)/cdeq_top/5_route.inputs.sha: flow/cdeq_top/clock_report.tcl
+
+# The top's clock tree stage also hangs the spare flops on its leaves
+$(BUILD_DIR)/cdeq_top/4_cts.inputs.sha: flow/common/spares.tcl
 
 # The top's floorplan also writes the bump sources
 $(BUILD_DIR)/cdeq_top/2_floorplan.inputs.sha: flow/cdeq_top/bumps.tcl

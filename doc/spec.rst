@@ -462,6 +462,98 @@ variation and clock uncertainty of 20 ps for setup and 8 ps for hold. That leave
 by ``BUFx4_ASAP7_75t_L`` and outputs carry 10 fF. LVT is the main flavour, and SLVT is at most 32% of the
 cells at each level.
 
+Spare cells
+-----------
+
+Both levels carry spare cells in their base layers, so that a fix found after the base layers are fixed
+can be made in metal alone. The spares go in after the first global placement, in clusters, and stay where
+they are put: every spare is placed legally and locked, gates and tie cells are don't-touch so that no
+repair resizes or removes them, and each cluster's tie cell holds every spare input low. Outputs are open.
+All spares are LVT, the main flavour, so they do not add to the SLVT share.
+
+A cluster holds the gate mix below once (normal) or twice (large), with two or four scan flops and one tie
+cell. The kit has no two-input mux, so a mux is built from AO22 and an inverter of the cluster. The kit's scan
+flops have no reset pin and the design's registers reset synchronously, so a register with reset is a spare
+flop with a spare AND2 ahead of its D.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 42
+
+   * - cell
+     - normal
+     - large
+     - builds
+   * - INVx1
+     - 3
+     - 6
+     - inverters, mux selects
+   * - BUFx2
+     - 2
+     - 4
+     - buffers, delay
+   * - NAND2x1, NOR2x1
+     - 2 each
+     - 4 each
+     - any function
+   * - AND2x2, OR2x2
+     - 1 each
+     - 2 each
+     - synchronous reset and enables
+   * - AOI21x1, OAI21x1, AOI22x1, OAI22x1
+     - 1 each
+     - 2 each
+     - compound gates
+   * - XOR2x1, XNOR2x1
+     - 1 each
+     - 2 each
+     - compares, parity
+   * - AO22x1
+     - 1
+     - 2
+     - two-input mux with an inverter
+   * - SDFHx1 (scan flop)
+     - 2
+     - 4
+     - registers
+   * - TIELOx1
+     - 1
+     - 1
+     - holds the spare inputs low
+
+The clusters stand on a regular grid over the core, with large ones at the logic most likely to change:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - level
+     - regular clusters
+     - large clusters
+   * - tile
+     - 9, on a 20 um grid
+     - coefficient control (the bank's write, swap, beat and data registers), output stage (rounding and
+       ``out_valid`` registers)
+   * - top
+     - 7, on a 60 um grid where rows are free of tiles and the SRAM (the spine and the pocket)
+     - register port (flops on ``reg_clk``), command engine, loader, BIST (flops on ``clk``)
+
+Each large cluster is centred on its unit's registers. The tile holds 271 spares (11 clusters, 26 flops)
+and the top 311 (11 clusters, 30 flops). The size figures below count them apart from logic.
+
+A spare flop has D on its tie, SE on ``scan_en`` and SI on the scan chain of its domain, which stitching
+orders by location like every other flop, and it is clocked from the ungated tree of its domain. In the tile
+the flops are sinks of the tree as it is built. At the top they are hung on the nearest ungated leaf of
+their clock once the tree stands: taken as sinks, the 30 flops scattered over the spine and the pocket
+doubled the spread of the ``clk`` tree (80.8 ps against 41.9 ps after the tree), and the output registers
+then missed setup by 28 ps after routing. An ECO that uses a spare flop connects only its D and its output,
+so neither a chain nor the clock tree changes. Its Q stays on the chain, so the register is shifted like
+any other and its scan test needs no change.
+
+A metal-only change rewires spares and routes the nets whose pins change. No base cell is added, removed,
+moved or resized, and fillers stay. Kahoolawe-CDEQ integration guide, Spare cells and metal-only changes,
+gives the procedure and its checks.
+
 Sizing
 ------
 

@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/common/scan.tcl
+source $::env(FLOW_DIR)/common/spares.tcl
 source $::env(FLOW_DIR)/common/report.tcl
 
 # Placement density a little above the floorplan's utilization, taps included
@@ -19,6 +20,20 @@ puts [format "place: %.1f%% of the core in cells, density %.2f" [expr {100.0 * $
 
 # Timing-driven global placement, with SI still tied low
 global_placement -timing_driven -density $density
+
+# Spare cells: nine clusters on a 20 um grid over the core, and a cluster of twice the size at the coefficient
+# control (write, swap, beat and data registers of the coefficient bank) and at the output stage (the
+# rounding and out_valid registers). Their flops join the chains below.
+set clusters {}
+set k 0
+foreach {x y} [spare_grid 20.0 20.0] {
+  lappend clusters g[incr k] $x $y 1 {clk clk}
+}
+lassign [spare_centre {^u_coef_regs[.](write_q|swap_q|beat_q|data_q)}] x y
+lappend clusters coef $x $y 2 {clk clk clk clk}
+lassign [spare_centre {^(u_round_[iq][.]|out_valid)}] x y
+lappend clusters out $x $y 2 {clk clk clk clk}
+spare_insert $clusters $report_dir/spares.txt
 
 # Four chains on clk, scan_in[3:0] to scan_out[3:0], each in a strip of the tile from west to east, ordered
 # by where the placement put the flops

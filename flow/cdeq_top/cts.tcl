@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/common/scan.tcl
+source $::env(FLOW_DIR)/common/spares.tcl
 source $::env(FLOW_DIR)/common/report.tcl
 source $::env(FLOW_DIR)/cdeq_top/clock_report.tcl
 
@@ -36,6 +37,12 @@ if {[llength $ram] != 1} { error "cts: expected one fakeram7_64x256, found [llen
 set ram [lindex $ram 0]
 set ram_clock [$ram findITerm clk]
 $ram_clock disconnect
+
+# Spare flops off the tree while it is built. Taken as sinks, the 32 spare flops scattered over the spine and
+# the pocket doubled the spread of the clk tree (80.8 ps against 41.9 ps at this stage), and the output
+# registers, late, took hold buffers and then missed setup by 28 ps after routing. They go on the nearest
+# ungated leaf of their clock once the tree stands.
+set spare_flops [spare_clock_detach]
 
 # Clock trees, clk and reg_clk
 # Each tile's clock pin counts with the insertion latency that its timing view gives, so the tile's flops
@@ -101,6 +108,8 @@ set ram_buffer [$block findInst [get_full_name [get_cells ram_clock_buffer*]]]
 [$block findRegion control] addInst $ram_buffer
 puts [format "cts: SRAM on its own leaf beside %s, %.1f um from its clock pin" [$leaf_buffer getName] \
   [expr {double($best_distance) / $dbu}]]
+
+spare_clock_attach $spare_flops
 
 # Port budgets now count from the tree's mean arrival at the registers
 set ::clock_tree_built 1

@@ -3,6 +3,7 @@
 
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/common/scan.tcl
+source $::env(FLOW_DIR)/common/spares.tcl
 source $::env(FLOW_DIR)/common/report.tcl
 
 set block [ord::get_db_block]
@@ -174,6 +175,25 @@ set density 0.6
 
 # First placement, which only orders the chains
 global_placement -density $density
+
+# Spare cells: clusters on a 60 um grid over the core where rows are free of tiles and the SRAM (the spine and
+# the pocket), with flops on clk, and a cluster of twice the size at the register port (flops on reg_clk), the
+# command engine, the loader and the BIST (flops on clk). Their flops join the chains below, by clock.
+set clusters {}
+set k 0
+foreach {x y} [spare_grid 60.0 60.0] {
+  lappend clusters g[incr k] $x $y 1 {clk clk}
+}
+foreach {name pattern clock} {
+  reg    {^u_reg_port[.]}  reg_clk
+  engine {^u_engine[.]}    clk
+  loader {^u_loader[.]}    clk
+  bist   {^u_bist[.]}      clk
+} {
+  lassign [spare_centre $pattern] x y
+  lappend clusters $name $x $y 2 [lrepeat 4 $clock]
+}
+spare_insert $clusters $report_dir/spares.txt
 
 # Top chains: four on clk, scan_in[35:32] to scan_out[35:32], and one on reg_clk, scan_in[36] to
 # scan_out[36]
