@@ -1,9 +1,18 @@
-# cdeq_top after the IR ECO, judged against the routed database that the ECO starts from
+# cdeq_top after its ECO on the routed database (supply straps, hold buffers), judged against that database
 include = ["signoff/cdeq_top.limits.toml", "signoff/cdeq_top.common.toml"]
+design = "designs/cdeq_top.json"
 
+[files]
+synth = "build/cdeq_top/1_synth.v"
+def = "build/cdeq_top/final.def"
+gds = "build/cdeq_top/final.gds"
+
+
+# The ECO adds hold buffers on the routed wires, so the netlist may grow by buffers alone (logic); no start
+# cell moves or goes.
 [frozen]
 start = "build/cdeq_top/5_route.def"
-keep = ["netlist", "logic", "ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
+keep = ["logic", "ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
 
 # The ECO's own target. Before it the spine read up to 6.5 mV at its west end and 5.5 mV over the channels,
 # below the tiles' feed points (up to 8.3 mV VDD and 9.0 mV VSS, 1.285%), which follow from the distance to

@@ -1,11 +1,5 @@
 # Sign-off settings of cdeq_top that its configurations share
 include = "signoff/cdeq_top.sources.toml"
-design = "designs/cdeq_top.json"
-
-[files]
-synth = "build/cdeq_top/1_synth.v"
-def = "build/cdeq_top/final.def"
-gds = "build/cdeq_top/final.gds"
 
 [[mode]]
 name = "func"

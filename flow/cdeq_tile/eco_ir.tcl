@@ -114,9 +114,30 @@ foreach layer {M2 M3 M4} {
 }
 puts "eco: west strap at x [expr {$west_center / 1000.0}] um with $stacks rail vias"
 
-# The worst VDD pin is then a clock leaf buffer that shares its rail with another one in the next row. We
-# move the other one two rows up, onto a rail of its own, and route its nets again.
-set spread {clkbuf_leaf_19__02585_}
+# On the release 1.0 layout the worst VDD pin was then a clock leaf buffer that shared its rail with another
+# one in the next row. Any such pair is found here: leaf buffers in adjacent rows that overlap in x and meet
+# on a VDD rail (the top edge of a row placed N). The upper one of each pair moves onto a rail of its own,
+# and its nets are routed again.
+set spread {}
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf_* [$inst getName]] && [string match BUFx12f* [[$inst getMaster] getName]]} {
+    lappend leaves $inst
+  }
+}
+foreach lower $leaves {
+  if {[$lower getOrient] ne "R0"} continue
+  set low_box [$lower getBBox]
+  foreach upper $leaves {
+    set up_box [$upper getBBox]
+    if {[$up_box yMin] != [$low_box yMax]} continue
+    if {[$up_box xMin] >= [$low_box xMax] || [$up_box xMax] <= [$low_box xMin]} continue
+    if {[$upper getName] ni $spread} {
+      lappend spread [$upper getName]
+    }
+  }
+}
+puts "eco: clock leaf buffers on a VDD rail shared with another: [expr {[llength $spread] ? [join $spread { }] : {none}}]"
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $spread} {

@@ -1,4 +1,5 @@
-# cdeq_top IR ECO on the routed database: M7 straps between the grid's own over the spine
+# cdeq_top ECO on the routed database: M7 straps between the grid's own over the spine, and hold on the
+# routed wires
 
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/common/report.tcl
@@ -89,6 +90,33 @@ puts "eco: $vias via arrays to the M6 and M8 straps"
 foreach name $touched {
   odb::dbWire_destroy [[$block findNet $name] getWire]
 }
+
+# Hold on the routed wires. Repair on the global routes left the first flop of a shift chain, which its
+# scan_in port reaches through one buffer, 8 ps short of hold at sign-off. Hold is repaired again here on the
+# routed database's parasitics; only the new buffers are placed, around cells that stay where they are.
+read_spef [file rootname $::env(STAGE_INPUT)].spef
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend locked $inst
+  }
+}
+set before [llength [$block getInsts]]
+repair_timing -hold -hold_margin $hold_margin
+puts "eco: [expr {[llength [$block getInsts]] - $before}] hold buffers on the routed wires"
+foreach inst $locked {
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 global_route -end_incremental
 
-eco_finish 6_eco
+set fillers {}
+foreach flavour $vt_flavours {
+  set tag [dict get {LVT L RVT R SLVT SL} $flavour]
+  lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+eco_finish 6_eco $fillers
