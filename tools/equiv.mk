@@ -1,5 +1,6 @@
 # Equivalence of a level's last netlist to its RTL by eqcheck, against a reference that gatesyn writes from
-# the RTL: make equiv, or make cdeq_tile-equiv
+# the RTL: make equiv, or make cdeq_tile-equiv. A build folder whose design has another top names it in
+# DESIGN_folder (DESIGN_cdeq_top-rev1 is cdeq_top).
 
 .PHONY: equiv
 equiv: $(LEVEL)-equiv
@@ -37,7 +38,7 @@ EQUIV_X_ALLOWED_dont_care := x
 	@rm -rf $(BUILD_DIR)/$*/equiv
 	@mkdir -p $(BUILD_DIR)/$*/equiv/in
 	@echo "$* equivalence: $< against $(RTL_$*)"
-	@$(SYNTH) ref --top $* $(addprefix --lib ,$(EQUIV_LIBS) $(MACRO_SLOW_LIBS_$*)) $(addprefix --blackbox ,$(EQUIV_BOXES_$*)) --remove-port scan_out \
+	@$(SYNTH) ref --top $(or $(DESIGN_$*),$*) $(addprefix --lib ,$(EQUIV_LIBS) $(MACRO_SLOW_LIBS_$*)) $(addprefix --blackbox ,$(EQUIV_BOXES_$*)) --remove-port scan_out \
 	  -o $(BUILD_DIR)/$*/equiv/in/ref.v --findings $(BUILD_DIR)/$*/equiv/in/ref.findings $(RTL_$*) \
 	  > $(BUILD_DIR)/$*/equiv/ref.log 2>&1 || { tail -n 20 $(BUILD_DIR)/$*/equiv/ref.log; exit 1; }
 	@! grep -E '^(z|undriven|full_case|parallel_case|latch|stop$(if $(EQUIV_X_ALLOWED_$(EQUIV_X_$*)),,|x)) ' $(BUILD_DIR)/$*/equiv/in/ref.findings
@@ -47,8 +48,8 @@ EQUIV_X_ALLOWED_dont_care := x
 	@{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
-	  echo "verilog_design1_top: '$*'"; \
-	  echo "verilog_design2_top: '$*'"; \
+	  echo "verilog_design1_top: '$(or $(DESIGN_$*),$*)'"; \
+	  echo "verilog_design2_top: '$(or $(DESIGN_$*),$*)'"; \
 	  echo "liberty_files: [$(EQUIV_LIB_LIST)]"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: $(EQUIV_X_$*)"; \
