@@ -145,8 +145,8 @@ Addresses are byte addresses of 32-bit registers. An address that is not listed,
    * - 0x0000
      - ID
      - R
-     - 0xCDE0_0810
-     - [31:20] 0xCDE, [19:16] revision 0, [15:8] lanes (8), [7:0] taps (16)
+     - 0xCDE1_0810
+     - [31:20] 0xCDE, [19:16] revision (1), [15:8] lanes (8), [7:0] taps (16)
    * - 0x0004
      - STATUS
      - R, W1C
@@ -172,6 +172,10 @@ Addresses are byte addresses of 32-bit registers. An address that is not listed,
      - RW
      - none
      - staging word bits [32k+31:32k]
+
+This is revision 1 of the register map, which release 1.1 ships. Revision 0, that of release 1.0 and of the
+base layers on which release 1.1 is built, reads ID as 0xCDE0_0810 and STATUS bit 5 as 0, and has no
+SWAP_DONE; every other register and bit is the same in both.
 
 Writes to ID and BIST_FAIL are ignored and acknowledged. BANK and the staging word have no reset. They keep
 their contents through ``reg_rst_n`` and are undefined after power-up until written.
@@ -207,6 +211,10 @@ STATUS
      - BIST_PASS
      - refreshed
      - that BIST found no fault
+   * - 5
+     - SWAP_DONE
+     - 0
+     - sticky; set when an accepted SWAP completes, cleared by writing 1 to this bit (revision 1)
    * - [13:8]
      - ACTIVE_BANK
      - refreshed
@@ -216,10 +224,21 @@ STATUS
      - refreshed
      - bank last loaded whole into every tile's shadow coefficients
 
-Other bits read 0. Writing STATUS changes only REFUSED, and is never refused. BIST_DONE, BIST_PASS,
+Other bits read 0. Writing STATUS changes only REFUSED and SWAP_DONE, and is never refused. A bit
+written 0 is left as it is. BIST_DONE, BIST_PASS,
 ACTIVE_BANK, SHADOW_BANK and BIST_FAIL are a copy of the ``clk`` domain's status word, taken when a
 command or the refresh completes. When BUSY reads 0 after a command, they show that command's outcome.
 ACTIVE_BANK and SHADOW_BANK are undefined after power-up until the first LOAD and SWAP.
+
+SWAP_DONE is set in the ``reg_clk`` cycle in which the completion of an accepted SWAP updates STATUS, that is
+on the edge that copies ACTIVE_BANK from that SWAP's reply, before BUSY clears, so software that reads
+BUSY as 0 after the SWAP reads SWAP_DONE as 1 in the same word. Nothing else sets it: not a refused
+SWAP (one written while BUSY, while IN_RESET reads 1, or during the refresh), not a WRITE, LOAD or BIST, and
+not the status refresh after ``reg_rst_n``. Writing 1 to bit 5 clears it; a completion and a clearing write
+in the same cycle leave it set. ``reg_rst_n`` clears it. ``rst_n`` leaves it as it is, as it leaves REFUSED:
+a SWAP that ``rst_n`` cuts before its acknowledge runs again in full after the reset (Resets) and sets
+SWAP_DONE when it completes. A SWAP whose request ``reg_rst_n`` cuts is lost, or completes as the answer to
+the refresh, and does not set it.
 
 Commands
 --------
@@ -301,7 +320,7 @@ of the refresh) until the result is in STATUS and the handshake has returned to 
    * - any read, STATUS and ID included, in any of the cases above
      - served normally; STATUS shows BUSY and the outcome of the last completed command
    * - STATUS write while BUSY
-     - clears REFUSED where bit 1 is set, and is never refused
+     - clears REFUSED where bit 1 is set and SWAP_DONE where bit 5 is set, and is never refused
 
 Outside the two ``rst_n`` windows the outcome is exact. Software waits for IN_RESET to read 0 before its
 first command after a reset of the ``clk`` domain.

@@ -334,6 +334,16 @@ into its code register and raises the request. A command still running in the ``
 its own acknowledge, and otherwise the engine acknowledges code 0 at once. Either way the next software
 command cannot take a stale acknowledge.
 
+Revision 1 of the register port (``rtl/rev1/cdeq_reg_port.sv``, release 1.1) answers a change request of
+chip integration to the register map: ID[19:16] reads 1, and STATUS bit 5, SWAP_DONE, is a sticky flop on
+``reg_clk``. It is set on the edge at which the port takes the reply to a request whose code register holds
+SWAP, which is the edge that copies the status word, and it is cleared by ``reg_rst_n`` and by a STATUS write
+with bit 5 set; a set and a clearing write on the same edge leave it set. Only an accepted SWAP writes
+code 3 into the code register, and the refresh writes code 0, so a refused SWAP and the refresh cannot set
+it. ``rst_n`` does not reach the flop, and a SWAP that ``rst_n`` cuts sets it when its rerun replies. The
+revision adds no crossing: both terms of the set are on ``reg_clk`` already. The interface's STATUS section
+gives the rules as software sees them.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 20 40

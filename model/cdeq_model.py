@@ -1,4 +1,4 @@
-"""Bit-exact reference model of the equalizer's datapath and coefficient path."""
+"""Bit-exact reference model of the equalizer's datapath and coefficient path, and of the register map's sticky status bits."""
 
 import os
 import random
@@ -250,3 +250,53 @@ class Equalizer:
         if self.active is None:
             raise ValueError("active coefficients are undefined")
         return block_output(self.active, window)
+
+
+# Register map revisions: ID and the sticky STATUS bits
+
+ID_BASE = 0xCDE0_0810
+REVISION_SHIFT = 16
+REFUSED_BIT = 1
+SWAP_DONE_BIT = 5
+COMMANDS = {1: "write", 2: "load", 3: "swap", 4: "bist"}
+
+
+def id_value(revision):
+    return ID_BASE | (revision << REVISION_SHIFT)
+
+
+class StickyStatus:
+    """REFUSED and, from revision 1, SWAP_DONE, at the level of register transfers and command completions.
+
+    A command is either refused when written or completes later; rst_n alone neither sets nor clears a bit,
+    and a command that it cuts completes after the reset. The refresh after reg_rst_n completes as code 0.
+    """
+
+    def __init__(self, revision):
+        self.revision = revision
+        self.refused = False
+        self.swap_done = False
+
+    def written(self, code, accepted):
+        if not accepted:
+            self.refused = True
+
+    def completed(self, code):
+        if self.revision >= 1 and COMMANDS.get(code) == "swap":
+            self.swap_done = True
+
+    def write_status(self, value):
+        if (value >> REFUSED_BIT) & 1:
+            self.refused = False
+        if (value >> SWAP_DONE_BIT) & 1:
+            self.swap_done = False
+
+    def reg_reset(self):
+        self.refused = False
+        self.swap_done = False
+
+    def clk_reset(self):
+        pass
+
+    def bits(self):
+        return (self.refused << REFUSED_BIT) | (self.swap_done << SWAP_DONE_BIT)

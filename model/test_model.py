@@ -144,6 +144,41 @@ def test_special_banks():
     assert banks["alt119"][14] == (119, 119) and banks["alt119"][15] == (-119, -119)
 
 
+def test_register_revisions():
+    assert model.id_value(0) == 0xCDE0_0810
+    assert model.id_value(1) == 0xCDE1_0810
+    swap, write, load, bist = 3, 1, 2, 4
+    done = 1 << model.SWAP_DONE_BIT
+    refused = 1 << model.REFUSED_BIT
+
+    # Revision 0 has no SWAP_DONE
+    status = model.StickyStatus(0)
+    status.completed(swap)
+    assert status.bits() == 0
+
+    # Set by a completed SWAP alone
+    status = model.StickyStatus(1)
+    for code in (write, load, bist, 0):
+        status.completed(code)
+    status.written(swap, accepted=False)
+    assert status.bits() == refused
+    status.write_status(refused)
+    status.completed(swap)
+    assert status.bits() == done
+
+    # Write-one-to-clear, kept by rst_n, cleared by reg_rst_n
+    status.write_status(0)
+    assert status.bits() == done
+    status.clk_reset()
+    assert status.bits() == done
+    status.write_status(done)
+    assert status.bits() == 0
+    status.completed(swap)
+    status.written(swap, accepted=False)
+    status.reg_reset()
+    assert status.bits() == 0
+
+
 def main():
     tests = [(name, test) for name, test in globals().items() if name.startswith("test_")]
     failed = 0
