@@ -193,7 +193,7 @@ $(BUILD_DIR)/%/final.gds: $(BUILD_DIR)/%/final.gds.inputs.sha
 	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(@D)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_$*) --reference-dir $(@D)
 	@GDS_ALLOW_EMPTY='$(GDS_BLACK_BOXES_$*)' \
-	  klayout -zz -rd design_name=$* -rd in_def=$(@D)/final.def -rd in_files="$(CELL_GDS) $(MACRO_GDS_$*)" \
+	  klayout -zz -rd design_name=$(or $(DESIGN_$*),$*) -rd in_def=$(@D)/final.def -rd in_files="$(CELL_GDS) $(MACRO_GDS_$*)" \
 	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(@D)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py \
 	  > $(@D)/logs/final_gds.log 2>&1 || { tail -n 20 $(@D)/logs/final_gds.log; rm -f $@; exit 1; }
@@ -259,3 +259,6 @@ include flow/handoff.mk
 
 # Checks across both levels on the sign-off runs' output
 include flow/checks.mk
+
+# Register port revision 1 as a metal-only ECO of the top
+include flow/rev1.mk

@@ -1,5 +1,6 @@
 # Hand-off views of both levels for chip integration: GDS, DEF, abstract LEF, Liberty for each corner,
-# netlist, parasitics and stand-alone constraints of each mode and corner, gathered in build/handoff/LEVEL
+# netlist, parasitics and stand-alone constraints of each mode and corner, gathered in build/handoff/LEVEL.
+# The top is handed off with register port revision 1, the metal-only ECO of its base.
 
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 MACRO_TYPICAL_LIBS_cdeq_top := $(RAM_LIB) $(TILE_VIEW_DIR)/cdeq_tile_typical.lib
@@ -7,12 +8,14 @@ HANDOFF_MODES := func shift
 MODE_SDCS_func = constraints/$(1)/func.sdc constraints/$(1)/func_mode.sdc
 MODE_SDCS_shift = constraints/$(1)/shift.sdc
 SDC_TOLERANCE_PS ?= 3
+HANDOFF_BUILD_cdeq_tile := cdeq_tile
+HANDOFF_BUILD_cdeq_top = $(REV1)
 
 # The south-east keep-out of the top's floorplan, in um, which the abstract leaves open
 KEEPOUT_UM := 300.72 0 360.72 60
 
 .PHONY: handoff handoff-level handoff-view-corner handoff-check
-handoff: cdeq_top-final views
+handoff: cdeq_top-final views rev1
 	@rm -rf $(HANDOFF_DIR)
 	@for level in $(LEVELS); do $(MAKE) --no-print-directory handoff-level HANDOFF_LEVEL=$$level || exit 1; done
 	@ls -R $(HANDOFF_DIR)
@@ -21,10 +24,10 @@ handoff: cdeq_top-final views
 handoff-level:
 	@mkdir -p $(HANDOFF_DIR)/$(HANDOFF_LEVEL)
 	@for kind in gds v def; do \
-	  cp $(BUILD_DIR)/$(HANDOFF_LEVEL)/final.$$kind $(HANDOFF_DIR)/$(HANDOFF_LEVEL)/$(HANDOFF_LEVEL).$$kind; \
+	  cp $(BUILD_DIR)/$(HANDOFF_BUILD_$(HANDOFF_LEVEL))/final.$$kind $(HANDOFF_DIR)/$(HANDOFF_LEVEL)/$(HANDOFF_LEVEL).$$kind; \
 	done
 	@echo "$(HANDOFF_LEVEL) parasitics"
-	@EXTRACT_DEF=$(BUILD_DIR)/$(HANDOFF_LEVEL)/final.def EXTRACT_MACRO_LEFS="$(MACRO_LEFS_$(HANDOFF_LEVEL))" \
+	@EXTRACT_DEF=$(BUILD_DIR)/$(HANDOFF_BUILD_$(HANDOFF_LEVEL))/final.def EXTRACT_MACRO_LEFS="$(MACRO_LEFS_$(HANDOFF_LEVEL))" \
 	  EXTRACT_SPEF=$(HANDOFF_DIR)/$(HANDOFF_LEVEL)/$(HANDOFF_LEVEL).spef \
 	  $(VIEWER) -no_splash -no_init -threads 4 -exit flow/handoff/extract.tcl \
 	  > $(HANDOFF_DIR)/$(HANDOFF_LEVEL)/extract.log 2>&1 || { tail -n 20 $(HANDOFF_DIR)/$(HANDOFF_LEVEL)/extract.log; exit 1; }
@@ -57,7 +60,8 @@ handoff_sdc_env = SDC_LEVEL=$(1) SDC_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v \
 # The top's timing model of one corner, in a session of its own, from its final layout
 handoff-view-corner:
 	@echo "cdeq_top views, $(CORNER) corner"
-	@$(call level_env,cdeq_top) STAGE_INPUT=$(BUILD_DIR)/cdeq_top/$(FINAL_STAGE_cdeq_top).odb \
+	@$(call level_env,cdeq_top) \
+	  STAGE_INPUT=$(BUILD_DIR)/$(HANDOFF_BUILD_cdeq_top)/$(FINAL_STAGE_$(HANDOFF_BUILD_cdeq_top)).odb \
 	  VIEW_DIR=$(HANDOFF_DIR)/cdeq_top VIEW_CORNER=$(CORNER) PNR_HOOKS=$(PNR_HOOKS) \
 	  MACRO_TYPICAL_LIBS="$(MACRO_TYPICAL_LIBS_cdeq_top)" \
 	  $(PNR) $(PNR_FLAGS) -log $(HANDOFF_DIR)/cdeq_top/views_$(CORNER).log flow/common/views.tcl > /dev/null \

@@ -8,12 +8,28 @@ foreach lef [concat $cell_lefs [macro_views lefs]] {
 }
 read_def $::env(PICTURE_DEF)
 
-# The whole die at about 1,200 pixels across. The window has no size offscreen, so the area is given.
+# The whole die, or PICTURE_AREA (x1 y1 x2 y2 in um), at about 1,200 pixels across. The window has no size
+# offscreen, so the area is given.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $dbu}}]
-set resolution [expr {double([$die dx]) / $dbu / 1200}]
+if {[info exists ::env(PICTURE_AREA)]} {
+  set area $::env(PICTURE_AREA)
+}
+set resolution [expr {([lindex $area 2] - [lindex $area 0]) / 1200.0}]
+
+# Cells and nets to pick out (PICTURE_CELLS, PICTURE_NETS: name patterns)
+if {[info exists ::env(PICTURE_CELLS)]} {
+  foreach pattern $::env(PICTURE_CELLS) {
+    select -type Inst -name $pattern -highlight 1
+  }
+}
+if {[info exists ::env(PICTURE_NETS)]} {
+  foreach pattern $::env(PICTURE_NETS) {
+    select -type Net -name $pattern -highlight 0
+  }
+}
 # Cells and signal wires; the grid's straps would hide them
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
