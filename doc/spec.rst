@@ -561,7 +561,7 @@ so neither a chain nor the clock tree changes. Its Q stays on the chain, so the 
 any other and its scan test needs no change.
 
 A metal-only change rewires spares and routes the nets whose pins change. No base cell is added, removed,
-moved or resized, and fillers stay. Kahoolawe-CDEQ integration guide, Spare cells and metal-only changes,
+moved or resized, and fillers stay. Kahoolawe-CDEQ integration notes, Spare cells and metal-only changes,
 gives the procedure and its checks.
 
 Sizing
@@ -584,3 +584,9 @@ RTL freeze
 
 The RTL was frozen at commit 93add60, after the bench, equivalence, coverage and mutant runs had passed on
 it at both levels. A later change to the RTL needs a reason from a report, a review or a failing test.
+
+Release 1.1 changes the register port alone, for chip integration's change request to the register map
+(ID revision 1 and STATUS.SWAP_DONE, Clocks, resets and crossings). The revision is
+``rtl/rev1/cdeq_reg_port.sv``, frozen at commit 7517f97 after the bench (16 runs), coverage and mutant runs
+had passed on it. The base layers of both levels keep the release 1.0 RTL in ``rtl/``, and the revision
+reaches the top's layout as a metal-only ECO on spare cells (Spare cells).

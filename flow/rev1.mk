@@ -17,7 +17,7 @@ DESIGN_$(REV1) := cdeq_top
 REV1_BASE := $(BUILD_DIR)/cdeq_top/$(FINAL_STAGE_cdeq_top)
 
 .PHONY: rev1 rev1-synth rev1-patch
-rev1: $(addprefix $(REV1_DIR)/final.,def v spef gds)
+rev1: $(addprefix $(REV1_DIR)/final.,def v spef gds) $(REV1_DIR)/reports/7_rev1.wires.txt
 rev1-synth: $(REV1_DIR)/1_synth.v
 rev1-patch: $(REV1_DIR)/patch.tcl
 
@@ -49,6 +49,13 @@ $(REV1_DIR)/7_rev1.odb $(REV1_DIR)/7_rev1.def $(REV1_DIR)/7_rev1.v $(REV1_DIR)/7
 	  STAGE_OUTPUT=$(REV1_DIR)/7_rev1.odb REV1_PATCH=$(REV1_DIR)/patch.tcl PNR_HOOKS=$(PNR_HOOKS) \
 	  $(PNR) $(PNR_FLAGS) -log $(@D)/logs/7_rev1.log flow/cdeq_top/eco_rev1.tcl > /dev/null \
 	  || { tail -n 30 $(@D)/logs/7_rev1.log; exit 1; }
+
+# The wires of the change: each routed net before and after, the other nets whose wires the router moved,
+# and a stop if any other net's pins or the grid differ
+$(REV1_DIR)/reports/7_rev1.wires.txt: $(BUILD_DIR)/cdeq_top/final.def $(REV1_DIR)/final.def flow/cdeq_top/rev1_wires.py
+	@echo "$(REV1) wires: $(BUILD_DIR)/cdeq_top/final.def, $(REV1_DIR)/final.def -> $@"
+	@python3 flow/cdeq_top/rev1_wires.py $(BUILD_DIR)/cdeq_top/final.def $(REV1_DIR)/final.def \
+	  $(REV1_DIR)/reports/7_rev1.patch.txt $@
 
 # Scan shift of the revision's netlist, on the base's chains, which the ECO leaves as they are
 .PHONY: scan-shift-$(REV1)
