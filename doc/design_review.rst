@@ -1,11 +1,12 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements alone, by reviewers who had no part in it and who
-worked concrete cases through it. Each row gives the failing case, its severity, the fix now in the
+The plan went through two reviews against the requirements alone, each of which worked concrete cases
+through it. Each row gives the failing case, its severity, the fix now in the
 specification or the reason for none, and the test or run that covers it. Rows R1 to R9 and N1 come from the
 first review, S1 to S4 from the second, C1 to C5 from a read of the signed-off runs, constraints and pictures,
-and E1 to E3 from the IR ECO. Every bench run named below passes on the RTL, the sign-off checks
+E1 to E3 from the IR ECO, and V1 to V10 from release 1.1: cases worked through the change request for register
+port revision 1 and through the spare cells, and faults that the runs on the spared base showed. Every bench run named below passes on the RTL, the sign-off checks
 named pass at both levels, and the project's scripts named pass on the last sign-off runs.
 
 .. list-table::
@@ -166,3 +167,74 @@ named pass at both levels, and the project's scripts named pass on the last sign
      - low
      - The ECO adds an M7 strap midway between each pair there, with vias to M6 and M8.
      - ``signoff/cdeq_top-eco.toml`` (``runs/cdeq_top-eco-ir.rst``)
+   * - V1
+     - SWAP_DONE against ``rst_n``: ``rst_n`` cuts an accepted SWAP before its acknowledge. If ``rst_n``
+       cleared the bit or the acknowledge of the reset set it, software would read the SWAP as done while
+       the swap had not happened, or lose the completion of the rerun.
+     - high
+     - The flop is on ``reg_clk`` with ``reg_rst_n`` only and is set by the reply to a request whose code
+       register holds SWAP. The code and request survive ``rst_n``, so the SWAP reruns and its reply sets
+       the bit.
+     - bench run ``test=swap_done`` (bit kept during and after ``rst_n``; three SWAPs cut by ``rst_n``, one of
+       them rerun; a write of 1 while the cut SWAP waits, then set by the rerun)
+   * - V2
+     - SWAP_DONE against a refused SWAP: a SWAP written while a BIST runs, while IN_RESET reads 1 or during the
+       refresh. If the written code reached the code register, the BIST's reply would set the bit.
+     - high
+     - Only an accepted command writes the code register; a refused one sets REFUSED alone.
+     - bench run ``test=swap_done`` (a SWAP refused during a BIST, while IN_RESET, during the refresh, and one
+       right behind a LOAD, with the bit checked against REFUSED)
+   * - V3
+     - The refresh after ``reg_rst_n`` answers a SWAP whose request ``reg_rst_n`` cut, with the SWAP's
+       acknowledge: the bit could be set by the refresh.
+     - medium
+     - The refresh writes code 0 into the code register before it raises the request, so its reply never
+       carries code 3; ``reg_rst_n`` also clears the bit.
+     - bench run ``test=swap_done`` (three falls of ``reg_rst_n`` around a SWAP's acknowledge)
+   * - V4
+     - A write of 1 to bit 5 in the same ``reg_clk`` cycle as the completion of a SWAP.
+     - low
+     - The set wins, as for REFUSED (interface, STATUS), so a completion is never lost. The RTL's priority was
+       read; no bench run forces the two into one cycle.
+     - RTL read only
+   * - V5
+     - A spare flop on a chain: an ECO that uses it must change neither the chain nor the tree, and the scan
+       test must still shift through it.
+     - medium
+     - The flop is stitched by location like any other and keeps SI, SE, clock and its output on the chain;
+       the ECO connects only D and adds loads on the output net. ``spare_reg_f3_reg_clk`` holds SWAP_DONE
+       and stays at position 245 of chain 36.
+     - ``make scan-shift-cdeq_top-rev1`` (38 of 38); sign-off frozen on ``cdeq_top-rev1`` (clock_tree, pins)
+   * - V6
+     - A spare short for the patch: a cell of the mix that no cluster near the register port has free.
+     - medium
+     - The ECO takes the nearest free spare of each cell within 60 um and stops otherwise, which is a finding
+       about the base's mix or pitch; no cell is added. Revision 1 found every cell within 8.2 um; the stop
+       was seen with a reach of 5 um (no INVx1, nearest 8.1 um).
+     - ``make rev1``, ``build/cdeq_top-rev1/reports/7_rev1.patch.txt``
+   * - V7
+     - The kit has no two-input mux and no scan flop with a reset, both named in the change's likely mix.
+     - low
+     - A mux is AO22 and an inverter of the cluster; a register with synchronous reset is a spare flop with
+       a spare AND2 ahead of D (specification, Spare cells).
+     - the spare mix in ``build/LEVEL/reports/spares.txt``
+   * - V8
+     - The top's spare flops taken as sinks of the ``clk`` tree doubled its spread (80.8 against 41.9 ps), and
+       the output port then missed setup by 28.4 ps after routing.
+     - high
+     - The top's CTS stage takes the spare flops off their clock nets while the tree is built and hangs each on
+       the nearest ungated leaf of its own clock.
+     - sign-off clocks and slack on ``cdeq_top-eco`` (``runs/spares-base.rst``)
+   * - V9
+     - The ungated-leaf test was cached by net alone, so a ``reg_clk`` spare flop landed on a ``clk`` leaf while
+       it sat on the ``reg_clk`` chain; the ECO that used it read a 4.9 ns miss.
+     - high
+     - The cache is keyed by net and clock; every spare flop sits on a leaf of its own clock.
+     - 7_rev1 timing in the flow and sign-off slack on ``cdeq_top-rev1``
+   * - V10
+     - On the spared top, ``scan_in[33]`` to its chain's first flop held by 3.4 ps in the flow and missed by
+       7.9 ps at sign-off, where the routed parasitics differ from the global routes'.
+     - medium
+     - The top's ECO stage repairs hold once more on the routed database with every existing cell locked (127
+       buffers, 36 resized, none moved); its frozen check keeps logic.
+     - sign-off slack on ``cdeq_top-eco`` (``runs/spares-base.rst``)

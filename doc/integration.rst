@@ -409,6 +409,13 @@ which software can use as time-outs. Check STATUS.REFUSED after each command. A 
 nothing, and writing 1 to STATUS bit 1 clears the flag. A STAGE or BANK write while BUSY reads 1 is refused
 too. Writing all 64 banks once takes about 64 x 16 register transfers.
 
+Release 1.1 has revision 1 of the register map (ID 0xCDE1_0810), whose STATUS bit 5, SWAP_DONE, tells
+software that a SWAP has taken effect without keeping the ACTIVE_BANK it expects. Write 1 to bit 5 before
+the SWAP, and read SWAP_DONE = 1 in the first word with BUSY = 0 after it. A refused SWAP leaves the bit at
+0. A SWAP cut by ``rst_n`` before its acknowledge runs again once the reset ends and then sets the bit, so
+software can wait for it across such a reset. ``reg_rst_n`` clears it. Software that must run on both
+releases reads ID[19:16] first: revision 0 reads bit 5 as 0 always.
+
 A BIST runs as follows:
 
 #. Wait for STATUS to read BUSY = 0 and IN_RESET = 0, write 4 (BIST) to COMMAND and check that REFUSED
@@ -446,7 +453,7 @@ Scan and test
 -------------
 
 The block has 37 scan chains, each in one clock domain. The flop counts below come from the scan shift
-bench on the routed netlists (Project simulations, Scan shift). A bit leaves ``scan_out`` as many shifts
+bench on the handed-off netlists (``make scan-shift-cdeq_top-rev1``), spare flops included. A bit leaves ``scan_out`` as many shifts
 after it entered as the chain has flops, inverted when that number is odd, because the kit's scan flop
 shifts through its inverted output.
 
@@ -459,25 +466,30 @@ shifts through its inverted output.
      - clock
      - flops each
      - at ``scan_out``
-   * - 0 to 31
+   * - 4k and 4k+2, k = 0 to 7
      - tiles, lane k on chains 4k to 4k+3
      - clk
-     - 645
+     - 651
      - inverted
-   * - 32
-     - top
+   * - 4k+1 and 4k+3, k = 0 to 7
+     - tiles
      - clk
-     - 625
-     - inverted
-   * - 33 to 35
-     - top
-     - clk
-     - 626
+     - 652
      - not inverted
+   * - 32 to 34
+     - top
+     - clk
+     - 632
+     - not inverted
+   * - 35
+     - top
+     - clk
+     - 633
+     - inverted
    * - 36
      - top, register port
      - reg_clk
-     - 334
+     - 338
      - not inverted
 
 Shift runs at 100 MHz on both clocks with ``scan_en`` and ``test_mode`` at 1, and every port has 4 ns of the
@@ -486,8 +498,8 @@ on ``clk``, two on ``reg_clk``), which are on no chain, so the reset ports reach
 directly during test. In operation both ``scan_en`` and ``test_mode`` must be 0.
 
 ``scan_en`` drives the SE pin of every scan flop and every clock gate through a buffer tree, and at 1 it
-forces every clock gate open. The top's clock-tree stage reports that tree with 2,865 pins and 396 buffers
-and inverters on 15 levels, with a largest fanout of 31. The flow times ``scan_en`` and ``test_mode``
+forces every clock gate open. The top's clock-tree stage reports that tree with 2,895 pins and 435 buffers
+and inverters on 14 levels, with a largest fanout of 30. The flow times ``scan_en`` and ``test_mode``
 against one 666.7 ps cycle from their pins, but sign-off holds both constant in each mode and does not
 check how fast a change settles.
 
@@ -504,11 +516,84 @@ The kit gives a typical timing view only (0.7 V, 25 C), which sign-off uses at b
 own arcs derated by 10% either way. Its power is taken as 3 mW at the virus. The figures that rest on it are
 therefore estimates, namely the slack of the paths to and from the SRAM, the top's power and the top's drop.
 
+Spare cells and metal-only changes
+----------------------------------
+
+Both levels carry spare cells in their base layers (Kahoolawe-CDEQ specification, Spare cells), so that a
+later change can be made in metal and vias alone. A normal cluster holds 3 INVx1, 2 BUFx2, 2 NAND2x1, 2
+NOR2x1, one each of AND2x2, OR2x2, AOI21x1, OAI21x1, AOI22x1, OAI22x1, XOR2x1, XNOR2x1 and AO22x1, 2 scan
+flops (SDFHx1) and a TIELOx1; a large cluster holds twice the gates and four flops. All are LVT. Every gate
+input sits on its cluster's tie net, ``spare_NAME_low``, and every output is open. A spare flop has D on the
+tie, SE on ``scan_en``, SI and its output on the chain of its domain, and its clock on an ungated leaf of
+that domain's tree, so the scan shift above passes through it. Instances are named ``spare_CLUSTER_...``;
+``build/LEVEL/reports/spares.txt`` lists every cluster with its box.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 40 30
+
+   * - level
+     - cluster
+     - where (anchor, um, in the level's own coordinates)
+     - flops
+   * - top
+     - g1 to g6
+     - x = 31.08 to 331.08 on a 60 um pitch, y = 91.08 (the spine)
+     - 2 each, ``clk``
+   * - top
+     - g7
+     - (331.08, 151.08), beside the SRAM
+     - 2, ``clk``
+   * - top
+     - reg
+     - (311.42, 141.56), at the register port
+     - 4, ``reg_clk``
+   * - top
+     - engine, bist
+     - (317.09, 136.02) and (331.56, 135.94)
+     - 4 each, ``clk``
+   * - top
+     - loader
+     - (180.01, 127.29)
+     - 4, ``clk``
+   * - tile
+     - g1 to g9
+     - x and y = 11.08, 31.08, 51.08 (20 um grid)
+     - 2 each, ``clk``
+   * - tile
+     - coef, out
+     - (27.97, 6.92) at the coefficient control, (57.57, 20.76) at the output stage
+     - 4 each, ``clk``
+
+The top holds 311 spares and each tile 271. Revision 1 of the register port used 12 gates and one flop at
+the top, all from the reg and engine clusters: ``spare_reg_f3_reg_clk`` holds SWAP_DONE, and
+``build/cdeq_top-rev1/reports/7_rev1.patch.txt`` names the gates. The tiles' spares are all free.
+
+A metal-only change is made and checked as revision 1 was:
+
+#. The changed RTL goes into a folder of its own (``rtl/rev1/``) with a design description that names it
+   (``designs/cdeq_top_rev1.json``); the base keeps its RTL, and the bench is run on the change.
+#. The change is synthesized alone, and a patch maps the changed registers' fan-in onto cells of the spare
+   mix, taking its inputs from nets of the base found by simulation of both netlists
+   (``flow/cdeq_top/rev1_patch.py``, which checks the gates against the new equations).
+#. A stage on the base's final database (``flow/cdeq_top/eco_rev1.tcl``) takes the nearest free spares
+   within 60 um of the changed logic and the nearest spare flop of the right clock, moves their pins from
+   the tie nets to the patch's nets, and routes the nets whose pins changed. No base cell is added,
+   removed, moved or resized, and fillers stay. With no spare of a kind in reach the stage stops, and the
+   base's spare mix or pitch has to change.
+#. Checks: sign-off with ``[frozen]`` on the base's database keeping base layers, ports, pins, pin order,
+   outline and clock tree (``signoff/cdeq_top-rev1.toml``), equivalence of the new netlist to the new RTL
+   (``make cdeq_top-rev1-equiv``), the bench on the final netlist (sign-off gatesim), the scan shift
+   through every chain (``make scan-shift-cdeq_top-rev1``), and a wire report that stops if any other
+   net's pins or the grid changed (``build/cdeq_top-rev1/reports/7_rev1.wires.txt``).
+
+``make rev1`` builds revision 1 from the base; the record of its run is ``runs/cdeq_top-rev1-eco.rst``.
+
 Hand-off
 --------
 
-``make handoff`` builds both levels to GDS and writes the views of each into ``build/handoff/cdeq_top`` and
-``build/handoff/cdeq_tile``. The chip places ``cdeq_top``, whose GDS already holds the tile's layout in all
+``make handoff`` builds both levels to GDS, the top with register port revision 1 (``make rev1``), and
+writes the views of each into ``build/handoff/cdeq_top`` and ``build/handoff/cdeq_tile``. The chip places ``cdeq_top``, whose GDS already holds the tile's layout in all
 eight tiles. The tile's own files serve to time or check a tile alone.
 
 .. list-table::
