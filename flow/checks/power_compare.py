@@ -42,7 +42,7 @@ def simulate(options, level, test, out_dir):
     command = shlex.split(options.sim) + ["-f", os.path.join(out_dir, "files.f"), "--top", "cdeq_tb",
                                           "--top", "activity_window", f"+test={test}",
                                           f"+period_ns={options.period_ns}", f"+activity_vcd={vcd}",
-                                          f"+activity_scope={level}"]
+                                          f"+activity_scope={level}", *options.plusargs]
     start = time.monotonic()
     try:
         with open(log_path, "w") as log:
@@ -226,6 +226,7 @@ def main():
     parser.add_argument("--models", nargs="+", required=True, help="cell and SRAM models")
     parser.add_argument("--bench", required=True)
     parser.add_argument("--sim", required=True, help="simulator command; file list, tops and plusargs follow")
+    parser.add_argument("--plusargs", nargs="*", default=[], help="more plusargs of every bench run")
     parser.add_argument("--out", required=True)
     parser.add_argument("--levels", nargs="+", default=["tile", "top"], choices=["tile", "top"])
     parser.add_argument("--period-ns", default="0.6667")
