@@ -579,6 +579,12 @@ placed cells. No logic is added to reach the earlier figure. After clock trees, 
 the tile has 17,874 cells and the top 16,288, so the routed block holds 159,280 after the IR ECOs, which
 move one cell and add none. The counts and their runs are in runs/.
 
+Release 1.1 adds spare cells to both levels' base layers, counted apart from logic. The spared tile routes
+to 18,547 cells, of which 271 are spares, and the spared top to 16,921 after its ECO, of which 311 are
+spares and 127 hold buffers of the ECO. The logic alone is then 18,276 cells a tile and 16,610 at the top,
+162,818 in the block, and with spares 165,297 (``runs/spares-base.rst``). Revision 1 of the register port
+uses 13 of the top's spares and adds no cell.
+
 RTL freeze
 ----------
 

@@ -18,3 +18,7 @@ cdeq_tile-eco-round1,cdeq_tile,eco,e9d2ec1,0.0000,0.0000,0.0104,0,0,17874,2724.6
 cdeq_tile-eco-round2,cdeq_tile,eco,c3d7f52,0.0000,0.0000,0.0095,0,0,17874,2724.6,VDD M5 strap with rail vias along the west core edge and clkbuf_leaf_19__02585_ moved six rows; 44 nets rerouted; SIGNOFF PASS (28 checks) and release PASS (29); IR 0.290% VDD and 0.306% VSS; setup +28.3 ps; skew 15.4 ps
 cdeq_top-eco-start,cdeq_top,route,c3d7f52,0.0000,0.0000,0.0113,0,0,16297,35220.1,the ECO start rebuilt with the tile's ECO views; flow setup +74.2 ps; sign-off power and ir only: IR 1.190% VDD and 1.285% VSS; power 189.3 mW
 cdeq_top-eco,cdeq_top,eco,06f9b53,0.0000,0.0000,0.0107,0,0,16288,2597.7,71 M7 straps over the spine with 1597 via arrays; 656 nets rerouted; SIGNOFF PASS (30 checks); IR 1.180% VDD and 1.280% VSS; spine worst 7.34 to 6.83 mV; setup +71.9 ps
+cdeq_tile-spares,cdeq_tile,eco,cdc8c67,0.0000,0.0000,0.0106,0,0,18547,2780.1,base with 271 spares (26 flops) in 11 clusters; clock leaf buffer moved by rule; whole sign-off SIGNOFF PASS (28 checks) with --record; IR 0.236% VDD and 0.265% VSS; power 19.76 mW; setup +24.3 ps; spread 8.4 ps
+cdeq_top-spares-start,cdeq_top,route,cdc8c67,0.0000,0.0000,0.0083,0,0,16803,,the spared top's ECO start (5_route; flow summary figures); sign-off power and ir only (signoff/cdeq_top-route.toml): IR 1.202% VDD and 1.306% VSS; power 193.3 mW
+cdeq_top-spares,cdeq_top,eco,cdc8c67,0.0000,0.0000,0.0105,0,0,16921,2890.4,base with 311 spares (30 flops) in 11 clusters; M7 straps and hold repair on the routed wires (127 buffers; 36 resized); whole sign-off SIGNOFF PASS (30 checks) with --record; IR 1.193% VDD and 1.300% VSS; power 193.2 mW; setup +73.2 ps
+cdeq_top-rev1,cdeq_top,eco,43c089d,0.0000,0.0000,0.0105,0,0,16921,2890.4,register port revision 1 on 12 spare gates and 1 spare flop; 27 nets routed (+202.9 um) and 235 moved by the router; frozen base_layers kept; whole sign-off SIGNOFF PASS (30 checks) with --record; IR 1.300% VSS; setup +73.2 ps
