@@ -28,9 +28,37 @@ foreach corner $corners {
 }
 set ::clock_tree_built 1
 
+# The flops' own SE pins and the tiles' scan_en pins, which stand in for the scan_en port (below)
+proc scan_enable_pins {} {
+  concat [get_pins -quiet -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == SE"] \
+    [get_pins -quiet */scan_en]
+}
+
 if {$step eq "write"} {
+  # OpenSTA passes no clock edge through a clock gate whose SE is held at 1 (see the check below), so with
+  # shift mode's case on the scan_en port the port budgets would resolve against the mean arrival of the
+  # ungated registers alone, and pick another reference register than sign-off's, up to 4.7 ps apart at the
+  # top. While the mode's files are read, a case of 1 on the scan_en port goes to the SE pins instead; the
+  # written file holds it on the port again.
+  set scan_en_moved 0
+  rename set_case_analysis sdc_port_case_analysis
+  proc set_case_analysis {value objects} {
+    set port [get_ports -quiet scan_en]
+    if {$value eq "1" && $port ne "" && [llength $objects] == 1 && [lindex $objects 0] eq [lindex $port 0]} {
+      set ::scan_en_moved 1
+      return [sdc_port_case_analysis 1 [scan_enable_pins]]
+    }
+    sdc_port_case_analysis $value $objects
+  }
   foreach sdc $::env(SDC_FILES) {
     read_sdc $sdc
+  }
+  rename set_case_analysis {}
+  rename sdc_port_case_analysis set_case_analysis
+  if {$scan_en_moved} {
+    unset_case_analysis [scan_enable_pins]
+    set_case_analysis 1 [get_ports scan_en]
+    puts "note: scan_en held at the SE pins while the budgets were resolved, on the port in the file"
   }
   write_sdc -no_timestamp -digits 3 $::env(SDC_OUT)
   puts "wrote $::env(SDC_OUT)"
@@ -51,8 +79,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 }
 set total [llength [all_registers -edge_triggered -clock_pins]]
 if {$clocked < $total && [get_ports -quiet scan_en] ne ""} {
-  set scan_enables [concat [get_pins -quiet -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] \
-    -filter "name == SE"] [get_pins -quiet */scan_en]]
+  set scan_enables [scan_enable_pins]
   puts "note: $clocked of $total register clock pins have an arrival; scan_en held at the\
     [llength $scan_enables] flops' SE pins instead"
   unset_case_analysis [get_ports scan_en]
