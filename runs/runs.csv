@@ -22,3 +22,5 @@ cdeq_tile-spares,cdeq_tile,eco,cdc8c67,0.0000,0.0000,0.0106,0,0,18547,2780.1,bas
 cdeq_top-spares-start,cdeq_top,route,cdc8c67,0.0000,0.0000,0.0083,0,0,16803,,the spared top's ECO start (5_route; flow summary figures); sign-off power and ir only (signoff/cdeq_top-route.toml): IR 1.202% VDD and 1.306% VSS; power 193.3 mW
 cdeq_top-spares,cdeq_top,eco,cdc8c67,0.0000,0.0000,0.0105,0,0,16921,2890.4,base with 311 spares (30 flops) in 11 clusters; M7 straps and hold repair on the routed wires (127 buffers; 36 resized); whole sign-off SIGNOFF PASS (30 checks) with --record; IR 1.193% VDD and 1.300% VSS; power 193.2 mW; setup +73.2 ps
 cdeq_top-rev1,cdeq_top,eco,43c089d,0.0000,0.0000,0.0105,0,0,16921,2890.4,register port revision 1 on 12 spare gates and 1 spare flop; 27 nets routed (+202.9 um) and 235 moved by the router; frozen base_layers kept; whole sign-off SIGNOFF PASS (30 checks) with --record; IR 1.300% VSS; setup +73.2 ps
+cdeq_tile-release-1.1,cdeq_tile,eco,b96ce5c,0.0000,0.0000,0.0106,0,0,18547,2780.1,clean clone with an empty build folder; make signoff SIGNOFF_FLAGS=--release (65 min 44 s for all three runs and the project checks); SIGNOFF PASS (29 checks with lock and record); figures as cdeq_tile-spares
+cdeq_top-rev1-release-1.1,cdeq_top,eco,b96ce5c,0.0000,0.0000,0.0105,0,0,16921,2890.4,same clean-clone run; cdeq_top-eco and cdeq_top-rev1 SIGNOFF PASS (31 checks each with lock and record); frozen base_layers kept; every project check passed; figures as cdeq_top-spares and cdeq_top-rev1
