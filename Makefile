@@ -260,5 +260,5 @@ include flow/handoff.mk
 # Checks across both levels on the sign-off runs' output
 include flow/checks.mk
 
-# Register port revision 1 as a metal-only ECO of the top
-include flow/rev1.mk
+# Bench of the register port alone
+include flow/reg_port.mk

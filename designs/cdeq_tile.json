@@ -10,6 +10,7 @@
     "rtl/cdeq_tile.sv"
   ],
   "inc": [],
+  "defines": {"CDEQ_REVISION": "1"},
   "clocks": [
     {"port": "clk", "period_ns": 0.6667, "target_ns": 0.6667}
   ],
@@ -45,7 +46,8 @@
       "+test=clk_reset",
       "+test=reg_reset",
       "+test=both_resets",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=swap_done"
     ]
   },
   "spec": "doc/spec.rst",

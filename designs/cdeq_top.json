@@ -20,6 +20,7 @@
     "rtl/cdeq_top.sv"
   ],
   "inc": [],
+  "defines": {"CDEQ_REVISION": "1"},
   "clocks": [
     {"port": "clk", "period_ns": 0.6667, "target_ns": 0.6667},
     {"port": "reg_clk", "period_ns": 10.0, "target_ns": 10.0}
@@ -43,7 +44,8 @@
       "+test=clk_reset",
       "+test=reg_reset",
       "+test=both_resets",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=swap_done"
     ]
   },
   "spec": "doc/spec.rst",

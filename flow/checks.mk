@@ -54,8 +54,7 @@ ir-map-%:
 	  $(IR_MAP_DIR)/$(map_level)_$(map_rail)_$(IR_MAP_NAME_$(map_level)).png
 
 # Power under traffic and under the +119/-119 bank against the virus, from the bench on the routed tile
-# (in the top's RTL) and on the routed top with its tiles. The top's sign-off run is that of register port
-# revision 1, so the RTL and the bench are the revision's.
+# (in the top's RTL) and on the routed top with its tiles. The register map is revision 1.
 POWER_LEVELS ?= tile top
 
 power-compare: $(SIM_CELLS)
@@ -64,5 +63,5 @@ power-compare: $(SIM_CELLS)
 	  --tile-spef $(CHECK_SIGNOFF_DIR)/cdeq_tile/parasitics/TT.spef --tile-sdc $(SDC_cdeq_tile) \
 	  --top-netlist $(CHECK_SIGNOFF_DIR)/cdeq_top/layout/final.v \
 	  --top-spef $(CHECK_SIGNOFF_DIR)/cdeq_top/parasitics/TT.spef --top-sdc $(SDC_cdeq_top) --ram-lib $(RAM_LIB) \
-	  --rtl $(RTL_cdeq_top-rev1) --plusargs +revision=1 --models $(SIM_CELLS) tb/fakeram7_64x256.v --bench tb/cdeq_tb.sv \
+	  --rtl $(RTL_cdeq_top) --plusargs +revision=1 --models $(SIM_CELLS) tb/fakeram7_64x256.v --bench tb/cdeq_tb.sv \
 	  --sim "$(SIM_GATE)" --out $(CHECK_OUT_DIR)/power-compare

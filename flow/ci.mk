@@ -7,9 +7,8 @@ CI_STEPS ?= tools-check model-check cases-check \
   cdeq_tile-final route-check-cdeq_tile floorplan-check-cdeq_tile slvt-check-cdeq_tile early-cdeq_tile \
   cdeq_tile-equiv scan-shift-cdeq_tile \
   cdeq_top-final route-check-cdeq_top sources-check floorplan-check-cdeq_top slvt-check-cdeq_top early-cdeq_top \
-  cdeq_top-equiv scan-shift-cdeq_top reset-x-check \
-  rev1 scan-shift-cdeq_top-rev1 cdeq_top-rev1-equiv \
-  signoff-function-cdeq_tile signoff-function-cdeq_top signoff-function-cdeq_top-rev1
+  cdeq_top-equiv scan-shift-cdeq_top reset-x-check reg-port-bench \
+  signoff-function-cdeq_tile signoff-function-cdeq_top
 CI_LOG_DIR := $(BUILD_DIR)/ci
 
 ci:
@@ -43,7 +42,7 @@ cases-check:
 # Floorplan, pin, layer and scan targets on a placed DEF
 floorplan-check-%: $(BUILD_DIR)/%/3_place.def
 	openroad -python -exit flow/checks/floorplan_check.py $* $< $(MACRO_LEFS_$*) 2>&1 \
-	  | grep -E '^(pass|FAIL)|passed' ; exit $${PIPESTATUS[0]}
+	  | grep -E '^(pass|open|FAIL)|passed' ; exit $${PIPESTATUS[0]}
 
 # Constraints and taps of the placed layout, in every mode and corner
 early-%: $(BUILD_DIR)/%/3_place.def
@@ -54,30 +53,27 @@ SIGNOFF_FUNCTION ?= lock,design,bench,mutants,coverage
 signoff-function-%:
 	signoff run signoff/$*.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD_DIR)/signoff/$*.function
 
-# Every sign-off run, the tile first since the tops need its pass, then the project's own scripts. The runs are
-# the tile's base, the top's base and the top with register port revision 1, which is what is handed off and
-# which the cross-level scripts read as build/signoff/cdeq_top. Everything is built to GDS first; the run
-# continues past a failing step so that every result is seen.
-SIGNOFF_RUNS := cdeq_tile cdeq_top-base cdeq_top
+# Every sign-off run, the tile first since the top needs its pass, then the project's own scripts, which read
+# the runs' output in build/signoff. Everything is built to GDS first; the run continues past a failing step
+# so that every result is seen.
+SIGNOFF_RUNS := cdeq_tile cdeq_top
 PROJECT_CHECKS := $(foreach level,$(LEVELS),route-check-$(level) floorplan-check-$(level) slvt-check-$(level) \
-  $(level)-equiv scan-shift-$(level)) scan-shift-cdeq_top-rev1 cdeq_top-rev1-equiv sources-check reset-x-check \
+  $(level)-equiv scan-shift-$(level)) sources-check reset-x-check reg-port-bench \
   flat-timing ir-budget power-compare handoff handoff-check
 
-signoff: cdeq_top-final rev1
+signoff: cdeq_top-final
 	@status=0; \
 	for step in $(addprefix signoff-,$(SIGNOFF_RUNS)) $(PROJECT_CHECKS); do \
 	  $(MAKE) --no-print-directory $$step || { status=1; echo "FAIL $$step"; }; \
 	done; \
 	exit $$status
 
-# Each base's final configuration is its ECO's, which holds every check of the level's own configuration and
-# adds the frozen start and the ECO's targets; revision 1 adds its own frozen start, the base
+# Each level's final configuration is its ECO's, which holds every check of the level's own configuration and
+# adds the frozen start and the ECO's targets
 SIGNOFF_CONFIG_cdeq_tile ?= cdeq_tile-eco
-SIGNOFF_CONFIG_cdeq_top-base ?= cdeq_top-eco
-SIGNOFF_CONFIG_cdeq_top ?= cdeq_top-rev1
+SIGNOFF_CONFIG_cdeq_top ?= cdeq_top-eco
 SIGNOFF_BUILD_cdeq_tile := cdeq_tile-final
-SIGNOFF_BUILD_cdeq_top-base := cdeq_top-final
-SIGNOFF_BUILD_cdeq_top := rev1
+SIGNOFF_BUILD_cdeq_top := cdeq_top-final
 SIGNOFF_FLAGS ?=
 
 signoff-%: $$(SIGNOFF_BUILD_$$*)

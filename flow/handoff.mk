@@ -1,6 +1,5 @@
 # Hand-off views of both levels for chip integration: GDS, DEF, abstract LEF, Liberty for each corner,
 # netlist, parasitics and stand-alone constraints of each mode and corner, gathered in build/handoff/LEVEL.
-# The top is handed off with register port revision 1, the metal-only ECO of its base.
 
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 MACRO_TYPICAL_LIBS_cdeq_top := $(RAM_LIB) $(TILE_VIEW_DIR)/cdeq_tile_typical.lib
@@ -9,13 +8,13 @@ MODE_SDCS_func = constraints/$(1)/func.sdc constraints/$(1)/func_mode.sdc
 MODE_SDCS_shift = constraints/$(1)/shift.sdc
 SDC_TOLERANCE_PS ?= 3
 HANDOFF_BUILD_cdeq_tile := cdeq_tile
-HANDOFF_BUILD_cdeq_top = $(REV1)
+HANDOFF_BUILD_cdeq_top := cdeq_top
 
 # The south-east keep-out of the top's floorplan, in um, which the abstract leaves open
 KEEPOUT_UM := 300.72 0 360.72 60
 
 .PHONY: handoff handoff-level handoff-view-corner handoff-check
-handoff: cdeq_top-final views rev1
+handoff: cdeq_top-final views
 	@rm -rf $(HANDOFF_DIR)
 	@for level in $(LEVELS); do $(MAKE) --no-print-directory handoff-level HANDOFF_LEVEL=$$level || exit 1; done
 	@ls -R $(HANDOFF_DIR)

@@ -1,4 +1,5 @@
-// Register port on reg_clk.
+// Register port on reg_clk, revision 1: ID reads revision 1, and STATUS bit 5, SWAP_DONE, is set when the
+// completion of an accepted SWAP updates STATUS and cleared by writing 1 to it or by reg_rst_n.
 // A transfer is taken on the first edge that samples reg_req high after it was sampled low, and is
 // performed and acknowledged on the next edge, whatever the address. An accepted COMMAND write raises the
 // request of the handshake to the command engine, and the reply's status word is copied into STATUS when
@@ -33,7 +34,7 @@ module cdeq_reg_port
 );
 
   localparam int STAGE_REGISTERS = BANK_WIDTH / 32;
-  localparam logic [31:0] ID_VALUE = {12'hCDE, 4'h0, 8'(LANES), 8'(TAPS)};
+  localparam logic [31:0] ID_VALUE = {12'hCDE, 4'h1, 8'(LANES), 8'(TAPS)};
   localparam logic [15:0] ADDRESS_ID = 16'h0000;
   localparam logic [15:0] ADDRESS_STATUS = 16'h0004;
   localparam logic [15:0] ADDRESS_COMMAND = 16'h0008;
@@ -41,6 +42,8 @@ module cdeq_reg_port
   localparam logic [15:0] ADDRESS_BIST_FAIL = 16'h0010;
   localparam logic [10:0] STAGE_BLOCK = 11'h001;
   localparam int REFUSED_BIT = 1;
+  localparam int SWAP_DONE_BIT = 5;
+  localparam logic [2:0] CODE_SWAP = 3'd3;
 
   // Synchronizers
   logic acknowledge_synced;
@@ -229,12 +232,27 @@ module cdeq_reg_port
     end
   end
 
+  // SWAP_DONE: set by the reply to an accepted SWAP, whose code stays in command_code until the reply (the
+  // refresh replaces it with code 0 only after reg_rst_n); cleared by writing 1 to it. Setting wins over a
+  // clearing write in the same cycle, as for REFUSED.
+  logic swap_done;
+
+  always_ff @(posedge reg_clk) begin
+    if (!reg_rst_n) begin
+      swap_done <= 1'b0;
+    end else if (reply && (command_code == CODE_SWAP)) begin
+      swap_done <= 1'b1;
+    end else if (write_access && hit_status && reg_wdata[SWAP_DONE_BIT]) begin
+      swap_done <= 1'b0;
+    end
+  end
+
   // Read data
   logic [31:0] status_value;
   logic [31:0] fail_value;
   logic [31:0] read_value;
 
-  assign status_value = {10'd0, status_shadow, 2'd0, status_active, 3'd0, status_pass, status_done,
+  assign status_value = {10'd0, status_shadow, 2'd0, status_active, 2'd0, swap_done, status_pass, status_done,
                          !clk_out_of_reset, refused, busy};
   assign fail_value = {19'd0, status_fail_background, 1'b0, status_fail_element, 2'd0, status_fail_word};
 
