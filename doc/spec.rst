@@ -167,23 +167,23 @@ requirements allow 14, so four stages stay spare for later timing work.
      - tile
      - 256 and valid
    * - 3
-     - multiply, radix-4 Booth partial products in carry-save form
+     - multiply, radix-4 Booth partial products reduced to a carry-save pair
      - tile
-     - about 68 a tap
+     - 62 a tap
    * - 4
-     - multiply final add and complex combine
-     - tile
-     - 34 a tap
-   * - 5
-     - adder tree, 16 terms to 4
+     - adder tree, the pairs of four taps to one sum, 16 terms to 4
      - tile
      - 4 x 38
-   * - 6
+   * - 5
      - adder tree, 4 terms to 1
      - tile
-     - 42
+     - 30
+   * - 6
+     - rounding and saturation
+     - tile
+     - 20 and valid
    * - 7
-     - rounding, saturation and tile output register
+     - tile output register
      - tile
      - 20 and valid
    * - 8
@@ -204,6 +204,13 @@ The multiplier recodes the sample, not the coefficient, in radix-4 Booth digits.
 cycle, so all four partial-product rows switch whatever the coefficients are. Recoding the static
 coefficient would leave rows at zero for some banks (127 recodes to +2, 0, 0, -1) and let a legal bank
 draw more current than the power virus.
+
+The multiplier never resolves its product. Each partial-product row is kept with its sign bit inverted, so
+every row is a positive number and the registered carry-save pair adds up to the product plus a fixed bias
+of 87,040 (85 times 2^10), which stays below 2^17 for every input. The first tree stage adds the pairs of four
+taps and takes off four times the bias as one constant. A tap therefore costs 62 register bits, where
+release 1.1 registered the pair and then the 34-bit product, and the stage freed that way becomes the
+tile's output register, so the latency stays at 10 cycles.
 
 Each data stage is clock gated by the valid bit of its input, and the valid bits are the only reset
 registers of the datapath. Data therefore holds while no window arrives. The tile's output register is

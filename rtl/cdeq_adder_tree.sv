@@ -1,4 +1,5 @@
-// Adder tree for one output part: sums of up to four products, registered, then their total, registered
+// Adder tree for one output part: sums of up to four taps' carry-save pairs, less their bias, registered,
+// then their total, registered
 module cdeq_adder_tree
   import cdeq_pkg::*;
 #(
@@ -6,7 +7,8 @@ module cdeq_adder_tree
 ) (
   input  logic                                group_clk,
   input  logic                                total_clk,
-  input  logic [TAPS-1:0][PRODUCT_WIDTH-1:0]  products,
+  input  logic [TAPS-1:0][PRODUCT_WIDTH-1:0]  sums,
+  input  logic [TAPS-1:0][PRODUCT_WIDTH-1:0]  carries,
   output logic [SUM_WIDTH-1:LOW_BIT]          total
 );
 
@@ -18,13 +20,16 @@ module cdeq_adder_tree
   logic [GROUPS-1:0][GROUP_WIDTH-1:0] group_sum;
   logic [SUM_WIDTH-1:0]               total_next;
 
-  // Group sums, the last group short when TAPS is no multiple of four
+  // Group sums, the last group short when TAPS is no multiple of four. Each pair is a positive number, the
+  // product plus PRODUCT_BIAS, so it is zero-extended, and the group's bias is taken off as one constant.
+  // The true group sum fits in GROUP_WIDTH bits, so the sum modulo 2^GROUP_WIDTH is exact.
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
       group_next[g] = '0;
       for (int k = 0; k < GROUP_TERMS; k++) begin
         if (g * GROUP_TERMS + k < TAPS) begin
-          group_next[g] = group_next[g] + GROUP_WIDTH'($signed(products[g*GROUP_TERMS+k]));
+          group_next[g] = group_next[g] - GROUP_WIDTH'(PRODUCT_BIAS)
+                        + GROUP_WIDTH'(sums[g*GROUP_TERMS+k]) + GROUP_WIDTH'(carries[g*GROUP_TERMS+k]);
         end
       end
     end

@@ -1,20 +1,21 @@
-// Complex multiplier of one tap, over two pipeline stages.
+// Complex multiplier of one tap, to a registered carry-save pair.
 // Each sample part is recoded into radix-4 Booth digits, and each digit selects 0, 1 or 2 times a coefficient
 // part, inverted when the digit is negative. For each output part the eight partial product rows and one row
-// of constants and carry-ins are reduced by 3:2 compressors to a carry-save pair, which is registered. The
-// second stage adds the pair, so product_i = coef_i * sample_i - coef_q * sample_q and
-// product_q = coef_i * sample_q + coef_q * sample_i.
+// of carry-ins are reduced by 3:2 compressors to a carry-save pair, which is registered. The adder tree adds
+// the pairs, so that the tap's product itself, coef_i * sample_i - coef_q * sample_q for I and
+// coef_i * sample_q + coef_q * sample_i for Q, is never resolved or registered.
 module cdeq_cmul
   import cdeq_pkg::*;
 (
   input  logic                     partial_clk,
-  input  logic                     product_clk,
   input  logic [COEF_WIDTH-1:0]    coef_i,
   input  logic [COEF_WIDTH-1:0]    coef_q,
   input  logic [SAMPLE_WIDTH-1:0]  sample_i,
   input  logic [SAMPLE_WIDTH-1:0]  sample_q,
-  output logic [PRODUCT_WIDTH-1:0] product_i,
-  output logic [PRODUCT_WIDTH-1:0] product_q
+  output logic [PRODUCT_WIDTH-1:0] sum_i,
+  output logic [PRODUCT_WIDTH-1:0] carry_i,
+  output logic [PRODUCT_WIDTH-1:0] sum_q,
+  output logic [PRODUCT_WIDTH-1:0] carry_q
 );
 
   localparam int DIGITS = SAMPLE_WIDTH / 2;
@@ -88,8 +89,8 @@ module cdeq_cmul
   localparam int CARRY_LOW = carry_low_bit();
 
   // Each row is kept with its sign bit inverted and without sign extension, which leaves out -2^(ROW_WIDTH-1)
-  // at the row's weight. The sum of these terms over the two products of a part is added back as a constant.
-  localparam logic [PRODUCT_WIDTH-1:0] SIGN_CORRECTION = PRODUCT_WIDTH'(-(2 ** ROW_WIDTH) * ((4 ** DIGITS - 1) / 3));
+  // at the row's weight. Every row is then a positive number, and the pair adds up to the product plus
+  // PRODUCT_BIAS, below 2^PRODUCT_WIDTH, so no carry leaves the pair's width.
 
   // Booth digits of the samples, index 0 for I and 1 for Q
   logic [SAMPLE_WIDTH:0] booth_bits [2];
@@ -150,9 +151,8 @@ module cdeq_cmul
       end
     end
 
-    // Constant row, with the +1 of the last row of each term
-    assign rows[ROWS-1] = SIGN_CORRECTION
-                        + ((PRODUCT_WIDTH'(row_neg[0][DIGITS-1]) + PRODUCT_WIDTH'(row_neg[1][DIGITS-1])) << (2*DIGITS-2));
+    // Carry-in row, with the +1 of the last row of each term
+    assign rows[ROWS-1] = (PRODUCT_WIDTH'(row_neg[0][DIGITS-1]) + PRODUCT_WIDTH'(row_neg[1][DIGITS-1])) << (2*DIGITS-2);
 
     // 3:2 levels, each taking the rows of the level before
     for (genvar level = 0; level < LEVELS; level++) begin : g_level
@@ -190,7 +190,7 @@ module cdeq_cmul
     assign pair_carry[p] = g_level[LEVELS-1].level_out[1];
   end
 
-  // Carry-save register
+  // Carry-save register. The carry row's bits below CARRY_LOW are always zero and are not registered.
   logic [PRODUCT_WIDTH-1:0]         partial_sum [2];
   logic [PRODUCT_WIDTH-1:CARRY_LOW] partial_carry [2];
 
@@ -201,10 +201,9 @@ module cdeq_cmul
     end
   end
 
-  // Final add
-  always_ff @(posedge product_clk) begin
-    product_i <= partial_sum[0] + {partial_carry[0], CARRY_LOW'(0)};
-    product_q <= partial_sum[1] + {partial_carry[1], CARRY_LOW'(0)};
-  end
+  assign sum_i = partial_sum[0];
+  assign carry_i = {partial_carry[0], CARRY_LOW'(0)};
+  assign sum_q = partial_sum[1];
+  assign carry_q = {partial_carry[1], CARRY_LOW'(0)};
 
 endmodule

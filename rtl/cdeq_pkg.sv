@@ -18,6 +18,11 @@ package cdeq_pkg;
   // One tap product, with the extra bit that -128 times -128 needs
   localparam int PRODUCT_WIDTH = SAMPLE_WIDTH + COEF_WIDTH + 1;
 
+  // The multiplier's carry-save pair adds up to its product plus this bias, the sign terms that its partial
+  // product rows leave out (2^9 at each row's weight, two terms of four radix-4 rows). The pair is then
+  // never negative and fits in PRODUCT_WIDTH bits, and the adder tree takes the bias off.
+  localparam int PRODUCT_BIAS = (2 ** (COEF_WIDTH + 2)) * ((4 ** (SAMPLE_WIDTH / 2) - 1) / 3);
+
   // Coefficient banks and the load bus
   localparam int BANKS = 64;
   localparam int BANK_ADDR_WIDTH = 6;

@@ -1,10 +1,10 @@
-// Rounding half up at the coefficient's binary point, saturation to the output width, output register
+// Rounding half up at the coefficient's binary point, saturation to the output width, register
 module cdeq_round
   import cdeq_pkg::*;
 #(
   parameter int FRACTION_BITS = COEF_WIDTH - 1
 ) (
-  input  logic                                 out_clk,
+  input  logic                                 round_clk,
   input  logic [SUM_WIDTH-1:FRACTION_BITS-1]   total,
   output logic [OUT_WIDTH-1:0]                 rounded
 );
@@ -25,7 +25,7 @@ module cdeq_round
   assign in_range = (&high_bits) | ~(|high_bits);
   assign saturated = in_range ? shifted[OUT_WIDTH-1:0] : {shifted[SHIFTED_WIDTH-1], {(OUT_WIDTH-1){~shifted[SHIFTED_WIDTH-1]}}};
 
-  always_ff @(posedge out_clk) begin
+  always_ff @(posedge round_clk) begin
     rounded <= saturated;
   end
 

@@ -1,8 +1,9 @@
 // One output lane of the equalizer.
-// The tile registers its 16 samples, multiplies them by the active coefficients in TAPS complex multipliers,
-// sums the products in a two-stage adder tree, and rounds and saturates the sum into the output register,
-// six registers from in_* to out_*. Each data stage is clocked through its own gate, opened by the valid bit
-// of the stage before it, and data registers hold their value while that bit is low.
+// The tile registers its 16 samples, multiplies them by the active coefficients in TAPS complex multipliers
+// to carry-save pairs, sums the pairs in a two-stage adder tree, rounds and saturates the sum, and registers
+// it once more at the output, six registers from in_* to out_*. Each data stage is clocked through its own
+// gate, opened by the valid bit of the stage before it, and data registers hold their value while that bit
+// is low.
 module cdeq_tile
   import cdeq_pkg::*;
 (
@@ -29,34 +30,34 @@ module cdeq_tile
   // Valid pipeline
   logic sample_valid;
   logic partial_valid;
-  logic product_valid;
   logic group_valid;
   logic total_valid;
+  logic rounded_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sample_valid <= 1'b0;
       partial_valid <= 1'b0;
-      product_valid <= 1'b0;
       group_valid <= 1'b0;
       total_valid <= 1'b0;
+      rounded_valid <= 1'b0;
       out_valid <= 1'b0;
     end else begin
       sample_valid <= in_valid;
       partial_valid <= sample_valid;
-      product_valid <= partial_valid;
-      group_valid <= product_valid;
+      group_valid <= partial_valid;
       total_valid <= group_valid;
-      out_valid <= total_valid;
+      rounded_valid <= total_valid;
+      out_valid <= rounded_valid;
     end
   end
 
   // Stage clock gates
   logic sample_clk;
   logic partial_clk;
-  logic product_clk;
   logic group_clk;
   logic total_clk;
+  logic round_clk;
   logic out_clk;
 
   cdeq_clock_gate u_gate_sample (
@@ -73,16 +74,9 @@ module cdeq_tile
     .gated_clk (partial_clk)
   );
 
-  cdeq_clock_gate u_gate_product (
-    .clk       (clk),
-    .enable    (partial_valid),
-    .scan_en   (scan_en),
-    .gated_clk (product_clk)
-  );
-
   cdeq_clock_gate u_gate_group (
     .clk       (clk),
-    .enable    (product_valid),
+    .enable    (partial_valid),
     .scan_en   (scan_en),
     .gated_clk (group_clk)
   );
@@ -94,11 +88,18 @@ module cdeq_tile
     .gated_clk (total_clk)
   );
 
+  cdeq_clock_gate u_gate_round (
+    .clk       (clk),
+    .enable    (total_valid),
+    .scan_en   (scan_en),
+    .gated_clk (round_clk)
+  );
+
   // The output gate also closes under rst_n, so that a result in flight when the reset starts does not
   // replace the last valid output while out_valid is low.
   logic out_enable;
 
-  assign out_enable = total_valid && rst_n;
+  assign out_enable = rounded_valid && rst_n;
 
   cdeq_clock_gate u_gate_out (
     .clk       (clk),
@@ -132,19 +133,22 @@ module cdeq_tile
   end
 
   // Tap multipliers
-  logic [TAPS-1:0][PRODUCT_WIDTH-1:0] product_i;
-  logic [TAPS-1:0][PRODUCT_WIDTH-1:0] product_q;
+  logic [TAPS-1:0][PRODUCT_WIDTH-1:0] sum_i;
+  logic [TAPS-1:0][PRODUCT_WIDTH-1:0] carry_i;
+  logic [TAPS-1:0][PRODUCT_WIDTH-1:0] sum_q;
+  logic [TAPS-1:0][PRODUCT_WIDTH-1:0] carry_q;
 
   for (genvar t = 0; t < TAPS; t++) begin : g_tap
     cdeq_cmul u_cmul (
       .partial_clk (partial_clk),
-      .product_clk (product_clk),
       .coef_i      (active[t][COEF_WIDTH-1:0]),
       .coef_q      (active[t][2*COEF_WIDTH-1:COEF_WIDTH]),
       .sample_i    (sample_i[t]),
       .sample_q    (sample_q[t]),
-      .product_i   (product_i[t]),
-      .product_q   (product_q[t])
+      .sum_i       (sum_i[t]),
+      .carry_i     (carry_i[t]),
+      .sum_q       (sum_q[t]),
+      .carry_q     (carry_q[t])
     );
   end
 
@@ -159,7 +163,8 @@ module cdeq_tile
   ) u_tree_i (
     .group_clk (group_clk),
     .total_clk (total_clk),
-    .products  (product_i),
+    .sums      (sum_i),
+    .carries   (carry_i),
     .total     (total_i)
   );
 
@@ -168,25 +173,36 @@ module cdeq_tile
   ) u_tree_q (
     .group_clk (group_clk),
     .total_clk (total_clk),
-    .products  (product_q),
+    .sums      (sum_q),
+    .carries   (carry_q),
     .total     (total_q)
   );
 
-  // Rounding, saturation and output register
+  // Rounding and saturation
+  logic [OUT_WIDTH-1:0] rounded_i;
+  logic [OUT_WIDTH-1:0] rounded_q;
+
   cdeq_round #(
     .FRACTION_BITS (FRACTION_BITS)
   ) u_round_i (
-    .out_clk (out_clk),
-    .total   (total_i),
-    .rounded (out_i)
+    .round_clk (round_clk),
+    .total     (total_i),
+    .rounded   (rounded_i)
   );
 
   cdeq_round #(
     .FRACTION_BITS (FRACTION_BITS)
   ) u_round_q (
-    .out_clk (out_clk),
-    .total   (total_q),
-    .rounded (out_q)
+    .round_clk (round_clk),
+    .total     (total_q),
+    .rounded   (rounded_q)
   );
+
+  // Output register. The tap products are never registered, so this stage keeps the tile at six registers
+  // and the window-to-output latency at its fixed value.
+  always_ff @(posedge out_clk) begin
+    out_i <= rounded_i;
+    out_q <= rounded_q;
+  end
 
 endmodule
