@@ -52,3 +52,8 @@ load_ff = 10.0
 top = "cdeq_tile_tb"
 files = ["tb/cdeq_tile_tb.sv"]
 plusargs = ["+test=tile_traffic", "+test=tile_reset", "+test=tile_extremes"]
+
+# Power at the virus, the respin's own target: 10% below the 19.76 mW of release 1.1
+[[goal]]
+figure = "power_mw"
+max = 17.8

@@ -58,3 +58,8 @@ reason = "the status word, held still while the acknowledge is high and copied o
 scheme = "qualified"
 from = ["u_reg_port.g_stage[*].stage", "u_reg_port.command_code", "u_reg_port.command_bank"]
 reason = "the staging word, code and bank, held still from request to acknowledge and captured on the synchronized request"
+
+# Power of the block at the virus, the respin's own target: 10% below the 193.2 mW of release 1.1
+[[goal]]
+figure = "power_mw"
+max = 174.0

@@ -11,7 +11,7 @@ estimate_parasitics -placement
 # budgets count from, and leaves the tree builder no room to spend skew on paths.
 clock_tree_synthesis \
   -root_buf BUFx12f$main_suffix \
-  -buf_list [list BUFx12f$main_suffix] \
+  -buf_list [list BUFx4f$main_suffix BUFx6f$main_suffix BUFx8$main_suffix BUFx12f$main_suffix] \
   {*}[run_hook cts_options]
 
 # Port budgets now count from the tree's mean arrival at the registers
@@ -38,7 +38,14 @@ estimate_parasitics -placement
 repair_design
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
+
+# Power recovery. Setup repair sizes up whole cones at once, and many cells end with more slack than the
+# margin needs; these go back down, and to LVT where that meets timing. It leaves cells on paths that miss
+# hold as they are, so it runs after hold repair, and hold is repaired again behind it.
+repair_timing -recover_power 100
+downsize_buffers
+repair_hold
 
 # Legal placement
 detailed_placement

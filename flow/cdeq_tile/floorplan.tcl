@@ -3,14 +3,17 @@
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/common/scan.tcl
 
-# Die. The core is square and holds the synthesized cells, counted with their scan twins, at 68%. A margin
-# of 1.08 um (four rows, thirty M1 tracks) keeps rows and tracks in step with the die's corner.
+# Die. The outline was frozen when the release 1.0 netlist, counted with its scan twins, filled a square
+# core at 68%: 1113 sites by 223 rows inside a margin of 1.08 um (four rows, thirty M1 tracks), which keeps
+# rows and tracks in step with the die's corner. The top steps its columns by this outline, so it stays
+# fixed while the netlist changes, and the fill of the core is reported instead.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set site_width 0.054
 set row_height 0.27
 set margin 1.08
-set utilization 0.68
+set sites 1113
+set rows 223
 
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -20,15 +23,13 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
 }
-set side [expr {sqrt($cell_area / $utilization)}]
-set rows [expr {int(ceil($side / $row_height))}]
-set sites [expr {int(ceil($side / $site_width))}]
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-puts [format "floorplan: %.1f um2 of cells, core %.3f x %.3f um, die %.3f x %.3f um" \
-  $cell_area $core_width $core_height $die_width $die_height]
+puts [format "floorplan: %.1f um2 of cells, %.1f%% of the core %.3f x %.3f um, die %.3f x %.3f um" \
+  $cell_area [expr {100.0 * $cell_area / ($core_width * $core_height)}] $core_width $core_height \
+  $die_width $die_height]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

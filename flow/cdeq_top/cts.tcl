@@ -120,7 +120,14 @@ estimate_parasitics -placement
 repair_design
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
+
+# Power recovery. Setup repair sizes up whole cones at once, and many cells end with more slack than the
+# margin needs; these go back down, and to LVT where that meets timing. It leaves cells on paths that miss
+# hold as they are, so it runs after hold repair, and hold is repaired again behind it.
+repair_timing -recover_power 100
+downsize_buffers
+repair_hold
 
 # Legal placement
 detailed_placement

@@ -103,7 +103,7 @@ foreach inst [$block getInsts] {
   }
 }
 set before [llength [$block getInsts]]
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 puts "eco: [expr {[llength [$block getInsts]] - $before}] hold buffers on the routed wires"
 foreach inst $locked {
   $inst setPlacementStatus LOCKED

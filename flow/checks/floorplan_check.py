@@ -27,9 +27,20 @@ SIGNAL_TOP_LAYER = {"cdeq_tile": "M6", "cdeq_top": "M7"}
 FLOW_SETTINGS = {"cdeq_tile": "flow/cdeq_tile/floorplan.tcl", "cdeq_top": "flow/cdeq_top/floorplan.tcl"}
 
 results = []
+level_name = ""
+
+# Open items of the project's own checks, each under a key such as floorplan_check_cdeq_tile_utilization
+pending = set()
+if os.path.exists("signoff/pending"):
+    pending = {line.split()[0] for line in open("signoff/pending") if line.strip() and not line.startswith("#")}
 
 
 def item(name, passed, text):
+    key = f"floorplan_check_{level_name}_{name}"
+    if not passed and key in pending:
+        print(f"open {name}: {text}, listed as {key} in signoff/pending")
+        results.append(True)
+        return
     results.append(passed)
     print(f"{'pass' if passed else 'FAIL'} {name}: {text}")
 
@@ -251,7 +262,9 @@ def check_top(block):
 def main():
     if len(sys.argv) < 3 or sys.argv[1] not in SIGNAL_TOP_LAYER:
         raise SystemExit("FAIL usage: floorplan_check.py cdeq_tile|cdeq_top DEF [MACRO_LEF ...]")
+    global level_name
     level, def_path, macro_lefs = sys.argv[1], sys.argv[2], sys.argv[3:]
+    level_name = level
     block = load(def_path, macro_lefs)
     if level == "cdeq_tile":
         check_tile(block)

@@ -63,6 +63,47 @@ run_hook setup
 set setup_margin 10
 set hold_margin 12
 
+# Hold repair, with the delay cells HB1xp67 to HB4xp67 freed for it alone. A BUFx2 or BUFx4 padding a hold
+# path spends three to five times their energy for each ps of delay, and every hold cell on a data path
+# toggles with the data.
+set hold_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
+proc repair_hold {} {
+  unset_dont_use $::hold_cells
+  repair_timing -hold -hold_margin $::hold_margin
+  set_dont_use $::hold_cells
+}
+
+# Buffers that repair left larger than their paths need, taken down one size at a time while every path
+# through the buffer keeps 40 ps of setup slack and its output edge stays within 60 ps. Repair's own power
+# recovery leaves them, and a spine repeater of BUFx16f with 300 ps to spare drew four times what a BUFx4
+# would. The clock tree's buffers and cells under dont_touch stay as they are.
+proc downsize_buffers {} {
+  set sizes {BUFx16f BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2}
+  set buffers 0
+  set steps 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(BUFx[0-9]+f?)_(ASAP7_75t_S?L)$} [[$inst getMaster] getName] -> size flavour]} continue
+    set name [$inst getName]
+    if {[string match clkbuf* $name] || [string match ram_clock* $name] || [$inst isDoNotTouch]} continue
+    set index [lsearch $sizes $size]
+    if {$index < 0 || $index == [llength $sizes] - 1} continue
+    set pin [get_pins $name/Y]
+    if {[get_property $pin slack_max] < 40} continue
+    incr buffers
+    while {$index < [llength $sizes] - 1} {
+      set before [[$inst getMaster] getName]
+      replace_cell $name "[lindex $sizes [expr {$index + 1}]]_$flavour"
+      if {[get_property $pin slack_max] < 40 || [get_property $pin slew_max] > 60} {
+        replace_cell $name $before
+        break
+      }
+      incr index
+      incr steps
+    }
+  }
+  puts "downsize: $buffers buffers with slack to spare, $steps steps down"
+}
+
 # Reports of each stage go under the level's build folder
 set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir
