@@ -1,6 +1,6 @@
 # Equivalence of a level's last netlist to its RTL by eqcheck, against a reference that gatesyn writes from
 # the RTL: make equiv, or make cdeq_tile-equiv. A build folder whose design has another top names it in
-# DESIGN_folder (DESIGN_cdeq_top-rev1 is cdeq_top).
+# DESIGN_folder.
 
 .PHONY: equiv
 equiv: $(LEVEL)-equiv

@@ -23,8 +23,12 @@ proc hook_keep_port_buffers {} {
 }
 
 # The tree builder spends skew on timing unless a bound stops it. 15 ps keeps the port registers near the mean
-# arrival that the port budgets count from.
+# arrival that the port budgets count from. In the tile, leaves aim at a 50 ps edge at the registers instead
+# of the libraries' 32.6 ps, so each drives more flops and the tree has fewer and smaller buffers.
 proc hook_cts_options {} {
+  if {$::env(LEVEL) eq "cdeq_tile"} {
+    return {-max_skew 15 -max_slew 50}
+  }
   return {-max_skew 15}
 }
 
