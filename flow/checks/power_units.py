@@ -1,0 +1,280 @@
+#!/usr/bin/env python3
+"""Power of a level by unit, from sign-off's per-instance power table and the level's final netlist.
+
+Usage: power_units.py LEVEL INSTANCES.tsv NETLIST.v [--fold MW] [--out FILE.rst]
+"""
+import argparse
+import collections
+import re
+import sys
+
+OUTPUT_PINS = {"Y", "Q", "QN", "CON", "SN", "GCLK", "H", "L"}
+
+# Cells named by the flow: (pattern, unit). Repair buffers are given the unit of the register or port that
+# drives them, through other buffers, and synthesized logic the unit of the registers that it feeds.
+NAMED = [
+    (r"^spare_", "spare cells"),
+    (r"^(clkbuf_|ram_clock_buffer)", "clock tree buffers"),
+    (r"(^|\.)u_icg$|^clkload", "clock gates"),
+    (r"^hold", "hold buffers"),
+    (r"^(FILLER|TAPCELL|DECAP)", "fill and taps"),
+]
+REPAIR = r"^(rebuffer|input|output|load_slew|max_length|remap|split|wire|max_cap|fanout|buffer)\d*"
+
+REGISTERS = {
+    "cdeq_tile": [
+        (r"^sample_[iq]\[", "sample registers", "input buffers"),
+        (r"^g_tap\[\d+\]\.u_cmul\.partial_sum", "carry-save sum registers", "multipliers, Booth and compressors"),
+        (r"^g_tap\[\d+\]\.u_cmul\.partial_carry", "carry-save carry registers", "multipliers, Booth and compressors"),
+        (r"^g_tap\[\d+\]\.u_cmul\.product_", "product registers", "multipliers, final adders"),
+        (r"^u_tree_[iq]\.group_sum", "group sum registers", "adder tree, 16 terms to 4"),
+        (r"^u_tree_[iq]\.total", "total registers", "adder tree, 4 terms to 1"),
+        (r"^u_round_[iq]\.rounded", "rounding registers", "rounding and saturation"),
+        (r"^out_[iq]\[", "output registers", "rounding and saturation"),
+        (r"^u_coef_regs\.g_shadow", "shadow coefficient registers", "coefficient write logic"),
+        (r"^u_coef_regs\.active", "active coefficient registers", "coefficient write logic"),
+        (r"^u_coef_regs\.", "coefficient bus registers", "coefficient write logic"),
+        (r"_valid", "valid pipeline", "valid pipeline"),
+    ],
+    "cdeq_top": [
+        (r"^u_window_spine\.", "window spine registers", "window spine logic"),
+        (r"^u_out_spine\.", "output spine registers", "output spine logic"),
+        (r"^u_loader\.", "loader registers", "loader logic"),
+        (r"^u_engine\.", "command engine registers", "command engine logic"),
+        (r"^u_reg_port\.", "register port registers", "register port logic"),
+        (r"^u_bist\.", "BIST registers", "BIST logic"),
+        (r"^u_(clk|reg)_reset_sync\.", "reset synchronizers", "reset logic"),
+        (r"^u_coef_ram\.", "coefficient SRAM", "SRAM address and data logic"),
+        (r"^u_tile\d", "tiles", "tiles"),
+    ],
+}
+
+# Repair buffers take the name of the source unit with this word
+REPEATER_UNIT = {
+    "window spine registers": "window spine repeaters",
+    "output spine registers": "output spine repeaters",
+    "tiles": "output spine repeaters",
+}
+
+
+def read_table(path):
+    rows = {}
+    with open(path) as table:
+        header = table.readline().rstrip("\n").split("\t")
+        if header[:6] != ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]:
+            raise ValueError(f"{path}: unexpected header {header}")
+        for number, line in enumerate(table, 2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 6:
+                raise ValueError(f"{path}:{number}: {len(fields)} fields")
+            rows[fields[0]] = (fields[1], *(float(value) for value in fields[2:]))
+    return rows
+
+
+def read_netlist(path):
+    text = open(path).read()
+    instances = {}
+    pattern = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
+    for cell, name, body in pattern.findall(text):
+        if cell in ("module", "input", "output", "wire", "inout", "assign"):
+            continue
+        pins = dict(re.findall(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)", body))
+        instances[name.lstrip("\\").strip()] = (cell, {pin: net.strip() for pin, net in pins.items()})
+    if not instances:
+        raise ValueError(f"{path}: no instances")
+    return instances
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("level", choices=sorted(REGISTERS))
+    parser.add_argument("instances")
+    parser.add_argument("netlist")
+    parser.add_argument("--out")
+    parser.add_argument("--fold", type=float, default=0.0, help="units under this many mW share one row")
+    args = parser.parse_args()
+
+    power = read_table(args.instances)
+    netlist = read_netlist(args.netlist)
+
+    drivers = {}
+    loads = collections.defaultdict(list)
+    for name, (cell, pins) in netlist.items():
+        for pin, net in pins.items():
+            if pin in OUTPUT_PINS:
+                drivers[net] = (name, pin)
+            else:
+                loads[net].append((name, pin))
+
+    def is_register(name):
+        cell = netlist[name][0]
+        return cell.startswith(("SDF", "DFF", "DHL", "DLL", "ASYNC"))
+
+    def is_macro(name):
+        return name not in power and name in netlist or netlist[name][0] in ("fakeram7_64x256", "cdeq_tile")
+
+    # Named units
+    unit = {}
+    for name in power:
+        for pattern, label in NAMED:
+            if re.search(pattern, name):
+                unit[name] = label
+                break
+
+    # Registers and macros by their names
+    rules = REGISTERS[args.level]
+    logic_unit = {}
+    for name in power:
+        if name in unit or name not in netlist:
+            continue
+        cell = netlist[name][0]
+        if is_register(name) or cell in ("fakeram7_64x256", "cdeq_tile"):
+            for pattern, label, logic in rules:
+                if re.search(pattern, name):
+                    unit[name] = label
+                    logic_unit[name] = logic
+                    break
+
+    # Synthesized logic: backwards from each register's and macro's data inputs, through cells that have no
+    # unit yet; the first rule's registers claim shared cells
+    for pattern, label, logic in rules:
+        frontier = []
+        for name, cell_unit in list(unit.items()):
+            if cell_unit != label or name not in netlist:
+                continue
+            cell, pins = netlist[name]
+            for pin, net in pins.items():
+                if pin in OUTPUT_PINS or pin in ("CLK", "SE", "SI", "clk", "scan_in", "scan_en", "ENA", "SE"):
+                    continue
+                frontier.append(net)
+        seen = set()
+        while frontier:
+            net = frontier.pop()
+            if net in seen or net not in drivers:
+                continue
+            seen.add(net)
+            name, _ = drivers[net]
+            if name in unit or name not in power:
+                continue
+            if re.match(REPAIR, name):
+                continue
+            unit[name] = logic
+            frontier.extend(net for pin, net in netlist[name][1].items() if pin not in OUTPUT_PINS)
+
+    # Repair buffers: the unit of their source, through other buffers and inverters of any name, such as the
+    # inverter on a scan flop's QN
+    def source_unit(name):
+        for _ in range(200):
+            cell, pins = netlist[name]
+            net = pins.get("A")
+            if net is None or net not in drivers:
+                return "port buffers"
+            driver, _ = drivers[net]
+            if re.match(r"(BUF|INV)", netlist[driver][0]) and unit.get(driver) not in ("clock tree buffers", "hold buffers"):
+                name = driver
+                continue
+            if driver in unit and not re.match(REPAIR, driver):
+                label = unit[driver]
+                if label in REPEATER_UNIT:
+                    return REPEATER_UNIT[label]
+                if label in ("clock tree buffers", "clock gates"):
+                    return "clock tree buffers"
+                return "repair buffers, " + label
+            if not re.match(REPAIR, driver):
+                return "repair buffers, other"
+            name = driver
+        return "repair buffers, other"
+
+    for name in power:
+        if name in unit or name not in netlist:
+            continue
+        if re.match(REPAIR, name):
+            unit[name] = source_unit(name)
+
+    # Other buffers and inverters, such as the inverter that each scan flop's QN needs: the unit of their source
+    for name in power:
+        if name in unit or name not in netlist or not re.match(r"(BUF|INV|CKINV)", netlist[name][0]):
+            continue
+        label = source_unit(name)
+        unit[name] = label.replace("repair buffers, ", "") if label.startswith("repair buffers, ") else label
+
+    # Hold buffers: on a scan path when every load, through other hold buffers, is a scan input
+    def scan_only(name):
+        stack, seen = [name], set()
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            net = netlist[current][1].get("Y")
+            for load, pin in loads.get(net, []):
+                if unit.get(load) == "hold buffers":
+                    stack.append(load)
+                elif pin != "SI" and pin != "scan_in":
+                    return False
+        return True
+
+    for name in power:
+        if unit.get(name) == "hold buffers" and name in netlist:
+            unit[name] = "hold buffers, scan paths" if scan_only(name) else "hold buffers, functional paths"
+
+    totals = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
+    for name, (cell, internal, switching, leakage, total) in power.items():
+        label = unit.get(name, "other logic")
+        if label == "fill and taps":
+            continue
+        entry = totals[label]
+        entry[0] += 1
+        entry[1] += internal
+        entry[2] += switching
+        entry[3] += leakage
+        entry[4] += total
+    whole = sum(entry[4] for entry in totals.values())
+    small = [label for label, entry in totals.items() if entry[4] * 1e3 < args.fold]
+    if len(small) > 1:
+        folded = [0, 0.0, 0.0, 0.0, 0.0]
+        for label in small:
+            folded = [a + b for a, b in zip(folded, totals.pop(label))]
+        totals[f"{len(small)} other units, each under {args.fold:g} mW"] = folded
+
+    lines = [
+        ".. list-table::",
+        "   :header-rows: 1",
+        "",
+        "   * - unit",
+        "     - cells",
+        "     - internal mW",
+        "     - switching mW",
+        "     - leakage uW",
+        "     - total mW",
+        "     - share",
+    ]
+    for label, entry in sorted(totals.items(), key=lambda item: (item[0].endswith(" mW"), -item[1][4])):
+        lines += [
+            f"   * - {label}",
+            f"     - {entry[0]}",
+            f"     - {entry[1] * 1e3:.3f}",
+            f"     - {entry[2] * 1e3:.3f}",
+            f"     - {entry[3] * 1e6:.1f}",
+            f"     - {entry[4] * 1e3:.3f}",
+            f"     - {100 * entry[4] / whole:.1f}%",
+        ]
+    lines += [
+        f"   * - all cells of {args.level}",
+        f"     - {sum(entry[0] for entry in totals.values())}",
+        f"     - {sum(entry[1] for entry in totals.values()) * 1e3:.3f}",
+        f"     - {sum(entry[2] for entry in totals.values()) * 1e3:.3f}",
+        f"     - {sum(entry[3] for entry in totals.values()) * 1e6:.1f}",
+        f"     - {whole * 1e3:.3f}",
+        "     - 100%",
+    ]
+    text = "\n".join(lines) + "\n"
+    if args.out:
+        open(args.out, "w").write(text)
+    print(text)
+    unassigned = totals.get("other logic", [0])[0]
+    print(f"{unassigned} cells without a unit", file=sys.stderr)
+
+
+if __name__ == "__main__":
+    main()
