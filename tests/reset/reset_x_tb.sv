@@ -228,7 +228,7 @@ module reset_x_tb;
     read_register(ADDRESS_BIST_FAIL, value, acked);
     verdict(acked && value === 32'd0, $sformatf("BIST_FAIL reads 0 after reset (%h)", value));
     read_register(ADDRESS_ID, value, acked);
-    verdict(acked && value === 32'hCDE0_0810, $sformatf("ID reads CDE00810 (%h)", value));
+    verdict(acked && value === 32'hCDE1_0810, $sformatf("ID reads CDE10810, register map revision 1 (%h)", value));
 
     // One window after the reset comes out of the tenth register behind the window port, alone
     @(negedge clk);
