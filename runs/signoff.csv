@@ -52,33 +52,16 @@ cdeq_top-eco,bench_latency_cycles,10
 cdeq_top-eco,bench_samples_per_cycle,8
 cdeq_top-eco,bench_virus_end_ns,3178
 cdeq_top-eco,bench_virus_start_ns,1098
-cdeq_top-eco,cell_area_um2,2890.41
+cdeq_top-eco,cell_area_um2,2201.27
 cdeq_top-eco,core_area_um2,49180.1
 cdeq_top-eco,die_area_um2,72364
 cdeq_top-eco,excepted_endpoints,1274
 cdeq_top-eco,exceptions,24
-cdeq_top-eco,hold_slack_ns,0.010548
+cdeq_top-eco,hold_slack_ns,0.011211
 cdeq_top-eco,max_delays_ns,10.6667
 cdeq_top-eco,period_ns,0.6667
-cdeq_top-eco,power_mw,193.216
-cdeq_top-eco,setup_slack_ns,0.073162
-cdeq_top-eco,synth_cells,6674
-cdeq_top-eco,timed_endpoints,17736
-cdeq_top-eco,wire_length_um,409696
-cdeq_top-rev1,bench_latency_cycles,10
-cdeq_top-rev1,bench_samples_per_cycle,8
-cdeq_top-rev1,bench_virus_end_ns,3178
-cdeq_top-rev1,bench_virus_start_ns,1098
-cdeq_top-rev1,cell_area_um2,2890.41
-cdeq_top-rev1,core_area_um2,49180.1
-cdeq_top-rev1,die_area_um2,72364
-cdeq_top-rev1,excepted_endpoints,1274
-cdeq_top-rev1,exceptions,24
-cdeq_top-rev1,hold_slack_ns,0.010548
-cdeq_top-rev1,max_delays_ns,10.6667
-cdeq_top-rev1,period_ns,0.6667
-cdeq_top-rev1,power_mw,193.217
-cdeq_top-rev1,setup_slack_ns,0.073162
-cdeq_top-rev1,synth_cells,6687
-cdeq_top-rev1,timed_endpoints,17738
-cdeq_top-rev1,wire_length_um,409915
+cdeq_top-eco,power_mw,162.906
+cdeq_top-eco,setup_slack_ns,0.048413
+cdeq_top-eco,synth_cells,6647
+cdeq_top-eco,timed_endpoints,17740
+cdeq_top-eco,wire_length_um,420895
