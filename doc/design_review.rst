@@ -5,8 +5,10 @@ The plan went through two reviews against the requirements alone, each of which 
 through it. Each row gives the failing case, its severity, the fix now in the
 specification or the reason for none, and the test or run that covers it. Rows R1 to R9 and N1 come from the
 first review, S1 to S4 from the second, C1 to C5 from a read of the signed-off runs, constraints and pictures,
-E1 to E3 from the IR ECO, and V1 to V10 from release 1.1: cases worked through the change request for register
-port revision 1 and through the spare cells, and faults that the runs on the spared base showed. Every bench run named below passes on the RTL, the sign-off checks
+E1 to E3 from the IR ECO, V1 to V10 from release 1.1: cases worked through the change request for register
+port revision 1 and through the spare cells, and faults that the runs on the spared base showed, and P1 to
+P9 from release 1.2's power recovery. The metal-only ECO that rows V5, V6 and V9 name (``make rev1`` and its
+files) is in release 1.1, commit 44568a0; release 1.2 has revision 1 in its base RTL. Every bench run named below passes on the RTL, the sign-off checks
 named pass at both levels, and the project's scripts named pass on the last sign-off runs.
 
 .. list-table::
@@ -194,9 +196,10 @@ named pass at both levels, and the project's scripts named pass on the last sign
    * - V4
      - A write of 1 to bit 5 in the same ``reg_clk`` cycle as the completion of a SWAP.
      - low
-     - The set wins, as for REFUSED (interface, STATUS), so a completion is never lost. The RTL's priority was
-       read; no bench run forces the two into one cycle.
-     - RTL read only
+     - The set wins, as for REFUSED (interface, STATUS), so a completion is never lost.
+     - ``make reg-port-bench``: the port alone, with the completion and the clearing write on one
+       ``reg_clk`` edge and on the edges either side; it fails on a copy with the priority reversed
+       (``runs/reg-port-swap-done.rst``)
    * - V5
      - A spare flop on a chain: an ECO that uses it must change neither the chain nor the tree, and the scan
        test must still shift through it.
@@ -238,3 +241,60 @@ named pass at both levels, and the project's scripts named pass on the last sign
      - The top's ECO stage repairs hold once more on the routed database with every existing cell locked (127
        buffers, 36 resized, none moved); its frozen check keeps logic.
      - sign-off slack on ``cdeq_top-eco`` (``runs/spares-base.rst``)
+   * - P1
+     - The tree adds the multipliers' carry-save pairs: the sum and carry vectors of a pair cannot be
+       sign-extended apart, so a negative product added as two 17-bit vectors into a 19-bit group sum is wrong.
+     - high
+     - Every partial-product row is kept positive (sign bit inverted), so the pair adds up to the product plus
+       87,040, below 2^17 for every input; each vector is zero-extended and the group takes off four times the
+       bias (specification, Pipeline and latency).
+     - the bench's 16 runs through the top and the tile's own runs (``tile_extremes`` drives full-scale samples
+       against sets of full-scale coefficients), eqcheck (``make cdeq_tile-equiv``), mutants 30 of 30
+   * - P2
+     - With the product register gone the tile has five stages, and window to samples out becomes 9 cycles
+       against the fixed 10 that aligns the X and Y slices.
+     - high
+     - The freed stage becomes the tile's output register behind rounding, so the tile keeps six registers.
+     - the locked bench's latency assertion in every run (10 cycles), sign-off bench figure
+       ``bench_latency_cycles``
+   * - P3
+     - The new output register must hold the last valid output while ``rst_n`` is low, as the old one did.
+     - medium
+     - Its gate is opened by the rounding stage's valid bit and by ``rst_n``, as the old output gate was.
+     - bench runs ``clk_reset``, ``both_resets``, ``reset_sweep`` and the tile's ``tile_reset``
+   * - P4
+     - Sign-off's rtl check reads the carry and tree registers as differing from the RTL: synthesis shares each
+       pair's bits between its sum and carry registers differently.
+     - low
+     - Only a pair's sum is read. eqcheck proves the netlist equal to the RTL with registers free, and the
+       registers are listed under ``[[retimed]]`` with that reason.
+     - ``make cdeq_tile-equiv``, sign-off gatesim on the tile's netlist
+   * - P5
+     - Under the virus every partial-product row must still switch, or a legal bank could draw more than the
+       virus after the change.
+     - medium
+     - The sample is still Booth-recoded and the change removes registers only.
+     - ``make power-compare`` on the final layouts (virus highest)
+   * - P6
+     - Hold delay cells (HB1xp67 to HB4xp67) are slow and weak: in setup repair they would cost slack.
+     - low
+     - They are freed for hold repair alone and barred again behind it.
+     - sign-off slack, both modes at every corner
+   * - P7
+     - Buffers taken down on estimated wires could miss setup after routing.
+     - medium
+     - Each keeps 40 ps of setup slack and a 60 ps edge, and the routing stage repairs setup again.
+     - sign-off slack and electrical at both levels
+   * - P8
+     - A clock gate ahead of the SRAM (4.2 mW of its clock pin at the virus) moves its clock late.
+     - medium
+     - Tried and not kept: the SRAM clock came 481 ps after the root, the tree's spread reached 110 ps and 1,591
+       hold buffers went onto the SRAM's data pins (``runs/power-recovery-1.2.rst``).
+     - none; the SRAM stays on its own leaf
+   * - P9
+     - The top's clock tree came out looser on the spared base than in release 1.0.
+     - medium
+     - The control pocket's leaf buffers stand outside its region, and spare flops hung on a leaf after the
+       tree stretch it (``runs/cdeq_top-clock-tree-1.2.rst``). The spread is back under release 1.0's; port
+       skew and the worst edge are not, and stay open.
+     - sign-off clocks on ``cdeq_top-eco``

@@ -453,7 +453,7 @@ Scan and test
 -------------
 
 The block has 37 scan chains, each in one clock domain. The flop counts below come from the scan shift
-bench on the handed-off netlists (``make scan-shift-cdeq_top-rev1``), spare flops included. A bit leaves ``scan_out`` as many shifts
+bench on the handed-off netlists (``make scan-shift-cdeq_top``), spare flops included. A bit leaves ``scan_out`` as many shifts
 after it entered as the chain has flops, inverted when that number is odd, because the kit's scan flop
 shifts through its inverted output.
 
@@ -565,34 +565,31 @@ that domain's tree, so the scan shift above passes through it. Instances are nam
      - (27.97, 6.92) at the coefficient control, (57.57, 20.76) at the output stage
      - 4 each, ``clk``
 
-The top holds 311 spares and each tile 271. Revision 1 of the register port used 12 gates and one flop at
-the top, all from the reg and engine clusters: ``spare_reg_f3_reg_clk`` holds SWAP_DONE, and
-``build/cdeq_top-rev1/reports/7_rev1.patch.txt`` names the gates. The tiles' spares are all free.
+The spares are all free in release 1.2. Release 1.1 made register port revision 1 as a metal-only change
+on 12 spare gates and one spare flop of the top (``runs/cdeq_top-rev1-eco.rst``); release 1.2 takes the
+revision into the base RTL, and the scripts of that change stay at commit 44568a0, where ``make rev1``
+rebuilds it.
 
-A metal-only change is made and checked as revision 1 was:
+A later metal-only change is made and checked as revision 1 was:
 
-#. The changed RTL goes into a folder of its own (``rtl/rev1/``) with a design description that names it
-   (``designs/cdeq_top_rev1.json``); the base keeps its RTL, and the bench is run on the change.
+#. The changed RTL or test goes into ``eco/`` as a patch that make applies to a copy of the frozen RTL, so
+   ``rtl/`` and the base's scripts stay as they are and make still rebuilds the base; the bench is run on
+   the patched copy.
 #. The change is synthesized alone, and a patch maps the changed registers' fan-in onto cells of the spare
-   mix, taking its inputs from nets of the base found by simulation of both netlists
-   (``flow/cdeq_top/rev1_patch.py``, which checks the gates against the new equations).
-#. A stage on the base's final database (``flow/cdeq_top/eco_rev1.tcl``) takes the nearest free spares
-   within 60 um of the changed logic and the nearest spare flop of the right clock, moves their pins from
-   the tie nets to the patch's nets, and routes the nets whose pins changed. No base cell is added,
-   removed, moved or resized, and fillers stay. With no spare of a kind in reach the stage stops, and the
-   base's spare mix or pitch has to change.
+   mix, taking its inputs from nets of the base found by simulation of both netlists.
+#. A stage on the base's final database takes the nearest free spares within 60 um of the changed logic and
+   the nearest spare flop of the right clock, moves their pins from the tie nets to the patch's nets, and
+   routes the nets whose pins changed. No base cell is added, removed, moved or resized, and fillers stay.
+   With no spare of a kind in reach the stage stops, and the base's spare mix or pitch has to change.
 #. Checks: sign-off with ``[frozen]`` on the base's database keeping base layers, ports, pins, pin order,
-   outline and clock tree (``signoff/cdeq_top-rev1.toml``), equivalence of the new netlist to the new RTL
-   (``make cdeq_top-rev1-equiv``), the bench on the final netlist (sign-off gatesim), the scan shift
-   through every chain (``make scan-shift-cdeq_top-rev1``), and a wire report that stops if any other
-   net's pins or the grid changed (``build/cdeq_top-rev1/reports/7_rev1.wires.txt``).
-
-``make rev1`` builds revision 1 from the base; the record of its run is ``runs/cdeq_top-rev1-eco.rst``.
+   outline and clock tree, equivalence of the new netlist to the patched RTL, the bench on the final
+   netlist (sign-off gatesim), the scan shift through every chain, and a wire report that stops if any
+   other net's pins or the grid changed.
 
 Hand-off
 --------
 
-``make handoff`` builds both levels to GDS, the top with register port revision 1 (``make rev1``), and
+``make handoff`` builds both levels to GDS and
 writes the views of each into ``build/handoff/cdeq_top`` and ``build/handoff/cdeq_tile``. The chip places ``cdeq_top``, whose GDS already holds the tile's layout in all
 eight tiles. The tile's own files serve to time or check a tile alone.
 

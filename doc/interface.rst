@@ -173,9 +173,9 @@ Addresses are byte addresses of 32-bit registers. An address that is not listed,
      - none
      - staging word bits [32k+31:32k]
 
-This is revision 1 of the register map, which release 1.1 ships. Revision 0, that of release 1.0 and of the
-base layers on which release 1.1 is built, reads ID as 0xCDE0_0810 and STATUS bit 5 as 0, and has no
-SWAP_DONE; every other register and bit is the same in both.
+This is revision 1 of the register map, which releases 1.1 and 1.2 ship. Revision 0, that of release 1.0,
+reads ID as 0xCDE0_0810 and STATUS bit 5 as 0, and has no SWAP_DONE; every other register and bit is the
+same in both.
 
 Writes to ID and BIST_FAIL are ignored and acknowledged. BANK and the staging word have no reset. They keep
 their contents through ``reg_rst_n`` and are undefined after power-up until written.

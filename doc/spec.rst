@@ -341,7 +341,7 @@ into its code register and raises the request. A command still running in the ``
 its own acknowledge, and otherwise the engine acknowledges code 0 at once. Either way the next software
 command cannot take a stale acknowledge.
 
-Revision 1 of the register port (``rtl/rev1/cdeq_reg_port.sv``, release 1.1) answers a change request of
+Revision 1 of the register port (a metal-only ECO in release 1.1, in the base RTL since release 1.2) answers a change request of
 chip integration to the register map: ID[19:16] reads 1, and STATUS bit 5, SWAP_DONE, is a sticky flop on
 ``reg_clk``. It is set on the edge at which the port takes the reply to a request whose code register holds
 SWAP, which is the edge that copies the status word, and it is cleared by ``reg_rst_n`` and by a STATUS write
@@ -432,7 +432,9 @@ over the spine. The register port, test pins, clocks and resets are on the south
 middle south channel to a root at the spine's centre.
 
 The tile is near square at 68% starting utilization, with signals and supply on M1 to M6 and every pin on the
-south (spine) edge. Inputs enter at the south edge, the multipliers fill the middle, and the tree converges
+south (spine) edge. The outline was sized so with the release 1.0 netlist and has stayed since, because the
+top steps its columns by it. Release 1.2's tile netlist fills 62.2% of that core at the floorplan and 65.6%
+after placement. Inputs enter at the south edge, the multipliers fill the middle, and the tree converges
 back to the output register beside the pins.
 
 Power grid and IR drop
