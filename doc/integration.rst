@@ -217,8 +217,8 @@ specification, Power grid and IR drop.
      - 0.7
      - nominal, 0.63 at the SS corner
    * - power at the virus, whole block (mW)
-     - 193.2
-     - whole sign-off of ``cdeq_top-rev1``, with the SRAM at 3 mW and each tile at 19.76 mW
+     - 162.9
+     - whole sign-off of ``cdeq_top-eco``, with the SRAM at 3 mW and each tile at 16.80 mW
 
 IR drop
 -------
@@ -228,7 +228,7 @@ drop along a tile's M6 straps between the top's M7 vias, which neither level's a
 is linear in current, so the drop at 1.25 times the virus power is 1.25 times the drop at the virus power.
 Sign-off holds each level to its share at the virus power, given in the limit column, and the M6 term has
 the rest. The tile and top rows are sign-off's static drop at the virus power in the whole runs of the
-tile's base and of the top with revision 1, after the ECOs. The M6 term is the specification's estimate at 6 W/mm2 in
+tile and of the top, after the ECOs. The M6 term is the specification's estimate at 6 W/mm2 in
 the tile (Kahoolawe-CDEQ specification, Power grid and IR drop).
 
 .. list-table::
@@ -240,32 +240,32 @@ the tile (Kahoolawe-CDEQ specification, Power grid and IR drop).
      - 1.25 times (% of 0.7 V)
      - limit, 1 and 1.25 times
    * - tile, VDD
-     - 0.236
-     - 0.295
+     - 0.208
+     - 0.260
      - 0.5, 0.625
    * - tile, VSS
-     - 0.265
-     - 0.331
+     - 0.237
+     - 0.296
      - 0.5, 0.625
    * - top, VDD
-     - 1.193
-     - 1.491
+     - 1.075
+     - 1.344
      - 1.8, 2.25
    * - top, VSS
-     - 1.300
-     - 1.625
+     - 1.096
+     - 1.370
      - 1.8, 2.25
    * - tile's M6 straps between the top's M7 vias
      - 0.086
      - 0.108
      - 0.1, 0.125
    * - both levels, VDD
-     - 1.515
-     - 1.894
+     - 1.369
+     - 1.711
      - 2.4, 3.0
    * - both levels, VSS
-     - 1.651
-     - 2.064
+     - 1.419
+     - 1.774
      - 2.4, 3.0
 
 Clocks
@@ -277,7 +277,7 @@ clocks at the ports.
 
 The port budgets count from the mean arrival of each clock at the block's registers, not from the clock
 pin. The table gives that arrival, measured from the pin on the routed top by the whole sign-off of
-``cdeq_top-rev1``.
+``cdeq_top-eco``.
 
 .. list-table::
    :header-rows: 1
@@ -287,11 +287,11 @@ pin. The table gives that arrival, measured from the pin on the routed top by th
      - slow corner, SS (ps)
      - fast corner, FF (ps)
    * - ``clk``
-     - 301.2
-     - 184.8
+     - 311.7
+     - 191.1
    * - ``reg_clk``
-     - 155.1
-     - 94.1
+     - 183.9
+     - 111.0
 
 The chip's clock tree must be balanced to the block's clock pins with these figures as the pins' insertion
 delay, so that the clock reaches the block's registers together with the delay line's and the

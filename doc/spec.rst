@@ -466,6 +466,10 @@ edges, moved one clock leaf buffer off a shared rail, and doubled the top's M7 s
 final drops are 0.31% in the tile and 1.28% at the top, so the total is 0.31% + 1.28% + 0.09% = 1.67% at the
 virus power and 2.09% at 1.25 times it, against 3%.
 
+Release 1.2 lowered the power at the virus to 16.80 mW a tile and 162.9 mW for the block, from 19.76 and
+193.2 mW, with the same grid and ECOs. Its drops are 0.237% in the tile and 1.096% at the top, so the total
+is 0.237% + 1.096% + 0.086% = 1.42% at the virus power and 1.77% at 1.25 times it.
+
 The power virus drives uniformly random full-range samples on every lane against a bank whose taps alternate
 between 127+j127 and -127-j127, and loads and swaps that bank back to back. It keeps every datapath and spine
 gate open, and the coefficient gates open as often as the register port allows.
@@ -594,6 +598,10 @@ spares and 127 hold buffers of the ECO. The logic alone is then 18,276 cells a t
 162,818 in the block, and with spares 165,297 (``runs/spares-base.rst``). Revision 1 of the register port
 uses 13 of the top's spares and adds no cell.
 
+Release 1.2's tile has no product registers and synthesizes to 14,226 cells. After routing and the ECOs the
+tile has 16,966 cells and the top 16,432, spares included, so the block holds 152,160 (flow reports of
+6_eco, built from commit c9e75bf).
+
 RTL freeze
 ----------
 
@@ -605,3 +613,8 @@ Release 1.1 changes the register port alone, for chip integration's change reque
 ``rtl/rev1/cdeq_reg_port.sv``, frozen at commit 7517f97 after the bench (16 runs), coverage and mutant runs
 had passed on it. The base layers of both levels keep the release 1.0 RTL in ``rtl/``, and the revision
 reaches the top's layout as a metal-only ECO on spare cells (Spare cells).
+
+Release 1.2 is a respin for power. It takes register port revision 1 into ``rtl/`` and changes the tile's
+datapath so that the multipliers' carry-save pairs go straight into the adder tree (Pipeline and latency),
+with the latency unchanged. The RTL was frozen at commit f8ec769 after the bench (16 runs through the top and
+3 of the tile's own), coverage and mutant runs of both levels' record runs had passed on it.

@@ -24,3 +24,13 @@ cdeq_top-spares,cdeq_top,eco,cdc8c67,0.0000,0.0000,0.0105,0,0,16921,2890.4,base 
 cdeq_top-rev1,cdeq_top,eco,43c089d,0.0000,0.0000,0.0105,0,0,16921,2890.4,register port revision 1 on 12 spare gates and 1 spare flop; 27 nets routed (+202.9 um) and 235 moved by the router; frozen base_layers kept; whole sign-off SIGNOFF PASS (30 checks) with --record; IR 1.300% VSS; setup +73.2 ps
 cdeq_tile-release-1.1,cdeq_tile,eco,b96ce5c,0.0000,0.0000,0.0106,0,0,18547,2780.1,clean clone with an empty build folder; make signoff SIGNOFF_FLAGS=--release (65 min 44 s for all three runs and the project checks); SIGNOFF PASS (29 checks with lock and record); figures as cdeq_tile-spares
 cdeq_top-rev1-release-1.1,cdeq_top,eco,b96ce5c,0.0000,0.0000,0.0105,0,0,16921,2890.4,same clean-clone run; cdeq_top-eco and cdeq_top-rev1 SIGNOFF PASS (31 checks each with lock and record); frozen base_layers kept; every project check passed; figures as cdeq_top-spares and cdeq_top-rev1
+cdeq_tile-pairs,cdeq_tile,eco,f8ec769-dirty,0.0000,0.0000,0.0106,0,0,17378,2544.6,carry-save pairs into the tree (544 product registers gone); fixed outline at 62.2% start; flow setup +21.0 ps; SLVT 22.7%; sign-off --only power 17.655 mW
+cdeq_tile-recover,cdeq_tile,eco,a80f4da-dirty,0.0000,0.0000,0.0106,0,0,17342,,repair's power recovery after hold repair; flow setup +20.0 ps; SLVT 16.2%; sign-off --only power 17.412 mW
+cdeq_tile-leaves,cdeq_tile,eco,a80f4da-dirty,0.0000,0.0000,0.0108,0,0,17432,,clock leaves BUFx4f to BUFx12f aiming at 50 ps (143 buffers); flow setup +18.9 ps; SLVT 15.3%; sign-off --only power 17.172 mW
+cdeq_tile-holdcells,cdeq_tile,eco,a80f4da-dirty,0.0000,0.0000,0.0114,0,0,16777,,hold repair with HB1xp67 to HB4xp67; flow setup +16.7 ps; SLVT 15.9%; sign-off --only power 16.726 mW
+cdeq_tile-1.2,cdeq_tile,eco,c9e75bf,0.0000,0.0000,0.0097,0,0,16966,2486.8,buffers taken down with 40 ps of slack (32 in the tile); whole sign-off SIGNOFF PASS (28 checks) with --record (4eaf401); power 16.797 mW; IR 0.237% VSS; setup +27.7 ps
+cdeq_top-recover,cdeq_top,eco,a80f4da-dirty,0.0000,0.0000,0.0122,0,0,15594,,power recovery and hold delay cells; flow setup +39.3 ps; SLVT 1.5%; sign-off --only power: own cells 27.21 mW; register spread 52.0 ps in the flow
+cdeq_top-ramgate,cdeq_top,cts,a80f4da-dirty,-0.0128,-0.0224,0.0120,,,16611,,clock gate ahead of the SRAM: SRAM clock 481.5 ps, spread 109.6 ps, port offset 50.2 ps, 1591 hold buffers on its data pins; stopped at routing and not kept
+cdeq_top-regions,cdeq_top,eco,c9e75bf-dirty,-0.0019,,0.0118,0,0,16899,,clock buffers joined their registers' region after the tree: spread 100.5 ps, port registers 49.1 ps from the mean; not kept
+cdeq_top-tighttree,cdeq_top,eco,c9e75bf-dirty,0.0000,0.0000,0.0122,0,0,16431,,-max_skew 10 -max_slew 30: spread 49.8 ps, 309 clock buffers; not kept
+cdeq_top-1.2,cdeq_top,eco,c9e75bf,0.0000,0.0000,0.0112,0,0,16432,2201.3,buffers taken down with 40 ps of slack (4093 buffers, no BUFx16f left); whole sign-off SIGNOFF PASS (30 checks) with --record (46d0b04); power 162.9 mW (own cells 21.37 mW); IR 1.096% VSS; setup +48.4 ps; clocks spread 32.0 ps, port 14.3 ps, slew 40.2 ps
