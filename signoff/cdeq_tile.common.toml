@@ -1,11 +1,6 @@
 # Sign-off settings of cdeq_tile that its configurations share
 design = "designs/cdeq_tile.json"
 
-[files]
-synth = "build/cdeq_tile/1_synth.v"
-def = "build/cdeq_tile/final.def"
-gds = "build/cdeq_tile/final.gds"
-
 [[mode]]
 name = "func"
 sdc = ["constraints/cdeq_tile/func.sdc", "constraints/cdeq_tile/func_mode.sdc"]
@@ -53,10 +48,10 @@ top = "cdeq_tile_tb"
 files = ["tb/cdeq_tile_tb.sv"]
 plusargs = ["+test=tile_traffic", "+test=tile_reset", "+test=tile_extremes"]
 
-# Power at the virus, the respin's own target: 10% below the 19.76 mW of release 1.1
+# Power at the virus, the derivative's own target: within 2% of release 1.2's 16.80 mW
 [[goal]]
 figure = "power_mw"
-max = 17.8
+max = 17.1
 
 # The rtl check reads each multiplier's carry registers and the tree's group and total registers as differing
 # from the RTL, and its reference has three carry bits fewer a pair. Only the sum of a carry-save pair is ever

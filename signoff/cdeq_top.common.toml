@@ -59,7 +59,7 @@ scheme = "qualified"
 from = ["u_reg_port.g_stage[*].stage", "u_reg_port.command_code", "u_reg_port.command_bank"]
 reason = "the staging word, code and bank, held still from request to acknowledge and captured on the synchronized request"
 
-# Power of the block at the virus, the respin's own target: 10% below the 193.2 mW of release 1.1
+# Power of the block at the virus, the derivative's own target: within 2% of release 1.2's 162.9 mW
 [[goal]]
 figure = "power_mw"
-max = 174.0
+max = 166.0

@@ -3,17 +3,18 @@
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/common/scan.tcl
 
-# Die. The outline was frozen when the release 1.0 netlist, counted with its scan twins, filled a square
-# core at 68%: 1113 sites by 223 rows inside a margin of 1.08 um (four rows, thirty M1 tracks), which keeps
-# rows and tracks in step with the die's corner. The top steps its columns by this outline, so it stays
-# fixed while the netlist changes, and the fill of the core is reported instead.
+# Die. The outline is sized around the netlist of the power respin's RTL freeze, counted with its scan
+# twins (2,251.1 um2), at 68% starting utilization: 1066 sites by 213 rows, 57.564 by 57.510 um, a near
+# square, inside a margin of 1.08 um (four rows, thirty M1 tracks), which keeps rows and tracks in step with
+# the die's corner. The top steps its columns by this outline, so it stays fixed while the netlist changes,
+# and the fill of the core is reported instead.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set site_width 0.054
 set row_height 0.27
 set margin 1.08
-set sites 1113
-set rows 223
+set sites 1066
+set rows 213
 
 set cell_area 0.0
 foreach inst [$block getInsts] {
