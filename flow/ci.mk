@@ -7,7 +7,7 @@ CI_STEPS ?= tools-check model-check cases-check \
   cdeq_tile-final route-check-cdeq_tile floorplan-check-cdeq_tile slvt-check-cdeq_tile early-cdeq_tile \
   cdeq_tile-equiv scan-shift-cdeq_tile \
   cdeq_top-final route-check-cdeq_top sources-check floorplan-check-cdeq_top slvt-check-cdeq_top early-cdeq_top \
-  cdeq_top-equiv scan-shift-cdeq_top reset-x-check reg-port-bench \
+  cdeq_top-equiv scan-shift-cdeq_top reset-x-check reg-port-bench keepout-test \
   signoff-function-cdeq_tile signoff-function-cdeq_top
 CI_LOG_DIR := $(BUILD_DIR)/ci
 

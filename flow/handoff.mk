@@ -10,10 +10,7 @@ SDC_TOLERANCE_PS ?= 3
 HANDOFF_BUILD_cdeq_tile := cdeq_tile
 HANDOFF_BUILD_cdeq_top := cdeq_top
 
-# The south-east keep-out of the top's floorplan, in um, which the abstract leaves open
-KEEPOUT_UM := 300.72 0 360.72 60
-
-.PHONY: handoff handoff-level handoff-view-corner handoff-check
+.PHONY: handoff handoff-level handoff-view-corner handoff-check keepout-test
 handoff: cdeq_top-final views
 	@rm -rf $(HANDOFF_DIR)
 	@for level in $(LEVELS); do $(MAKE) --no-print-directory handoff-level HANDOFF_LEVEL=$$level || exit 1; done
@@ -49,7 +46,7 @@ handoff-level:
 	    $(MAKE) --no-print-directory handoff-view-corner CORNER=$$corner || exit 1; \
 	  done; \
 	  rm -f $(HANDOFF_DIR)/cdeq_top/*_view.sdc $(HANDOFF_DIR)/cdeq_top/views_*.log; \
-	  python3 flow/handoff/lef_keepout.py $(HANDOFF_DIR)/cdeq_top/cdeq_top.lef $(KEEPOUT_UM); \
+	  python3 flow/handoff/lef_keepout.py cut $(HANDOFF_DIR)/cdeq_top/cdeq_top.lef; \
 	fi
 
 handoff_sdc_env = SDC_LEVEL=$(1) SDC_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v \
@@ -86,3 +83,8 @@ handoff-check-level:
 	    [ "$$(echo "$$result" | grep -c '^pass')" = 2 ] || { failed=1; echo "FAIL $(HANDOFF_LEVEL)/$$mode/$$corner: not both checks passed"; }; \
 	  done; \
 	done; exit $$failed
+
+# The keep-out cut and check of the abstract on small LEFs: an exact opening passes, shifted, wider and
+# intruded ones fail
+keepout-test:
+	python3 flow/handoff/test_lef_keepout.py
