@@ -32,14 +32,10 @@ IR_MAP_MAX_MV_cdeq_tile_VSS ?= 2.5
 IR_MAP_MAX_MV_cdeq_top_VDD ?= 17
 IR_MAP_MAX_MV_cdeq_top_VSS ?= 16
 
-# Die, tiles, SRAM and keep-out in um, from the top's DEF
-IR_MAP_ARGS_cdeq_tile := --die 62.262,62.37 --pixel 0.5
-IR_MAP_ARGS_cdeq_top := --die 360.72,200.61 \
-  --box u_tile0:10.368,133.11,72.63,195.48 --box u_tile1:10.368,5.13,72.63,67.5 \
-  --box u_tile2:82.944,133.11,145.206,195.48 --box u_tile3:82.944,5.13,145.206,67.5 \
-  --box u_tile4:155.52,133.11,217.782,195.48 --box u_tile5:155.52,5.13,217.782,67.5 \
-  --box u_tile6:228.096,133.11,290.358,195.48 --box u_tile7:228.096,5.13,290.358,67.5 \
-  --box SRAM:326.376,151.2,359.626,198 --box keep-out:300.72,0,360.72,60
+# Die, tiles, SRAM and keep-out, read from the run's own DEF and the macros' LEFs
+IR_MAP_ARGS_cdeq_tile = --def $(IR_MAP_RUN_cdeq_tile)/layout/final.def --pixel 0.5
+IR_MAP_ARGS_cdeq_top = --def $(IR_MAP_RUN_cdeq_top)/layout/final.def \
+  --lef $(TILE_VIEW_DIR)/cdeq_tile.lef --lef $(RAM_LEF) --label fakeram7_64x256=SRAM
 
 IR_MAPS := $(foreach level,$(IR_MAP_LEVELS),ir-map-$(level)-VDD ir-map-$(level)-VSS)
 map_level = $(word 1,$(subst -, ,$*))

@@ -4,6 +4,7 @@ import argparse
 import csv
 import math
 import os
+import re
 import sys
 
 import matplotlib
@@ -17,38 +18,92 @@ def fail(message):
     sys.exit(f"ir_map: {message}")
 
 
-def pair(text, what):
-    try:
-        first, second = (float(value) for value in text.split(","))
-    except ValueError:
-        raise argparse.ArgumentTypeError(f"{what} must be two numbers in um, as 360.72,200.61: {text}")
-    return first, second
+def macro_sizes(paths):
+    """MACRO name and SIZE w BY h (um) of each LEF"""
+    sizes = {}
+    for path in paths:
+        if not os.path.isfile(path):
+            fail(f"no LEF {path}")
+        macro = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if words[:1] == ["MACRO"] and len(words) >= 2:
+                    macro = words[1]
+                elif words[:1] == ["SIZE"] and macro is not None:
+                    try:
+                        sizes[macro] = (float(words[1]), float(words[3]))
+                    except (IndexError, ValueError):
+                        fail(f"{path}: cannot read the size of {macro}: {line.strip()}")
+                    macro = None
+    if not sizes:
+        fail(f"no macro size in {' '.join(paths)}")
+    return sizes
 
 
-def box(text):
-    name, _, corners = text.partition(":")
-    try:
-        x0, y0, x1, y1 = (float(value) for value in corners.split(","))
-    except ValueError:
-        raise argparse.ArgumentTypeError(f"a box is NAME:x0,y0,x1,y1 in um: {text}")
-    if not name or x1 <= x0 or y1 <= y0:
-        raise argparse.ArgumentTypeError(f"a box needs a name and x1 > x0, y1 > y0: {text}")
-    return name, x0, y0, x1, y1
+def outline(path, sizes, labels):
+    """Die, the macros' boxes and the placement blockages of a DEF, in um"""
+    if not os.path.isfile(path):
+        fail(f"no DEF {path}")
+    units = die = None
+    boxes, section = [], None
+    number = r"(-?\d+)"
+    point = rf"\(\s*{number}\s+{number}\s*\)"
+    with open(path) as def_file:
+        for line in def_file:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "UNITS":
+                units = float(words[3])
+            elif words[0] == "DIEAREA":
+                corners = re.findall(point, line)
+                if len(corners) != 2 or units is None:
+                    fail(f"{path}: cannot read the die area: {line.strip()}")
+                die = tuple(int(value) / units for value in corners[1])
+            elif words[0] in ("COMPONENTS", "BLOCKAGES"):
+                section = words[0]
+            elif words[0] == "END" and words[1:2] == [section]:
+                section = None
+            elif section == "COMPONENTS" and words[0] == "-" and len(words) > 2 and words[2] in sizes:
+                found = re.search(rf"\+\s*(?:FIXED|PLACED|COVER)\s*{point}\s*(\w+)", line)
+                if not found:
+                    fail(f"{path}: cannot read the placement of {words[1]}: {line.strip()}")
+                x, y = int(found.group(1)) / units, int(found.group(2)) / units
+                width, height = sizes[words[2]]
+                if found.group(3) in ("E", "W", "FE", "FW"):
+                    width, height = height, width
+                boxes.append((labels.get(words[2], words[1]), x, y, x + width, y + height))
+            elif section == "BLOCKAGES" and words[:2] == ["-", "PLACEMENT"]:
+                corners = re.findall(point, line)
+                if len(corners) != 2:
+                    fail(f"{path}: cannot read a placement blockage: {line.strip()}")
+                (x0, y0), (x1, y1) = ((int(a) / units, int(b) / units) for a, b in corners)
+                boxes.append(("keep-out", x0, y0, x1, y1))
+    if die is None:
+        fail(f"{path}: no DIEAREA")
+    return die, boxes
 
 
 parser = argparse.ArgumentParser(description="Draw static IR-drop maps of one level and rail at one scale.")
 parser.add_argument("--level", required=True, help="level name for the title, as cdeq_top")
 parser.add_argument("--rail", required=True, help="supply net, as VDD; every row's Terminal must match")
 parser.add_argument("--supply", type=float, default=0.7, help="supply in V (0.7)")
-parser.add_argument("--die", required=True, type=lambda text: pair(text, "--die"), help="die W,H in um")
+parser.add_argument("--def", dest="def_file", required=True,
+                    help="the level's DEF, for its die, macros and placement blockages")
+parser.add_argument("--lef", action="append", default=[],
+                    help="a macro's LEF, for its size: its instances are outlined; repeat for more")
+parser.add_argument("--label", action="append", default=[], metavar="MACRO=LABEL",
+                    help="label of a macro's outlines in place of the instance name")
 parser.add_argument("--map", action="append", nargs=3, metavar=("CSV", "LABEL", "PNG"), required=True,
                     help="a voltage table, its label in the title and the picture to write; repeat for more")
 parser.add_argument("--max-mv", type=float, help="top of the colour scale in mV, else the worst of all maps")
-parser.add_argument("--box", action="append", type=box, default=[], help="outline NAME:x0,y0,x1,y1 in um")
 parser.add_argument("--pixel", type=float, default=1.0, help="bin size in um (1.0)")
 arguments = parser.parse_args()
 
-die_width, die_height = arguments.die
+labels = dict(text.partition("=")[::2] for text in arguments.label)
+(die_width, die_height), outlines = outline(arguments.def_file, macro_sizes(arguments.lef) if arguments.lef else {},
+                                            labels)
 ground = arguments.rail == "VSS"
 if arguments.max_mv is not None and arguments.max_mv <= 0:
     fail("--max-mv must be above zero")
@@ -156,7 +211,7 @@ for path, label, out, (names, xs, ys, drops) in tables:
     axes.tick_params(direction="out", labelsize=9)
 
     # Outlines
-    for name, x0, y0, x1, y1 in arguments.box:
+    for name, x0, y0, x1, y1 in outlines:
         axes.add_patch(Rectangle((x0, y0), x1 - x0, y1 - y0, fill=False, edgecolor="black", linewidth=1.2,
                                  zorder=4))
         axes.text(x0 + 0.012 * die_width, y1 - 0.012 * die_width, name, fontsize=8, va="top", ha="left", zorder=5,
