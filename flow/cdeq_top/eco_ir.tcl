@@ -35,6 +35,22 @@ proc eco_columns_east {block} {
 # west end and over the channels between the columns. The spine's M7 straps of each net stand 8 um apart.
 set spine [eco_spine_box $block]
 set region [list [[$block getCoreArea] xMin] [lindex $spine 1] [eco_columns_east $block] [lindex $spine 3]]
+
+# The tiles' M7 straps reach out of each row of tiles into the spine, up to the M8 strap nearest its edge,
+# and a new strap between two regular ones can fall beside one of them. The region starts 0.2 um past the
+# farthest of these ends, so that no new strap or via meets them. Straps that end farther than 5 um into the
+# spine are the spine's own.
+set reach [expr {5 * $dbu}]
+foreach net {VDD VSS} {
+  foreach box [eco_supply_boxes $block $net M7] {
+    if {[$box yMin] < [lindex $region 1] && [$box yMax] > [lindex $region 1] && [$box yMax] < [lindex $region 1] + $reach} {
+      lset region 1 [expr {max([lindex $region 1], [$box yMax] + 200)}]
+    }
+    if {[$box yMax] > [lindex $region 3] && [$box yMin] < [lindex $region 3] && [$box yMin] > [lindex $region 3] - $reach} {
+      lset region 3 [expr {min([lindex $region 3], [$box yMin] - 200)}]
+    }
+  }
+}
 puts [format "eco: region %.2f %.2f %.2f %.2f um" {*}[lmap value $region {expr {double($value) / $dbu}}]]
 
 # Each new strap goes midway between two regular M7 straps of the two nets, takes the net of the strap 4 um

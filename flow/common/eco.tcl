@@ -38,7 +38,7 @@ proc eco_supply_boxes {block net layer} {
 }
 
 # Vias from a new vertical strap on M7 (CENTER, WIDTH) down to each M6 strap and up to each M8 strap of the
-# same net that it crosses inside REGION, with the vias that the grid uses at such crossings
+# same net that it crosses wholly inside REGION, with the vias that the grid uses at such crossings
 proc eco_strap_vias {block wire net center width region} {
   set tech [ord::get_db_tech]
   set count 0
@@ -49,8 +49,9 @@ proc eco_strap_vias {block wire net center width region} {
     }
     foreach box [eco_supply_boxes $block $net $layer] {
       if {[$box xMin] > $center || [$box xMax] < $center} continue
+      # The via array spans the crossing strap's width, so the crossing lies wholly on the new strap
+      if {[$box yMin] < [lindex $region 1] || [$box yMax] > [lindex $region 3]} continue
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      if {$y < [lindex $region 1] || $y > [lindex $region 3]} continue
       odb::dbSBox_create $wire $via $center $y STRIPE
       incr count
     }
