@@ -150,7 +150,7 @@ FINAL_STAGE_cdeq_top ?= 6_eco
 $(BUILD_DIR)/cdeq_top/4_cts.inputs.sha $(BUILD_DIR)/cdeq_top/5_route.inputs.sha: flow/cdeq_top/clock_report.tcl
 
 # The top's clock tree stage also hangs the spare flops on its leaves
-$(BUILD_DIR)/cdeq_top/4_cts.inputs.sha: flow/common/spares.tcl
+$(BUILD_DIR)/cdeq_top/4_cts.inputs.sha: flow/common/spares.tcl flow/cdeq_top/clock_balance.tcl
 
 # The top's floorplan also writes the bump sources
 $(BUILD_DIR)/cdeq_top/2_floorplan.inputs.sha: flow/cdeq_top/bumps.tcl

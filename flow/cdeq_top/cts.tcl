@@ -5,6 +5,7 @@ source $::env(FLOW_DIR)/common/scan.tcl
 source $::env(FLOW_DIR)/common/spares.tcl
 source $::env(FLOW_DIR)/common/report.tcl
 source $::env(FLOW_DIR)/cdeq_top/clock_report.tcl
+source $::env(FLOW_DIR)/cdeq_top/clock_balance.tcl
 
 set block [ord::get_db_block]
 estimate_parasitics -placement
@@ -45,11 +46,24 @@ $ram_clock disconnect
 set spare_flops [spare_clock_detach]
 
 # Clock trees, clk and reg_clk
-# Each tile's clock pin counts with the insertion latency that its timing view gives, so the tile's flops
-# land with the top's registers. The skew bound is below what the tree reaches (some 45 ps on estimated
-# wires), which keeps the builder from spending skew on paths and the port registers near the mean arrival
-# that the port budgets count from.
-clock_tree_synthesis \
+# The trees behind the clock gates come first, so that the tree above them is balanced against the latency
+# that they have, not an estimate of it: built in one pass on the release 1.3 outline, the window's gated
+# columns came 60 ps apart. Each tile's clock pin counts with the insertion latency that its timing view
+# gives, so the tile's flops land with the top's registers. The skew bound is below what the tree reaches,
+# which keeps the builder from spending skew on paths and the port registers near the mean arrival that the
+# port budgets count from.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+puts "cts: trees behind [llength $gated_nets] clock gates first"
+clock_tree_synthesis -clk_nets $gated_nets \
+  -root_buf BUFx12f$main_suffix \
+  -buf_list [list BUFx12f$main_suffix] \
+  {*}[run_hook cts_options]
+clock_tree_synthesis -clk_nets {clk reg_clk} \
   -root_buf BUFx12f$main_suffix \
   -buf_list [list BUFx12f$main_suffix] \
   {*}[run_hook cts_options]
@@ -111,8 +125,17 @@ puts [format "cts: SRAM on its own leaf beside %s, %.1f um from its clock pin" [
 
 spare_clock_attach $spare_flops
 
+# The tree's buffers into their loads' regions, and legal places for them before the tree is balanced
+clock_buffers_to_regions
+detailed_placement
+
 # Port budgets now count from the tree's mean arrival at the registers
 set ::clock_tree_built 1
+read_modes
+estimate_parasitics -placement
+
+# Every group of clk's sinks up to the latest, in buffers of 22 and 17 ps, to within 8 ps
+balance_clock_tree slow 8.0 8 [list BUFx2$main_suffix 22.0 BUFx4f$main_suffix 17.0]
 read_modes
 estimate_parasitics -placement
 

@@ -301,10 +301,13 @@ proc spare_ungated {net port} {
   return 0
 }
 
-# Hangs each detached spare flop on the ungated leaf of its clock whose buffer is nearest, a leaf being a
-# buffer's net that clocks registers
+# Hangs the detached spare flops of each cluster on a leaf of their own: a twin of the ungated leaf buffer of
+# their clock nearest the cluster, on that buffer's input net and placed at the cluster, a leaf being a
+# buffer's net that clocks registers. Hung on the nearest leaf itself, a cluster far from it stretched that
+# leaf's wire over up to 60 um and its registers came 20 to 40 ps late.
 proc spare_clock_attach {detached} {
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set leaves {}
   foreach net [$block getNets] {
     set driver NULL
@@ -317,25 +320,58 @@ proc spare_clock_attach {detached} {
       }
     }
     if {$driver eq "NULL" || !$registers || ![string match BUF* [[$driver getMaster] getName]]} continue
-    lappend leaves [list $net {*}[$driver getLocation]]
+    lappend leaves [list $net $driver {*}[$driver getLocation]]
   }
-  set ungated {}
+
+  # Clusters by name: spare_CLUSTER_fK_CLOCK
+  set clusters {}
   foreach {inst clock} $detached {
-    lassign [$inst getLocation] x y
+    if {![regexp {^spare_(.+)_f[0-9]+_} [$inst getName] -> cluster]} {
+      error "spares: cannot read the cluster of [$inst getName]"
+    }
+    dict lappend clusters [list $cluster $clock] $inst
+  }
+
+  set ungated {}
+  dict for {key insts} $clusters {
+    lassign $key cluster clock
+    set x 0.0
+    set y 0.0
+    foreach inst $insts {
+      lassign [$inst getLocation] ix iy
+      set x [expr {$x + double($ix) / [llength $insts]}]
+      set y [expr {$y + double($iy) / [llength $insts]}]
+    }
     set best NULL
     set best_distance 0
     foreach leaf $leaves {
-      lassign $leaf net lx ly
+      lassign $leaf net driver lx ly
       set distance [expr {abs($lx - $x) + abs($ly - $y)}]
       if {$best ne "NULL" && $distance >= $best_distance} continue
-      set key [list $net $clock]
-      if {![dict exists $ungated $key]} { dict set ungated $key [spare_ungated $net $clock] }
-      if {![dict get $ungated $key]} continue
-      set best $net
+      set net_key [list $net $clock]
+      if {![dict exists $ungated $net_key]} { dict set ungated $net_key [spare_ungated $net $clock] }
+      if {![dict get $ungated $net_key]} continue
+      set best $driver
       set best_distance $distance
     }
-    if {$best eq "NULL"} { error "spares: no ungated leaf of $clock for [$inst getName]" }
-    [$inst findITerm CLK] connect $best
+    if {$best eq "NULL"} { error "spares: no ungated leaf of $clock for cluster $cluster" }
+    set input [[$best findITerm A] getNet]
+    set pins {}
+    foreach inst $insts {
+      [$inst findITerm CLK] connect $input
+      lappend pins [get_pins [get_full_name [get_cells [$inst getName]]]/CLK]
+    }
+    insert_buffer -buffer_cell [[$best getMaster] getName] -load_pins $pins \
+      -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+      -buffer_name spare_clock_buffer_$cluster -net_name spare_clock_$cluster
+    # Legal placement keeps a cell out of a region that it does not belong to, so the twin joins the
+    # cluster's region where it has one
+    set region [[lindex $insts 0] getRegion]
+    if {$region ne "NULL"} {
+      set twin [$block findInst [get_full_name [get_cells spare_clock_buffer_${cluster}*]]]
+      $region addInst $twin
+    }
   }
-  puts "spares: [expr {[llength $detached] / 2}] spare flops on the nearest ungated leaves of their clocks"
+  puts "spares: [expr {[llength $detached] / 2}] spare flops on [dict size $clusters] leaves of their own, twins of\
+    the nearest ungated leaves of their clocks"
 }

@@ -1,0 +1,145 @@
+# Balance of the top's clk tree after it is built. The tree builder balances the branches behind the clock
+# gates only coarsely against the rest: on the release 1.3 outline the gated column registers came 20 to 60 ps
+# after the ungated ones. Each group of sinks that one cell drives (a leaf buffer, a clock gate that drives
+# registers, or the leaf of a tile's clock pin) is brought up to the latest group by buffers put in ahead of
+# that cell, judged at the slow corner on the placement's wires. A tile counts with its flops: its pin's
+# arrival plus the insertion latency of its timing view.
+# Needs clock_report.tcl (register_latencies, rising_arrival, tile_insertion_tables, table_at).
+
+# Clock buffers into the region of their loads. The spine is divided into the placement regions of its
+# register groups, and legal placement keeps a cell out of every region that it does not belong to, so the
+# tree's buffers end in the gaps between the regions, up to 75 um from their registers. A buffer whose loads
+# all belong to one region joins it, from the leaves upwards, before the tree is balanced.
+proc clock_buffers_to_regions {} {
+  set block [ord::get_db_block]
+  set joined 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+      if {$inst eq "NULL" || [$inst getRegion] ne "NULL"} continue
+      if {![regexp {^(clkbuf_|clock_balance|spare_clock_buffer)} [$inst getName]]} continue
+      set output [$inst findITerm Y]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+      set regions {}
+      foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set region [[$iterm getInst] getRegion]
+        dict set regions [expr {$region eq "NULL" ? "none" : [$region getName]}] $region
+      }
+      if {[dict size $regions] != 1 || [dict exists $regions none]} continue
+      [lindex [dict values $regions] 0] addInst $inst
+      incr joined
+      set changed 1
+    }
+  }
+  puts "clock balance: $joined clock buffers join the region of their loads"
+}
+
+# The cell that drives a net, or NULL
+proc clock_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return NULL
+}
+
+# Latencies of clk's sinks in one scene, grouped by the cell that drives their clock net: {driver {ps ...}}
+proc clock_sink_groups {scene} {
+  set block [ord::get_db_block]
+  set groups {}
+  dict for {name latency} [register_latencies clk $scene] {
+    set driver [clock_net_driver [[[$block findInst $name] findITerm CLK] getNet]]
+    if {$driver eq "NULL"} continue
+    dict lappend groups [$driver getName] $latency
+  }
+  set view [lsearch -inline [macro_views ${scene}_libs] *cdeq_tile_${scene}.lib]
+  if {$view eq ""} { error "clock balance: no $scene view of cdeq_tile" }
+  set tables [tile_insertion_tables $view]
+  for {set lane 0} {$lane < 8} {incr lane} {
+    set pin [get_pins u_tile$lane/clk]
+    lassign [rising_arrival $pin clk $scene] early late
+    with_output_to_variable text {report_slews -scenes $scene -digits 3 $pin}
+    if {![regexp {\^ ([0-9.]+):([0-9.]+)} $text -> slew_low slew_high]} {
+      error "clock balance: no slew at u_tile$lane/clk in $scene"
+    }
+    set flops [expr {($early + [table_at [dict get $tables min] $slew_low] + $late \
+      + [table_at [dict get $tables max] $slew_high]) / 2.0}]
+    set driver [clock_net_driver [[[$block findInst u_tile$lane] findITerm clk] getNet]]
+    dict lappend groups [$driver getName] $flops
+  }
+  return $groups
+}
+
+# Rounds of delay: in each, every group that lies more than TOLERANCE ps before the latest group's mean of
+# the first round gets one buffer ahead of its driving cell, the slowest of CELLS ({cell ps ...}, the delay
+# that each adds, slowest first) that does not pass the target. The inserted buffers and the tree's cells are
+# then kept from later repairs, which would undo the balance.
+proc balance_clock_tree {scene tolerance max_rounds cells} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set target ""
+  set inserted 0
+  for {set round 1} {$round <= $max_rounds} {incr round} {
+    estimate_parasitics -placement
+    set means {}
+    dict for {driver latencies} [clock_sink_groups $scene] {
+      dict set means $driver [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+    }
+    set values [dict values $means]
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    if {$target eq ""} {
+      set target $high
+    }
+    set added 0
+    dict for {driver mean} $means {
+      set deficit [expr {$target - $mean}]
+      if {$deficit <= $tolerance} continue
+      set inst [$block findInst $driver]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV)} $master]} {
+        set pin A
+      } elseif {[string match ICG* $master]} {
+        set pin CLK
+      } else {
+        continue
+      }
+      set cell ""
+      foreach {candidate delay} $cells {
+        if {$delay <= $deficit + $tolerance / 2.0} {
+          set cell $candidate
+          break
+        }
+      }
+      if {$cell eq ""} continue
+      lassign [$inst getLocation] x y
+      insert_buffer -buffer_cell $cell -load_pins [get_pins [get_full_name [get_cells $driver]]/$pin] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name clock_balance -net_name clock_balance
+      # The new buffer joins its driving cell's region
+      if {[$inst getRegion] ne "NULL"} {
+        set buffer [clock_net_driver [[$inst findITerm [expr {$pin eq "A" ? "A" : "CLK"}]] getNet]]
+        [$inst getRegion] addInst $buffer
+      }
+      incr added
+    }
+    detailed_placement
+    puts [format "clock balance, round %d: %d groups from %.1f to %.1f ps, target %.1f ps, %d buffers put in" \
+      $round [dict size $means] $low $high $target $added]
+    incr inserted $added
+    if {$added == 0} break
+  }
+
+  # Keep the tree as balanced: its buffers, the inserted ones and the clock gates
+  set kept 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^(clkbuf_|clock_balance|ram_clock_buffer|spare_clock_buffer)} $name]
+        || [string match ICG* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr kept
+    }
+  }
+  puts "clock balance: $inserted buffers in all, $kept clock cells kept from repairs"
+}
