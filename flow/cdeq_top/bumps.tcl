@@ -21,11 +21,16 @@ proc bump_array {} {
   set x0 [expr {($width - ($columns - 1) * $pitch) / 2}]
   set y0 [expr {($height - ($rows - 1) * $pitch) / 2}]
   set bumps {}
+  set ::bump_grid [list $columns $rows]
+  set ::bumps_left_out 0
   for {set row 0} {$row < $rows} {incr row} {
     for {set column 0} {$column < $columns} {incr column} {
       set x [expr {$x0 + $column * $pitch}]
       set y [expr {$y0 + $row * $pitch}]
-      if {$x + $pad / 2 > $width - $::bump_keepout && $y - $pad / 2 < $::bump_keepout} continue
+      if {$x + $pad / 2 > $width - $::bump_keepout && $y - $pad / 2 < $::bump_keepout} {
+        incr ::bumps_left_out
+        continue
+      }
       set net [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
       lappend bumps [list $net $x $y]
     }
@@ -77,8 +82,9 @@ proc write_power_sources {file} {
 
   set out [open $file w]
   puts $out "# Written by flow/cdeq_top/bumps.tcl from the power grid of [file tail $::env(STAGE_OUTPUT)]."
-  puts $out [format "# %d VDD and %d VSS bumps at %.0f um, %.0f um pads, points on the M9 straps under each pad." \
-    [dict get $counts VDD] [dict get $counts VSS] $::bump_pitch $::bump_pad]
+  puts $out [format "# %d VDD and %d VSS bumps of a %d x %d array at %.0f um, %d left out under the keep-out, %.0f um pads," \
+    [dict get $counts VDD] [dict get $counts VSS] {*}$::bump_grid $::bump_pitch $::bumps_left_out $::bump_pad]
+  puts $out "# points on the M9 straps under each pad."
   puts $out "\[power\]"
   foreach net {VDD VSS} {
     puts $out "sources.$net = \["
@@ -86,5 +92,6 @@ proc write_power_sources {file} {
     puts $out "\]"
   }
   close $out
-  puts [format "bumps: %d VDD, %d VSS, written to %s" [dict get $counts VDD] [dict get $counts VSS] $file]
+  puts [format "bumps: %d VDD, %d VSS of a %d x %d array, %d left out under the keep-out, written to %s" \
+    [dict get $counts VDD] [dict get $counts VSS] {*}$::bump_grid $::bumps_left_out $file]
 }
