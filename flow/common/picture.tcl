@@ -33,5 +33,16 @@ if {[info exists ::env(PICTURE_NETS)]} {
 # Cells and signal wires; the grid's straps would hide them
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
+
+# A heat map over the layout (PICTURE_HEATMAP: the viewer's name of it, as RUDY for the placement's estimate of
+# routing demand), with its values written as CSV beside the picture
+if {[info exists ::env(PICTURE_HEATMAP)]} {
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Heat Maps/*" visible false
+  gui::set_heatmap $::env(PICTURE_HEATMAP) rebuild
+  gui::set_heatmap $::env(PICTURE_HEATMAP) ShowLegend 1
+  gui::set_display_controls "Heat Maps/*$::env(PICTURE_HEATMAP)*" visible true
+  gui::dump_heatmap $::env(PICTURE_HEATMAP) [file rootname $::env(PICTURE_PNG)].csv
+}
 save_image -area $area -resolution $resolution $::env(PICTURE_PNG)
 exit
