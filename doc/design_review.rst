@@ -6,8 +6,9 @@ through it. Each row gives the failing case, its severity, the fix now in the
 specification or the reason for none, and the test or run that covers it. Rows R1 to R9 and N1 come from the
 first review, S1 to S4 from the second, C1 to C5 from a read of the signed-off runs, constraints and pictures,
 E1 to E3 from the IR ECO, V1 to V10 from release 1.1: cases worked through the change request for register
-port revision 1 and through the spare cells, and faults that the runs on the spared base showed, and P1 to
-P9 from release 1.2's power recovery. The metal-only ECO that rows V5, V6 and V9 name (``make rev1`` and its
+port revision 1 and through the spare cells, and faults that the runs on the spared base showed, P1 to
+P9 from release 1.2's power recovery, and D1 to D5 from one review of release 1.3's derivative outline against
+the budgets and limits that the smaller outline sets. The metal-only ECO that rows V5, V6 and V9 name (``make rev1`` and its
 files) is in release 1.1, commit 44568a0; release 1.2 has revision 1 in its base RTL. Every bench run named below passes on the RTL, the sign-off checks
 named pass at both levels, and the project's scripts named pass on the last sign-off runs.
 
@@ -298,3 +299,41 @@ named pass at both levels, and the project's scripts named pass on the last sign
        tree stretch it (``runs/cdeq_top-clock-tree-1.2.rst``). The spread is back under release 1.0's; port
        skew and the worst edge are not, and stay open.
      - sign-off clocks on ``cdeq_top-eco``
+   * - D1
+     - The hand-off LEF's keep-out opening was a fixed box (x 300.72 to 360.72 um). On a 350.35 um die the
+       monitor's corner starts at x = 290.35 um, so 10.4 by 60 um of it would stay obstructed in the LEF, and no
+       check read the opening.
+     - high
+     - The opening is the 60 by 60 um square at the south-east corner of the LEF's own size, and the hand-off
+       step fails unless every obstructed layer opens exactly that square.
+     - ``make handoff`` on the release 1.3 layout; ``make keepout-test`` (in CI) fails the check on the old
+       box, on an opening shifted north, on one 10 um too wide and on an obstruction reaching into the corner
+   * - D2
+     - The committed bump sources were release 1.2's: on the new die the M9 straps move east, so every point
+       would fall off its strap and the top's IR analysis would be fed off the metal.
+     - medium
+     - The sources are written again by their generator from the new floorplan and committed with it (13 VDD
+       and 14 VSS bumps of a 7 by 4 array, one left out under the keep-out, as before).
+     - ``make sources-check`` (in CI); sign-off ir on the release 1.3 top
+   * - D3
+     - The control pocket's leaf buffers stood outside its region, and the only fix tried (buffers joined after
+       the tree) put port registers 49.1 ps from the mean.
+     - medium
+     - On the new outline the cause proved wider: legal placement keeps the tree's buffers out of every spine
+       region, and the tree builder brings the gated branches in up to 60 ps apart. The trees behind the gates
+       are built first, the tree's buffers join their loads' regions before any timing, spare clusters get
+       twin leaves, and every sink group is brought to the latest by buffers (``runs/cdeq_top-clock-tree-1.3.rst``).
+     - sign-off clocks on ``cdeq_top-eco``, against release 1.0's spread, port offsets and edge
+   * - D4
+     - The IR maps' boxes (tile 6 at x = 228.10 um, keep-out at 300.72 um) were fixed numbers, so maps of the new
+       layouts would be drawn on the old outline.
+     - low
+     - The die, the macros' boxes and the keep-out are read from the sign-off run's DEF and the macros' LEFs.
+     - ``make ir-maps`` on the release 1.3 runs, pictures in ``runs/ir``
+   * - D5
+     - The tile's M6 term was derived for 6 W/mm2 on the old grid. On the new outline VDD loses its northmost M6
+       strap and the M7 pitch over the tile is 7.536 um, so the term reaches 0.1% at about 6.4 W/mm2.
+     - low
+     - The specification derives it again (0.079% at the tile's 5.07 W/mm2 under the virus), and the budget
+       script carries 0.080%.
+     - ``make ir-budget``

@@ -413,12 +413,48 @@ The north row is placed R0 and the south row MX, so every tile's pins face the s
 
 With a tile of width S_w, channels c of 10 um, a west margin of 10 um and an east strip of 70 um (the 60 um
 keep-out and a 10 um gap), the die is W = 4 S_w + 110 um wide and H = W / 1.8 high, and the spine takes the
-height that the two tile rows and margins of 5 um leave. The placed tile is 62.3 by 62.4 um, so the die is
-360.7 by 200.6 um (1.80:1), with channels of 10.3 um, a west margin of 10.4 um, an east strip of 70.4 um and a
-65.6 um spine. The tiles' x positions are 10.4, 82.9, 155.5 and 228.1 um, the north row at y = 133.1 um and
-the south row at y = 5.1 um. The spine is wider than the top's own cells need (they fill about a tenth of
-its rows), but the window, coefficient and lane wires already reach 118% of the routing capacity at its
-busiest point at placement, so the tile stays square rather than being made taller.
+height that the two tile rows and margins of 5 um leave. The floorplan script derives every one of these
+figures from the tile's abstract, rounding the west margin and the column pitch up to the tile's pin grid
+(0.432 um across, 0.27 um up). Release 1.3's tile is 59.724 by 59.670 um, so:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure
+     - release 1.2 (tile 62.262 by 62.370 um)
+     - release 1.3 (tile 59.724 by 59.670 um)
+   * - west margin, column pitch, channel
+     - 10.368, 72.576, 10.314 um
+     - 10.368, 69.984, 10.260 um
+   * - tiles' x positions
+     - 10.368, 82.944, 155.520, 228.096 um
+     - 10.368, 80.352, 150.336, 220.320 um
+   * - east strip, the tiles' east edge to the die's
+     - 70.4 um
+     - 70.308 um
+   * - die
+     - 360.720 by 200.610 um, 72,364 um2 (1.80:1)
+     - 350.352 by 194.670 um, 68,203 um2 (1.80:1)
+   * - rows of tiles
+     - south at y = 5.130, north at 133.110 um
+     - south at y = 5.130, north at 129.870 um
+   * - spine
+     - 65.6 um
+     - 65.070 um, y = 64.800 to 129.870
+   * - SRAM (33.25 by 46.8 um, R0)
+     - at (326.376, 151.200) um
+     - at (316.008, 144.720) um
+   * - pocket band between the spine and the SRAM
+     - 18.1 um
+     - 14.850 um
+   * - bumps at 50 um
+     - 7 by 4, one left out under the keep-out
+     - 7 by 4, one left out under the keep-out: 13 VDD and 14 VSS
+
+The spine is wider than the top's own cells need (they fill about a tenth of its rows), but the window,
+coefficient and lane wires already reach 118% of the routing capacity at its busiest point at placement, so
+the tile stays square rather than being made taller.
 
 The SRAM is placed R0 against the east edge in the north-east corner, so its pin edge (M4, on the macro's
 west side) faces west. The loader, command engine, BIST and register port sit in the pocket between it and
@@ -432,10 +468,14 @@ over the spine. The register port, test pins, clocks and resets are on the south
 middle south channel to a root at the spine's centre.
 
 The tile is near square at 68% starting utilization, with signals and supply on M1 to M6 and every pin on the
-south (spine) edge. The outline was sized so with the release 1.0 netlist and has stayed since, because the
-top steps its columns by it. Release 1.2's tile netlist fills 62.2% of that core at the floorplan and 65.6%
-after placement. Inputs enter at the south edge, the multipliers fill the middle, and the tree converges
-back to the output register beside the pins.
+south (spine) edge. Its outline is sized around the synthesized netlist counted with each flop's scan twin:
+the cells of the power respin's RTL freeze cover 2,251.1 um2, and 68% of that asks a core of 3,310 um2. The
+core is 1066 sites of 0.054 um by 213 rows of 0.27 um, 57.564 by 57.510 um (3,310.5 um2, 68.0%), and a margin
+of 1.08 um (four rows, thirty M1 tracks) on every side keeps rows and tracks in step with the die's corner,
+which gives a die of 59.724 by 59.670 um (3,563.7 um2). Releases 1.0 to 1.2 used 1113 sites by 223 rows
+(60.102 by 60.210 um of core, a die of 62.262 by 62.370 um), sized for the release 1.0 netlist, which release
+1.2's netlist filled to 62.2%. Inputs enter at the south edge, the multipliers fill the middle, and the tree
+converges back to the output register beside the pins.
 
 Power grid and IR drop
 ----------------------
@@ -469,6 +509,17 @@ virus power and 2.09% at 1.25 times it, against 3%.
 Release 1.2 lowered the power at the virus to 16.80 mW a tile and 162.9 mW for the block, from 19.76 and
 193.2 mW, with the same grid and ECOs. Its drops are 0.237% in the tile and 1.096% at the top, so the total
 is 0.237% + 1.096% + 0.086% = 1.42% at the virus power and 1.77% at 1.25 times it.
+
+Release 1.3's smaller tile changes the M6 term, which is derived again from the new grid. The tile's core is
+57.51 um high, so its M6 straps stand at y = 3.78 um (VSS) and 6.48 um (VDD) and every 5.4 um above, and the
+last VDD strap, at 55.08 um, is 3.51 um from the core's north edge: VDD loses the northmost strap that the
+old core had (at 60.48 um), and its northmost strap now gathers a band of 6.21 um in place of 5.4. Over each tile the top
+lays eight M7 straps of each rail 7.536 um apart (the span of the M6 pins, 57.564 um less 1 um, over 7.5), so
+the worst place is the VDD strap's east end, 4.312 um past its last via. The tile draws 16.80 mW on 3,310.5
+um2 of core under the virus (release 1.2's power), 5.07 W/mm2, or 7.24 uA for each um2 at 0.7 V, so that
+strap carries 45.0 uA for each um of its length at 1.319 ohm a um. The drop at its end is then 45.0 uA x
+1.319 ohm/um x 4.312^2 um2 / 2 = 0.55 mV, 0.079% of 0.7 V, and 0.42 mV midway between two vias 7.536 um apart.
+The term reaches 0.1% at about 6.4 W/mm2. ``make ir-budget`` carries it as 0.080%.
 
 The power virus drives uniformly random full-range samples on every lane against a bank whose taps alternate
 between 127+j127 and -127-j127, and loads and swaps that bank back to back. It keeps every datapath and spine

@@ -11,9 +11,10 @@ LEVELS = ("cdeq_tile", "cdeq_top")
 RAILS = ("VDD", "VSS")
 
 # Drop along a tile's M6 straps between the top's M7 vias, which neither level's analysis sees. This is
-# the estimate at a strap end 4.44 um past its last via, from the specification's section Power grid and
-# IR drop.
-M6_TERM_PCT = 0.086
+# the estimate of the release 1.3 grid at the tile's 5.07 W/mm2 on its core under the virus: the northmost
+# VDD strap, which gathers a band of 6.21 um, at its end 4.31 um past its last via (0.079%, carried as
+# 0.080%), from the specification's section Power grid and IR drop.
+M6_TERM_PCT = 0.080
 
 # 3% at 1.25 times the virus power is 2.4% at the virus power, since static drop is linear in current
 LIMIT_PCT = 2.4
