@@ -23,11 +23,14 @@ proc hook_keep_port_buffers {} {
 }
 
 # The tree builder spends skew on timing unless a bound stops it. 15 ps keeps the port registers near the mean
-# arrival that the port budgets count from. In the tile, leaves aim at a 50 ps edge at the registers instead
-# of the libraries' 32.6 ps, so each drives more flops and the tree has fewer and smaller buffers.
+# arrival that the port budgets count from. In the tile, leaves aim at a 42 ps edge at the registers (slow
+# corner) instead of the libraries' 32.6 ps, so each drives more flops and the tree has fewer and smaller
+# buffers. On the release 1.3 outline an aim of 50 ps left a 30.5 ps edge at TT in sign-off, over release
+# 1.2's 28.1 ps; 42 ps gave 25.2 ps for 0.01 mW more at the virus (44 and 40 ps gave 43.1 and 40.5 ps at the
+# slow corner, against 36.4 ps with 42).
 proc hook_cts_options {} {
   if {$::env(LEVEL) eq "cdeq_tile"} {
-    return {-max_skew 15 -max_slew 50}
+    return {-max_skew 15 -max_slew 42}
   }
   return {-max_skew 15}
 }
