@@ -131,15 +131,20 @@ proc balance_clock_tree {scene tolerance max_rounds cells} {
     if {$added == 0} break
   }
 
-  # Keep the tree as balanced: its buffers, the inserted ones and the clock gates
+  # Keep the tree as balanced: its buffers, the inserted ones and the clock gates are neither resized nor
+  # moved. Setup repair otherwise places the crowded control pocket again, tree buffers included, and moved
+  # its leaves 29 ps later.
   set kept 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[regexp {^(clkbuf_|clock_balance|ram_clock_buffer|spare_clock_buffer)} $name]
         || [string match ICG* [[$inst getMaster] getName]]} {
       $inst setDoNotTouch 1
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+      }
       incr kept
     }
   }
-  puts "clock balance: $inserted buffers in all, $kept clock cells kept from repairs"
+  puts "clock balance: $inserted buffers in all, $kept clock cells kept from repairs and held in place"
 }
