@@ -19,18 +19,18 @@ cdeq_tile-eco,bench_latency_cycles,10
 cdeq_tile-eco,bench_samples_per_cycle,8
 cdeq_tile-eco,bench_virus_end_ns,3178
 cdeq_tile-eco,bench_virus_start_ns,1098
-cdeq_tile-eco,cell_area_um2,2486.82
-cdeq_tile-eco,core_area_um2,3618.74
-cdeq_tile-eco,die_area_um2,3883.28
+cdeq_tile-eco,cell_area_um2,2490.56
+cdeq_tile-eco,core_area_um2,3310.51
+cdeq_tile-eco,die_area_um2,3563.73
 cdeq_tile-eco,excepted_endpoints,0
 cdeq_tile-eco,exceptions,2
-cdeq_tile-eco,hold_slack_ns,0.009718
+cdeq_tile-eco,hold_slack_ns,0.010429
 cdeq_tile-eco,period_ns,0.6667
-cdeq_tile-eco,power_mw,16.7975
-cdeq_tile-eco,setup_slack_ns,0.027656
+cdeq_tile-eco,power_mw,16.8942
+cdeq_tile-eco,setup_slack_ns,0.025488
 cdeq_tile-eco,synth_cells,14226
 cdeq_tile-eco,timed_endpoints,8348
-cdeq_tile-eco,wire_length_um,67743.6
+cdeq_tile-eco,wire_length_um,66597.8
 cdeq_top,bench_latency_cycles,10
 cdeq_top,bench_samples_per_cycle,8
 cdeq_top,bench_virus_end_ns,3178
