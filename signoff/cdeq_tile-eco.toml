@@ -10,9 +10,10 @@ gds = "build/cdeq_tile/final.gds"
 start = "build/cdeq_tile/5_route.def"
 keep = ["netlist", "logic", "ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
 
-# The ECO's own target: the band of port buffers along the south edge read 0.457% before it, and the rest of
-# the tile stays under 0.35%. The VDD strap added to the pin is a supply shape, which the pins item does not
-# count.
+# The ECO's own target: the band of port buffers along the south edge read 0.457% before it on release 1.0's
+# outline and 0.420% on release 1.3's (2.94 mV at a clock leaf buffer at (47.8, 1.9) um, signoff/cdeq_tile-route.toml
+# with --only power,ir), and the rest of the tile stays under 0.35%. The VDD strap added to the pin is a supply
+# shape, which the pins item does not count.
 [[goal]]
 figure = "ir_drop_pct"
 max = 0.40

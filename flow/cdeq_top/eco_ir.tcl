@@ -118,12 +118,14 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-set before [llength [$block getInsts]]
-repair_hold
-puts "eco: [expr {[llength [$block getInsts]] - $before}] hold buffers on the routed wires"
+# The cells stand locked through the repair too, which may otherwise move a neighbour of a new buffer (one
+# hold buffer moved by a site on the release 1.3 outline, which the frozen placement does not allow)
 foreach inst $locked {
   $inst setPlacementStatus LOCKED
 }
+set before [llength [$block getInsts]]
+repair_hold
+puts "eco: [expr {[llength [$block getInsts]] - $before}] hold buffers on the routed wires"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

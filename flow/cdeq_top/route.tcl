@@ -21,6 +21,9 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_hold
+# Hold buffers on the SRAM's data pins drive wires of up to 60 um, and two of them came 2% over the slow
+# corner's 320 ps edge once extracted. Their edges are repaired on the global routes with 10% in hand.
+repair_design -slew_margin 10
 detailed_placement
 check_placement
 global_route -end_incremental
