@@ -179,9 +179,28 @@ global_placement -density $density
 # Spare cells: clusters on a 60 um grid over the core where rows are free of tiles and the SRAM (the spine and
 # the pocket), with flops on clk, and a cluster of twice the size at the register port (flops on reg_clk), the
 # command engine, the loader and the BIST (flops on clk). Their flops join the chains below, by clock.
+# An anchor that falls on a tile or the SRAM gets no cluster: its room lies only at the edge of its reach,
+# where the pocket's own large clusters already stand. On the release 1.3 outline two such anchors, on
+# u_tile6 and on the SRAM, put 332 spares into 16,505 routed cells (2.01%).
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  }
+}
 set clusters {}
 set k 0
 foreach {x y} [spare_grid 60.0 60.0] {
+  set on_macro 0
+  foreach box $macro_boxes {
+    lassign $box x1 y1 x2 y2
+    if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} { set on_macro 1 }
+  }
+  if {$on_macro} {
+    puts [format "place: no spare cluster at (%.2f, %.2f), which lies on a macro" $x $y]
+    continue
+  }
   lappend clusters g[incr k] $x $y 1 {clk clk}
 }
 foreach {name pattern clock} {
