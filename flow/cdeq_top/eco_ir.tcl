@@ -124,8 +124,37 @@ foreach inst $locked {
   $inst setPlacementStatus LOCKED
 }
 set before [llength [$block getInsts]]
+set old_insts [dict create]
+foreach inst [$block getInsts] {
+  dict set old_insts [$inst getName] 1
+}
 repair_hold
 puts "eco: [expr {[llength [$block getInsts]] - $before}] hold buffers on the routed wires"
+
+# A hold delay cell drives no long wire. One on an SRAM data pin, 33 um from it, came to a 340 ps edge against
+# the slow corner's 320 ps limit; a new hold cell whose output net spans over 20 um gets a BUFx4f beside it
+# that drives the net.
+set drivers 0
+foreach inst [$block getInsts] {
+  if {[dict exists $old_insts [$inst getName]] || ![string match HB* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
+    - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  if {$span <= 20.0} continue
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell BUFx4f$main_suffix -net [get_nets [$net getName]] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name hold_driver -net_name hold_driver
+  incr drivers
+}
+puts "eco: $drivers hold cells with a long output wire get a driver"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
