@@ -52,16 +52,16 @@ cdeq_top-eco,bench_latency_cycles,10
 cdeq_top-eco,bench_samples_per_cycle,8
 cdeq_top-eco,bench_virus_end_ns,3178
 cdeq_top-eco,bench_virus_start_ns,1098
-cdeq_top-eco,cell_area_um2,2201.27
-cdeq_top-eco,core_area_um2,49180.1
-cdeq_top-eco,die_area_um2,72364
+cdeq_top-eco,cell_area_um2,2279.82
+cdeq_top-eco,core_area_um2,45689.8
+cdeq_top-eco,die_area_um2,68203
 cdeq_top-eco,excepted_endpoints,1274
 cdeq_top-eco,exceptions,24
-cdeq_top-eco,hold_slack_ns,0.011211
+cdeq_top-eco,hold_slack_ns,0.01226
 cdeq_top-eco,max_delays_ns,10.6667
 cdeq_top-eco,period_ns,0.6667
-cdeq_top-eco,power_mw,162.906
-cdeq_top-eco,setup_slack_ns,0.048413
-cdeq_top-eco,synth_cells,6647
-cdeq_top-eco,timed_endpoints,17740
-cdeq_top-eco,wire_length_um,420895
+cdeq_top-eco,power_mw,165.686
+cdeq_top-eco,setup_slack_ns,0.035584
+cdeq_top-eco,synth_cells,6685
+cdeq_top-eco,timed_endpoints,17736
+cdeq_top-eco,wire_length_um,455330

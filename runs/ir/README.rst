@@ -8,19 +8,22 @@ analysis feeds each tile and the SRAM at the top through one point near its cent
 disc labelled with its drop in mV inside its outline. The worst pin of the map is circled, and the title
 gives its drop in mV and in % of 0.7 V.
 
-``flow/checks/ir_map.py`` draws the maps with matplotlib. Each level and rail has one fixed scale, so maps of
-different runs compare directly. ``make ir-maps`` draws the final ("after ECO") maps of both levels from the
-sign-off runs in ``build/signoff``; the other maps were drawn with::
+``flow/checks/ir_map.py`` draws the maps with matplotlib, on the outline that it reads from the run's own
+DEF: the die, the tiles and the SRAM (with the macros' LEFs) and the keep-out (the placement blockage). Each
+level and rail has one fixed scale, so maps of different runs compare directly. ``make ir-maps`` draws the
+final ("after ECO") maps of both levels from the sign-off runs in ``build/signoff``; the maps before the ECOs
+were drawn with::
 
-   make ir-maps IR_MAP_LEVELS=cdeq_tile IR_MAP_RUN_cdeq_tile=RUN IR_MAP_LABEL_cdeq_tile="before ECO" IR_MAP_NAME_cdeq_tile=before
-   make ir-maps IR_MAP_LEVELS=cdeq_top IR_MAP_RUN_cdeq_top=build/signoff/cdeq_top-start \
-     IR_MAP_LABEL_cdeq_top="before ECO" IR_MAP_NAME_cdeq_top=before
-   make ir-maps IR_MAP_LEVELS=cdeq_top IR_MAP_RUN_cdeq_top=build/ir/so-2 \
-     IR_MAP_LABEL_cdeq_top="wide M8 and M9, no centre pair" IR_MAP_NAME_cdeq_top=wide
+   make ir-maps IR_MAP_LEVELS=cdeq_tile IR_MAP_RUN_cdeq_tile=RUN IR_MAP_LABEL_cdeq_tile="before ECO, release 1.3" IR_MAP_NAME_cdeq_tile=before
+   make ir-maps IR_MAP_LEVELS=cdeq_top IR_MAP_RUN_cdeq_top=RUN IR_MAP_LABEL_cdeq_top="before ECO, release 1.3" IR_MAP_NAME_cdeq_top=before
 
-The tile's "before ECO" run is its whole sign-off on the layout of 83ee390, and the top's is
-``signoff run signoff/cdeq_top.toml --only power,ir`` on the ECO's start database. The ECOs and their
-rounds are recorded in ``runs/cdeq_tile-eco-ir.rst`` and ``runs/cdeq_top-eco-ir.rst``.
+where RUN is the output folder of ``signoff run signoff/cdeq_tile-route.toml --only power,ir`` and of
+``signoff run signoff/cdeq_top-route.toml --only levels,power,ir`` (the top needs the tile's run for the
+tiles' power), each on the ECO's start database, the routed layout before the ECO.
+
+The ``before`` and ``after`` maps of both levels are release 1.3's, on its outline (tile 59.724 by 59.670 um,
+top 350.352 by 194.670 um). The ``wide`` and ``first`` maps of the top are release 1.0's earlier grids, on
+the outline of releases 1.0 to 1.2 (360.72 by 200.61 um), kept as the record of how the grid was chosen.
 
 .. list-table::
    :header-rows: 1
@@ -31,39 +34,39 @@ rounds are recorded in ``runs/cdeq_tile-eco-ir.rst`` and ``runs/cdeq_top-eco-ir.
      - worst drop
      - scale
    * - ``cdeq_tile_VDD_before.png``
-     - tile, layout of 83ee390, before the ECO
-     - 3.20 mV (0.457%)
+     - release 1.3 tile before its ECO, ``signoff/cdeq_tile-route.toml``
+     - 2.94 mV (0.420%)
      - 3.5 mV
    * - ``cdeq_tile_VSS_before.png``
      - the same
-     - 2.14 mV (0.306%)
+     - 1.80 mV (0.257%)
      - 2.5 mV
    * - ``cdeq_tile_VDD_after.png``
-     - tile after both ECO rounds, ``signoff/cdeq_tile-eco.toml``
-     - 2.03 mV (0.290%)
+     - release 1.3 tile after its ECO, record run of ``signoff/cdeq_tile-eco.toml``
+     - 1.91 mV (0.273%)
      - 3.5 mV
    * - ``cdeq_tile_VSS_after.png``
      - the same
-     - 2.14 mV (0.306%)
+     - 1.80 mV (0.257%)
      - 2.5 mV
    * - ``cdeq_top_VDD_before.png``
-     - top, the ECO's start database
-     - 8.33 mV (1.190%)
+     - release 1.3 top before its ECO, ``signoff/cdeq_top-route.toml``
+     - 7.48 mV (1.068%)
      - 17 mV
    * - ``cdeq_top_VSS_before.png``
      - the same
-     - 9.00 mV (1.285%)
+     - 7.89 mV (1.128%)
      - 16 mV
    * - ``cdeq_top_VDD_after.png``
-     - top after the ECO, ``signoff/cdeq_top-eco.toml``
-     - 8.26 mV (1.180%)
+     - release 1.3 top after its ECO, record run of ``signoff/cdeq_top-eco.toml``
+     - 7.43 mV (1.062%)
      - 17 mV
    * - ``cdeq_top_VSS_after.png``
      - the same
-     - 8.96 mV (1.280%)
+     - 7.84 mV (1.121%)
      - 16 mV
    * - ``cdeq_top_VDD_wide.png``
-     - top, an earlier grid: 2.0 um M8 and M9 without the M7 centre pair (power and ir checks only)
+     - release 1.0, an earlier grid: 2.0 um M8 and M9 without the M7 centre pair (power and ir checks only)
      - 14.05 mV (2.01%)
      - 17 mV
    * - ``cdeq_top_VSS_wide.png``
@@ -71,16 +74,18 @@ rounds are recorded in ``runs/cdeq_tile-eco-ir.rst`` and ``runs/cdeq_top-eco-ir.
      - 13.54 mV (1.94%)
      - 16 mV
    * - ``cdeq_top_VDD_first.png``
-     - top, first grid (1.6 um M8 and M9)
+     - release 1.0, first grid (1.6 um M8 and M9)
      - 16.5 mV (2.36%)
      - own worst
    * - ``cdeq_top_VSS_first.png``
-     - top, first grid
+     - release 1.0, first grid
      - 15.6 mV (2.23%)
      - own worst
 
-The tile's worst VDD pin before the ECO was an input buffer at the south pin edge, (54.1, 1.4) um, in a band
-that read 2.5 to 3.2 mV from x = 40 to 57 um. The voltage tables of the top's first grid were not kept, so
-its two maps are still the earlier drawings, each coloured from green to red up to its own worst drop, with
-no legend and no axes. They can be redrawn at the scales above only after sign-off's power and ir checks
-are run again on that grid.
+The tile's worst VDD pin before its ECO is a clock leaf buffer at the south pin edge, (47.8, 1.9) um, in the
+band of port buffers that the ECO's added straps clear, as on release 1.0's outline (3.20 mV there); after
+the ECO the worst pin is a clock buffer inside the tile. The top's worst pins before and after its ECO are the feed points of u_tile0 (VDD) and u_tile1 (VSS), which
+follow from their distance to the nearest bump of the net; the ECO's spine straps take the spine's own drop
+down a little and leave the tiles' feed points almost as they were. The voltage tables of release 1.0's first
+grid were not kept, so its two maps are still the earlier drawings, each coloured from green to red up to
+its own worst drop, with no legend and no axes.
