@@ -19,7 +19,9 @@ keep = ["logic", "ports", "placement", "clock_tree", "pins", "pin_order", "outli
 # tiles' feed points (up to 8.3 mV VDD and 9.0 mV VSS, 1.285%), which follow from the distance to the nearest
 # bump of the net; the bar was 1.29. On the base with spares the same start (5_route, signoff/cdeq_top-route.toml
 # with --only power,ir) reads 1.306% (VSS, 9.14 mV at u_tile1's feed point; VDD 1.202%), so the bar is 1.31.
-# The straps aim to lower the spine and to leave the worst drop no higher.
+# On release 1.3's outline the start reads 1.128% (VSS, 7.89 mV at u_tile1's feed point; VDD 1.068%) with
+# signoff/cdeq_top-route.toml and --only levels,power,ir, under the same bar. The straps aim to lower the spine
+# and to leave the worst drop no higher.
 [[goal]]
 figure = "ir_drop_pct"
 max = 1.31
