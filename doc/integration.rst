@@ -25,22 +25,25 @@ block's rails and straps end short of its edge.
      - corners (um)
      - corners (DEF units)
    * - die
-     - (0, 0) to (360.720, 200.610)
-     - (0 0) (360720 200610)
+     - (0, 0) to (350.352, 194.670)
+     - (0 0) (350352 194670)
    * - core
-     - (1.080, 1.080) to (359.640, 199.530)
-     - (1080 1080) (359640 199530)
+     - (1.080, 1.080) to (349.272, 193.590)
+     - (1080 1080) (349272 193590)
    * - keep-out
-     - (300.720, 0) to (360.720, 60.000)
-     - (300720 0) (360720 60000)
+     - (290.352, 0) to (350.352, 60.000)
+     - (290352 0) (350352 60000)
 
-The die is 72,364 um2 at 1.80:1. The keep-out in the south-east corner is left for the DSP's process and
+The die is 68,203 um2 at 1.80:1 in release 1.3. Releases 1.0 to 1.2 had a die of 360.720 by 200.610 um
+(72,364 um2), keep-out at x = 300.720 to 360.720 um; release 1.3 took the same RTL onto a smaller tile
+(Kahoolawe-CDEQ specification, Floorplan). The keep-out in the south-east corner is left for the DSP's process and
 thermal monitor. The block has no cells, no wire or via on any layer, no grid, no pin and no bump over
 it, and the routed layout holds a placement blockage and routing blockages on M1 to M9 there.
 
 The abstract LEF obstructs M1 to M9 and the threshold-voltage implant layers over the outline but for the
-keep-out, which ``make handoff`` cuts out of each obstruction, so the monitor and its wiring can be placed
-there. Elsewhere the obstructions stand, so the chip routes nothing over the block.
+keep-out, which ``make handoff`` cuts out of each obstruction at the south-east corner of the LEF's own
+size, so the monitor and its wiring can be placed there. The hand-off step fails unless every obstructed
+layer opens exactly that 60 by 60 um square. Elsewhere the obstructions stand, so the chip routes nothing over the block.
 
 Pins
 ----
@@ -61,17 +64,17 @@ top.
    * - west
      - M4
      - 369
-     - y = 68.508 to 131.964
+     - y = 65.820 to 128.700 (release 1.2: 68.508 to 131.964)
      - ``win_valid``, ``win_i``, ``win_q``
    * - east
      - M4
      - 161
-     - y = 68.508 to 131.724
+     - y = 65.820 to 128.508 (release 1.2: 68.508 to 131.724)
      - ``out_valid``, ``out_i``, ``out_q``
    * - south
      - M3
      - 163
-     - x = 73.161 to 300.141
+     - x = 70.605 to 289.773 (release 1.2: 73.161 to 300.141)
      - clocks, resets, register port, scan and test
    * - north
      -
@@ -84,7 +87,8 @@ top.
      -
      -
 
-The window pins span the spine's height (y = 67.5 to 133.1 um), so the delay line should sit directly west.
+The pin order on every edge is that of release 1.2; the positions moved with the outline. The window pins
+span the spine's height (y = 64.8 to 129.9 um), so the delay line should sit directly west.
 From south to north they run ``win_valid`` and then, for each sample k from 0 (oldest) to 22 (newest),
 ``win_i[8k]`` to ``win_i[8k+7]`` followed by ``win_q[8k]`` to ``win_q[8k+7]``. The east pins run
 ``out_valid`` and then, for each lane j from 0 to 7, ``out_i[10j]`` to ``out_i[10j+9]`` followed by
@@ -101,30 +105,33 @@ so its wires run straight north to the spine. A chain's pins come in pairs, ``sc
    * - x (um)
      - pins
      - ports, west to east
-   * - 73.161 to 82.197
+   * - 70.605 to 79.605
      - 32
      - chains 0 to 15
-   * - 145.737 to 148.761
+   * - 140.589 to 143.613
      - 6
      - ``rst_n``, ``scan_en``, chains 32 and 33
-   * - 150.273
+   * - 145.125
      - 1
      - ``clk``
-   * - 151.389 to 154.305
+   * - 146.241 to 149.121
      - 5
      - ``test_mode``, chains 34 and 35
-   * - 218.313 to 227.349
+   * - 210.573 to 219.573
      - 32
      - chains 16 to 31
-   * - 290.889 to 300.141
+   * - 280.557 to 289.773
      - 87
      - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_write``, ``reg_addr[0]`` to ``[15]``,
        ``reg_wdata[0]`` to ``[31]``, ``reg_ack``, ``reg_rdata[0]`` to ``[31]``, chain 36
 
-The supply pins, VDD and VSS, are the grid's M9 straps, 57 of each net. They are 2.0 um wide and run
-north to south over the core (y = 1.071 to 199.539 um), one of each net every 6.25 um, with every VSS
-strap 3.125 um east of a VDD strap. The nine VDD and ten VSS straps that cross the keep-out's columns
-begin at y = 61.000 um. The bumps land on them.
+In release 1.2 the same groups stood at x = 73.161 to 82.197, 145.737 to 148.761, 150.273, 151.389 to
+154.305, 218.313 to 227.349 and 290.889 to 300.141 um.
+
+The supply pins, VDD and VSS, are the grid's M9 straps, 56 of VDD and 55 of VSS. They are 2.0 um wide and
+run north to south over the core (y = 1.071 to 193.599 um), one of each net every 6.25 um, with every VSS
+strap 3.125 um east of a VDD strap. The ten VDD and nine VSS straps that cross the keep-out's columns begin at
+y = 61.000 um. The bumps land on them.
 
 Supply
 ------
@@ -145,11 +152,11 @@ map must put a bump of the stated net at each of these positions and none over t
    * - pad
      - 16 um square
    * - array
-     - 7 columns (c = 0 to 6) by 4 rows (r = 0 to 3), centres at (30.360 + 50c, 25.305 + 50r) um
+     - 7 columns (c = 0 to 6) by 4 rows (r = 0 to 3), centres at (25.176 + 50c, 22.335 + 50r) um
    * - net
      - VDD where c + r is even, VSS elsewhere
    * - left out
-     - the VDD bump at (330.360, 25.305) um, over the keep-out
+     - the VDD bump at (325.176, 22.335) um, over the keep-out
    * - bumps
      - 13 VDD, 14 VSS
    * - feed points at sign-off
@@ -190,7 +197,7 @@ supply pins on M6, and the top's M7 straps join those pins at every crossing.
    * - M7
      - vertical
      - 0.544
-     - 7.88
+     - 7.536
      - over each tile, 8 straps of each net and one VDD and VSS pair beside the middle of its M6 pins
    * - M8
      - horizontal
@@ -217,8 +224,8 @@ specification, Power grid and IR drop.
      - 0.7
      - nominal, 0.63 at the SS corner
    * - power at the virus, whole block (mW)
-     - 162.9
-     - whole sign-off of ``cdeq_top-eco``, with the SRAM at 3 mW and each tile at 16.80 mW
+     - 165.7
+     - whole sign-off of ``cdeq_top-eco``, with the SRAM at 3 mW and each tile at 16.89 mW (release 1.2: 162.9)
 
 IR drop
 -------
@@ -228,8 +235,8 @@ drop along a tile's M6 straps between the top's M7 vias, which neither level's a
 is linear in current, so the drop at 1.25 times the virus power is 1.25 times the drop at the virus power.
 Sign-off holds each level to its share at the virus power, given in the limit column, and the M6 term has
 the rest. The tile and top rows are sign-off's static drop at the virus power in the whole runs of the
-tile and of the top, after the ECOs. The M6 term is the specification's estimate at 6 W/mm2 in
-the tile (Kahoolawe-CDEQ specification, Power grid and IR drop).
+tile and of the top of release 1.3, after the ECOs. The M6 term is the specification's estimate for release
+1.3's grid at the tile's 5.07 W/mm2 under the virus (Kahoolawe-CDEQ specification, Power grid and IR drop).
 
 .. list-table::
    :header-rows: 1
@@ -240,32 +247,32 @@ the tile (Kahoolawe-CDEQ specification, Power grid and IR drop).
      - 1.25 times (% of 0.7 V)
      - limit, 1 and 1.25 times
    * - tile, VDD
-     - 0.208
-     - 0.260
+     - 0.273
+     - 0.341
      - 0.5, 0.625
    * - tile, VSS
-     - 0.237
-     - 0.296
+     - 0.257
+     - 0.321
      - 0.5, 0.625
    * - top, VDD
-     - 1.075
-     - 1.344
+     - 1.062
+     - 1.328
      - 1.8, 2.25
    * - top, VSS
-     - 1.096
-     - 1.370
+     - 1.121
+     - 1.401
      - 1.8, 2.25
    * - tile's M6 straps between the top's M7 vias
-     - 0.086
-     - 0.108
+     - 0.080
+     - 0.100
      - 0.1, 0.125
    * - both levels, VDD
-     - 1.369
-     - 1.711
+     - 1.415
+     - 1.769
      - 2.4, 3.0
    * - both levels, VSS
-     - 1.419
-     - 1.774
+     - 1.458
+     - 1.823
      - 2.4, 3.0
 
 Clocks
@@ -287,11 +294,14 @@ pin. The table gives that arrival, measured from the pin on the routed top by th
      - slow corner, SS (ps)
      - fast corner, FF (ps)
    * - ``clk``
-     - 311.7
-     - 191.1
+     - 334.4
+     - 204.4
    * - ``reg_clk``
-     - 183.9
-     - 111.0
+     - 187.8
+     - 117.1
+
+Release 1.2 read 311.7 and 191.1 ps for ``clk`` and 183.9 and 111.0 ps for ``reg_clk``; release 1.3's tree
+balances its branches with added buffers, which puts ``clk`` 23 ps later at the slow corner.
 
 The chip's clock tree must be balanced to the block's clock pins with these figures as the pins' insertion
 delay, so that the clock reaches the block's registers together with the delay line's and the
@@ -498,8 +508,8 @@ on ``clk``, two on ``reg_clk``), which are on no chain, so the reset ports reach
 directly during test. In operation both ``scan_en`` and ``test_mode`` must be 0.
 
 ``scan_en`` drives the SE pin of every scan flop and every clock gate through a buffer tree, and at 1 it
-forces every clock gate open. The top's clock-tree stage reports that tree with 2,895 pins and 435 buffers
-and inverters on 14 levels, with a largest fanout of 30. The flow times ``scan_en`` and ``test_mode``
+forces every clock gate open. The top's clock-tree stage reports that tree with 2,894 pins and 421 buffers
+and inverters on 14 levels, with a largest fanout of 23 (release 1.3). The flow times ``scan_en`` and ``test_mode``
 against one 666.7 ps cycle from their pins, but sign-off holds both constant in each mode and does not
 check how fast a change settles.
 
@@ -507,7 +517,7 @@ SRAM
 ----
 
 The coefficient SRAM is the kit's ``fakeram7_64x256``, instance ``u_coef_ram.u_ram``, placed R0 at
-(326.376, 151.200) um and 33.25 by 46.80 um in size, with its signal pins on M4 along its west edge. The
+(316.008, 144.720) um and 33.25 by 46.80 um in size, with its signal pins on M4 along its west edge. The
 kit has no layout for it. The block's GDS therefore holds it as an empty cell of that name, a black box,
 and nothing inside that cell has been through DRC or LVS. The chip team must merge a real macro's layout
 into that cell, matching the kit's abstract in size, pins and M4 supply rails.
@@ -541,20 +551,16 @@ that domain's tree, so the scan shift above passes through it. Instances are nam
      - x = 31.08 to 331.08 on a 60 um pitch, y = 91.08 (the spine)
      - 2 each, ``clk``
    * - top
-     - g7
-     - (331.08, 151.08), beside the SRAM
-     - 2, ``clk``
-   * - top
      - reg
-     - (311.42, 141.56), at the register port
+     - (300.47, 142.09), at the register port
      - 4, ``reg_clk``
    * - top
      - engine, bist
-     - (317.09, 136.02) and (331.56, 135.94)
+     - (304.90, 134.58) and (314.83, 134.64)
      - 4 each, ``clk``
    * - top
      - loader
-     - (180.01, 127.29)
+     - (174.14, 124.17)
      - 4, ``clk``
    * - tile
      - g1 to g9
@@ -562,10 +568,10 @@ that domain's tree, so the scan shift above passes through it. Instances are nam
      - 2 each, ``clk``
    * - tile
      - coef, out
-     - (27.97, 6.92) at the coefficient control, (57.57, 20.76) at the output stage
+     - (27.83, 7.19) at the coefficient control, (35.46, 10.47) at the output stage
      - 4 each, ``clk``
 
-The spares are all free in release 1.2. Release 1.1 made register port revision 1 as a metal-only change
+The spares are all free in releases 1.2 and 1.3. Release 1.1 made register port revision 1 as a metal-only change
 on 12 spare gates and one spare flop of the top (``runs/cdeq_top-rev1-eco.rst``); release 1.2 takes the
 revision into the base RTL, and the scripts of that change stay at commit 44568a0, where ``make rev1``
 rebuilds it.

@@ -520,6 +520,9 @@ um2 of core under the virus (release 1.2's power), 5.07 W/mm2, or 7.24 uA for ea
 strap carries 45.0 uA for each um of its length at 1.319 ohm a um. The drop at its end is then 45.0 uA x
 1.319 ohm/um x 4.312^2 um2 / 2 = 0.55 mV, 0.079% of 0.7 V, and 0.42 mV midway between two vias 7.536 um apart.
 The term reaches 0.1% at about 6.4 W/mm2. ``make ir-budget`` carries it as 0.080%.
+With the same grid and ECOs on the new outline, release 1.3 draws 16.89 mW a tile and 165.7 mW for the block
+at the virus, and its drops are 0.273% in the tile and 1.121% at the top, so the total is 0.273% + 1.121% +
+0.080% = 1.47% at the virus power and 1.84% at 1.25 times it.
 
 The power virus drives uniformly random full-range samples on every lane against a bank whose taps alternate
 between 127+j127 and -127-j127, and loads and swaps that bank back to back. It keeps every datapath and spine
@@ -651,7 +654,8 @@ uses 13 of the top's spares and adds no cell.
 
 Release 1.2's tile has no product registers and synthesizes to 14,226 cells. After routing and the ECOs the
 tile has 16,966 cells and the top 16,432, spares included, so the block holds 152,160 (flow reports of
-6_eco, built from commit c9e75bf).
+6_eco, built from commit c9e75bf). On release 1.3's outline the same netlist routes to 17,019 cells a tile and
+16,944 at the top, spares included, 153,096 in the block (flow reports of 6_eco, built from commit 2b4d48c).
 
 RTL freeze
 ----------

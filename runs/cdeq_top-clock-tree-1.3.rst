@@ -94,17 +94,19 @@ placement wires) before anything was routed.
 The one-pass builds with other bounds show how far the builder's own result moves with its settings; they
 were not kept, since they leave both causes in place. Build 5 is the flow of release 1.3
 (``flow/cdeq_top/cts.tcl``, ``flow/cdeq_top/clock_balance.tcl``, ``flow/common/spares.tcl``). On the final
-tile it inserts 171 buffers in three rounds (the sink groups span 334.1 to 388.1 ps before and 375.2 to
-392.4 ps after), and keeps the tree's cells, the inserted buffers and the clock gates from later repairs and
-in their places. Routing moves the groups: on the routed database, with its extracted wires, the group means
-lie from 13.2 ps before to 11.6 ps after the mean of all sinks, and the window's input registers (the gated
-window group, nine leaves) are among the latest, 10.4 to 11.1 ps after it.
+layout, whose spares no longer take the two grid anchors that fall on u_tile6 and on the SRAM, it inserts
+205 buffers in three rounds (the sink groups span 306.2 to 355.4 ps before and 343.0 to 360.0 ps after), and
+keeps the tree's cells, the inserted buffers and the clock gates from later repairs and in their places. The
+flow's report reads a spread of 19.7 ps and port registers 11.1 ps from the mean after the tree stage, and
+23.6 ps and 12.2 ps once routed. Routing moves the groups: with the extracted wires their means lie from
+14.2 ps before to 10.1 ps after the mean of all sinks. On build 5's first layout the window's input
+registers were among the latest groups, 10.4 to 11.1 ps after the mean.
 
 Result
 ------
 
-Sign-off's clocks check on the ECO layout of build 5 passed 16 of 16 items. The table gives the figures of
-the record run of ``signoff/cdeq_top-eco.toml`` (``runs/signoff.csv``, the README's table):
+Sign-off's clocks check on the final layout passed 16 of 16 items. The table gives the figures of the record
+run of ``signoff/cdeq_top-eco.toml`` (``runs/signoff.csv``, commit 94e8d20, the README's table):
 
 .. list-table::
    :header-rows: 1
@@ -117,19 +119,18 @@ the record run of ``signoff/cdeq_top-eco.toml`` (``runs/signoff.csv``, the READM
    * - spread of the clk tree at the registers (``clock_skew_ns``)
      - 35.7 ps
      - 32.0 ps
-     - 24.9 ps
+     - 22.0 ps
    * - port registers from the mean, SS (``clk``, ``port_skew_ns``)
      - 10.3 ps
      - 14.3 ps
-     - 11.9 ps
+     - 10.2 ps (``u_out_spine.out_valid``)
    * - worst clock edge at a register, TT
      - 36.2 ps
      - 40.2 ps
-     - 23.5 ps
+     - 25.3 ps
 
-The spread and the worst edge are at release 1.0's figures or better. The port registers are not: the worst,
-``u_window_spine.window_i[46]``, is 11.9 ps after the mean, 1.6 ps over release 1.0's 10.3 ps and well inside
-the 33.3 ps budget. What limits it is that the tree is balanced on the placement's wire estimates, and routing
-then moves each group by up to about 12 ps; balancing once more on the global routes (build 6) made it worse.
-This target stays open with its best figure. The inserted buffers draw 0.7 mW at the virus in the first
-held build, which the power figures of the record run include.
+All three are at release 1.0's figures or better, the port registers by only 0.1 ps. The margin there is
+thin because the tree is balanced on the placement's wire estimates and routing then moves each group by up
+to about 14 ps; balancing once more on the global routes (build 6) made it worse. On build 5's first layout
+the same check read 11.9 ps. The 205 inserted buffers draw 0.61 mW at the virus (sign-off power's
+instance table of the record run), which the block's 165.7 mW includes.
