@@ -30,10 +30,10 @@ cdeq_tile-leaves,cdeq_tile,eco,a80f4da-dirty,0.0000,0.0000,0.0108,0,0,17432,,clo
 cdeq_tile-holdcells,cdeq_tile,eco,a80f4da-dirty,0.0000,0.0000,0.0114,0,0,16777,,hold repair with HB1xp67 to HB4xp67; flow setup +16.7 ps; SLVT 15.9%; sign-off --only power 16.726 mW
 cdeq_tile-1.2,cdeq_tile,eco,c9e75bf,0.0000,0.0000,0.0097,0,0,16966,2486.8,buffers taken down with 40 ps of slack (32 in the tile); whole sign-off SIGNOFF PASS (28 checks) with --record (4eaf401); power 16.797 mW; IR 0.237% VSS; setup +27.7 ps
 cdeq_top-recover,cdeq_top,eco,a80f4da-dirty,0.0000,0.0000,0.0122,0,0,15594,,power recovery and hold delay cells; flow setup +39.3 ps; SLVT 1.5%; sign-off --only power: own cells 27.21 mW; register spread 52.0 ps in the flow
-cdeq_top-ramgate,cdeq_top,cts,a80f4da-dirty,-0.0128,-0.0224,0.0120,,,16611,,clock gate ahead of the SRAM: SRAM clock 481.5 ps, spread 109.6 ps, port offset 50.2 ps, 1591 hold buffers on its data pins; stopped at routing and not kept
-cdeq_top-regions,cdeq_top,eco,c9e75bf-dirty,-0.0019,,0.0118,0,0,16899,,clock buffers joined their registers' region after the tree: spread 100.5 ps, port registers 49.1 ps from the mean; not kept
-cdeq_top-tighttree,cdeq_top,eco,c9e75bf-dirty,0.0000,0.0000,0.0122,0,0,16431,,-max_skew 10 -max_slew 30: spread 49.8 ps, 309 clock buffers; not kept
-cdeq_top-1.2,cdeq_top,eco,c9e75bf,0.0000,0.0000,0.0112,0,0,16432,2201.3,buffers taken down with 40 ps of slack (4093 buffers, no BUFx16f left); whole sign-off SIGNOFF PASS (30 checks) with --record (46d0b04); power 162.9 mW (own cells 21.37 mW); IR 1.096% VSS; setup +48.4 ps; clocks spread 32.0 ps, port 14.3 ps, slew 40.2 ps
+cdeq_top-ramgate,cdeq_top,cts,a80f4da-dirty,-0.0128,-0.0224,0.0120,,,16611,,"clock gate ahead of the SRAM: SRAM clock 481.5 ps, spread 109.6 ps, port offset 50.2 ps, 1591 hold buffers on its data pins; stopped at routing and not kept"
+cdeq_top-regions,cdeq_top,eco,c9e75bf-dirty,-0.0019,,0.0118,0,0,16899,,"clock buffers joined their registers' region after the tree: spread 100.5 ps, port registers 49.1 ps from the mean; not kept"
+cdeq_top-tighttree,cdeq_top,eco,c9e75bf-dirty,0.0000,0.0000,0.0122,0,0,16431,,"-max_skew 10 -max_slew 30: spread 49.8 ps, 309 clock buffers; not kept"
+cdeq_top-1.2,cdeq_top,eco,c9e75bf,0.0000,0.0000,0.0112,0,0,16432,2201.3,"buffers taken down with 40 ps of slack (4093 buffers, no BUFx16f left); whole sign-off SIGNOFF PASS (30 checks) with --record (46d0b04); power 162.9 mW (own cells 21.37 mW); IR 1.096% VSS; setup +48.4 ps; clocks spread 32.0 ps, port 14.3 ps, slew 40.2 ps"
 cdeq_tile-1.3-first,cdeq_tile,eco,c2ba7ca,0.0000,0.0000,0.0104,0,0,16851,2475.8,first tile on the release 1.3 outline (1066 sites by 213 rows); placed setup +27.2 ps; global route no overflow; sign-off SIGNOFF PASS (28 checks): 16.88 mW; clock spread 7.8 ps but edge 30.5 ps at TT over release 1.2's 28.1 ps; not kept
 cdeq_tile-aim44,cdeq_tile,eco,c2ba7ca-dirty,0.0000,0.0000,0.0104,0,0,17140,2490.3,leaves aim at a 44 ps clock edge: worst edge 43.1 ps at SS in the flow (45.5 with 50); not kept
 cdeq_tile-aim40,cdeq_tile,eco,c2ba7ca-dirty,0.0000,0.0000,0.0114,0,0,16812,2479.4,leaves aim at a 40 ps clock edge: worst edge 40.5 ps at SS in the flow; not kept
@@ -46,7 +46,7 @@ cdeq_top-notiming,cdeq_top,cts,c2ba7ca-dirty,,,,,,,,one tree pass without the da
 cdeq_top-gatedfirst,cdeq_top,cts,c2ba7ca-dirty,,,,,,,,trees behind the 20 clock gates first: flow spread 50.3 ps and port registers 16.9 ps; kept as a step
 cdeq_top-sparesinks,cdeq_top,cts,c2ba7ca-dirty,-0.0736,-0.3743,0.0120,,,14742,,gated trees first with the spare flops as sinks: flow spread 70.7 ps; not kept
 cdeq_top-balance,cdeq_top,cts,c2ba7ca-dirty,-0.2093,-15.7510,-0.1011,,,15857,,sink groups brought to the latest by 250 buffers without regions: the legalizer threw them up to 75 um; flow spread 189.3 ps; not kept
-cdeq_top-regions,cdeq_top,eco,e751482,0.0000,0.0000,0.0123,0,0,16465,,tree buffers in their loads' regions before the balance: flow spread 20.0 ps after the tree; sign-off --only clocks and slack: spread 33.7 ps; port 8.7 ps; edge 25.6 ps; setup +46.4 ps
+cdeq_top-1.3-regions,cdeq_top,eco,e751482,0.0000,0.0000,0.0123,0,0,16465,,tree buffers in their loads' regions before the balance: flow spread 20.0 ps after the tree; sign-off --only clocks and slack: spread 33.7 ps; port 8.7 ps; edge 25.6 ps; setup +46.4 ps
 cdeq_top-tile42,cdeq_top,eco,754298c,0.0000,0.0000,0.0122,0,0,16485,,the same on the tile of the 42 ps aim: setup repair moved the pocket's tree 29 ps late; flow spread 45.8 ps after the tree; not kept
 cdeq_top-held,cdeq_top,eco,2be2891,0.0000,0.0000,0.0122,0,0,16485,,tree held in place after its balance: sign-off clocks spread 24.9 ps; port 11.9 ps; edge 23.5 ps; record run stopped: two hold buffers on SRAM data pins at 326 ps against 320 ps; one buffer moved by the ECO
 cdeq_top-routebalance,cdeq_top,eco,2be2891-dirty,-0.0014,,0.0125,0,0,17055,,balanced once more on the global routes: flow spread 37.9 ps and port registers 17.8 ps once routed; not kept
