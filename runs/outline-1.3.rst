@@ -4,7 +4,7 @@ Release 1.3 against release 1.2
 Release 1.3 puts release 1.2's RTL (frozen at commit f8ec769) on a smaller outline: the tile at 68% starting
 utilization of its netlist, and the top derived from the tile's abstract. The figures of release 1.3 come
 from the record runs of ``signoff/cdeq_tile-eco.toml`` (commit 2806eac) and ``signoff/cdeq_top-eco.toml``
-(commit 94e8d20), both SIGNOFF PASS, on layouts built from commit 2b4d48c, and from the flow's reports of
+(commit 94e8d20), both SIGNOFF PASS, on layouts built from commits 754298c (tile) and 2b4d48c (top), and from the flow's reports of
 those layouts. Release 1.2's come from its record runs (commits 4eaf401 and 46d0b04) and its README. The
 project checks of the release run (flat timing, IR budget, power compare, hand-off) are in
 ``runs/project-checks-1.3.rst``.
