@@ -250,7 +250,7 @@ named pass at both levels, and the project's scripts named pass on the last sign
        87,040, below 2^17 for every input; each vector is zero-extended and the group takes off four times the
        bias (specification, Pipeline and latency).
      - the bench's 16 runs through the top and the tile's own runs (``tile_extremes`` drives full-scale samples
-       against sets of full-scale coefficients), eqcheck (``make cdeq_tile-equiv``), mutants 30 of 30
+       against sets of full-scale coefficients), the equivalence check (``make cdeq_tile-equiv``), mutants 30 of 30
    * - P2
      - With the product register gone the tile has five stages, and window to samples out becomes 9 cycles
        against the fixed 10 that aligns the X and Y slices.
@@ -267,7 +267,7 @@ named pass at both levels, and the project's scripts named pass on the last sign
      - Sign-off's rtl check reads the carry and tree registers as differing from the RTL: synthesis shares each
        pair's bits between its sum and carry registers differently.
      - low
-     - Only a pair's sum is read. eqcheck proves the netlist equal to the RTL with registers free, and the
+     - Only a pair's sum is read. The equivalence checker proves the netlist equal to the RTL with registers free, and the
        registers are listed under ``[[retimed]]`` with that reason.
      - ``make cdeq_tile-equiv``, sign-off gatesim on the tile's netlist
    * - P5
