@@ -22,6 +22,11 @@ TILE_OWN_RTL := rtl/cdeq_cmul.sv rtl/cdeq_adder_tree.sv rtl/cdeq_round.sv rtl/cd
 RTL_cdeq_tile := rtl/cdeq_pkg.sv rtl/cdeq_clock_gate.sv $(TILE_OWN_RTL)
 RTL_cdeq_top := rtl/cdeq_pkg.sv $(filter-out rtl/cdeq_pkg.sv $(TILE_OWN_RTL),$(sort $(wildcard rtl/*.sv)))
 
+# Speed grade that the layout is implemented at: clk's functional period in ps, which the functional SDCs read
+# from CDEQ_CLK_PERIOD_PS. One layout serves both grades, 1.6 GHz (625.0) and 1.5 GHz (666.7), so it is built
+# at the faster one; sign-off judges it at each grade by a configuration of its own.
+CLK_PERIOD_PS ?= 625.0
+
 # The flow's constraints are the functional mode's, in which scan_en is free. Layout also times and repairs
 # the other modes that sign-off judges.
 SDC_cdeq_tile := constraints/cdeq_tile/func.sdc
@@ -52,7 +57,7 @@ define stamp
 endef
 
 # Environment of a stage of level $(1)
-level_env = LEVEL=$(1) FLOW_DIR=flow SDC_FILE=$(SDC_$(1)) MODE_SDC_FILES="$(MODE_SDC_$(1))" \
+level_env = LEVEL=$(1) FLOW_DIR=flow CDEQ_CLK_PERIOD_PS=$(CLK_PERIOD_PS) SDC_FILE=$(SDC_$(1)) MODE_SDC_FILES="$(MODE_SDC_$(1))" \
   REPORT_DIR=$(BUILD_DIR)/$(1)/reports \
   MACRO_LEFS="$(MACRO_LEFS_$(1))" MACRO_SLOW_LIBS="$(MACRO_SLOW_LIBS_$(1))" MACRO_FAST_LIBS="$(MACRO_FAST_LIBS_$(1))"
 
@@ -83,7 +88,7 @@ final: $(addprefix $(BUILD_DIR)/$(LEVEL)/final.,def v spef gds)
 # Synthesis
 $(BUILD_DIR)/%/1_synth.inputs.sha: $$(RTL_$$*) $$(SDC_$$*) $$(MACRO_LEFS_$$*) $$(MACRO_SLOW_LIBS_$$*) \
     $(SYNTH_SCRIPT) flow/common/platform.tcl FORCE
-	$(call stamp,$(VT_FLAVOURS),$(SYNTH) --version)
+	$(call stamp,$(VT_FLAVOURS) $(CLK_PERIOD_PS),$(SYNTH) --version)
 
 $(BUILD_DIR)/%/1_synth.v: $(BUILD_DIR)/%/1_synth.inputs.sha
 	@mkdir -p $(@D)/logs $(@D)/reports
@@ -96,7 +101,7 @@ $(BUILD_DIR)/%/1_synth.v: $(BUILD_DIR)/%/1_synth.inputs.sha
 $(BUILD_DIR)/%/2_floorplan.inputs.sha: $(BUILD_DIR)/%/1_synth.v flow/%/floorplan.tcl $$(wildcard flow/$$*/pdn.tcl) \
     $$(SDC_$$*) $$(MODE_SDC_$$*) $$(MACRO_LEFS_$$*) $$(MACRO_SLOW_LIBS_$$*) $$(MACRO_FAST_LIBS_$$*) \
     $(LAYOUT_COMMON) FORCE
-	$(call stamp,$(VT_FLAVOURS) $(PNR_FLAGS),$(PNR) -version)
+	$(call stamp,$(VT_FLAVOURS) $(PNR_FLAGS) $(CLK_PERIOD_PS),$(PNR) -version)
 
 $(BUILD_DIR)/%/2_floorplan.odb $(BUILD_DIR)/%/2_floorplan.def: $(BUILD_DIR)/%/2_floorplan.inputs.sha
 	$(call layout_stage,floorplan,$(BUILD_DIR)/$*/1_synth.v)
@@ -105,7 +110,7 @@ $(BUILD_DIR)/%/2_floorplan.odb $(BUILD_DIR)/%/2_floorplan.def: $(BUILD_DIR)/%/2_
 $(BUILD_DIR)/%/3_place.inputs.sha: $(BUILD_DIR)/%/2_floorplan.odb flow/%/place.tcl flow/common/report.tcl \
     flow/common/spares.tcl \
     $$(SDC_$$*) $$(MODE_SDC_$$*) $$(MACRO_SLOW_LIBS_$$*) $$(MACRO_FAST_LIBS_$$*) $(LAYOUT_COMMON) FORCE
-	$(call stamp,$(VT_FLAVOURS) $(PNR_FLAGS),$(PNR) -version)
+	$(call stamp,$(VT_FLAVOURS) $(PNR_FLAGS) $(CLK_PERIOD_PS),$(PNR) -version)
 
 $(BUILD_DIR)/%/3_place.odb $(BUILD_DIR)/%/3_place.def: $(BUILD_DIR)/%/3_place.inputs.sha
 	$(call layout_stage,place,$(BUILD_DIR)/$*/2_floorplan.odb)
@@ -113,7 +118,7 @@ $(BUILD_DIR)/%/3_place.odb $(BUILD_DIR)/%/3_place.def: $(BUILD_DIR)/%/3_place.in
 # Clock tree, port budgets on its mean arrival, the scan_en tree, and repair in every mode at both corners
 $(BUILD_DIR)/%/4_cts.inputs.sha: $(BUILD_DIR)/%/3_place.odb flow/%/cts.tcl flow/common/report.tcl \
     $$(SDC_$$*) $$(MODE_SDC_$$*) $$(MACRO_SLOW_LIBS_$$*) $$(MACRO_FAST_LIBS_$$*) $(LAYOUT_COMMON) FORCE
-	$(call stamp,$(VT_FLAVOURS) $(PNR_FLAGS),$(PNR) -version)
+	$(call stamp,$(VT_FLAVOURS) $(PNR_FLAGS) $(CLK_PERIOD_PS),$(PNR) -version)
 
 $(BUILD_DIR)/%/4_cts.odb $(BUILD_DIR)/%/4_cts.def: $(BUILD_DIR)/%/4_cts.inputs.sha
 	$(call layout_stage,cts,$(BUILD_DIR)/$*/3_place.odb)
@@ -122,7 +127,7 @@ $(BUILD_DIR)/%/4_cts.odb $(BUILD_DIR)/%/4_cts.def: $(BUILD_DIR)/%/4_cts.inputs.s
 # extraction, and the parasitics after it.
 $(BUILD_DIR)/%/5_route.inputs.sha: $(BUILD_DIR)/%/4_cts.odb flow/%/route.tcl flow/common/report.tcl \
     $$(SDC_$$*) $$(MODE_SDC_$$*) $$(MACRO_SLOW_LIBS_$$*) $$(MACRO_FAST_LIBS_$$*) $(LAYOUT_COMMON) FORCE
-	$(call stamp,$(VT_FLAVOURS) $(PNR_FLAGS),$(PNR) -version)
+	$(call stamp,$(VT_FLAVOURS) $(PNR_FLAGS) $(CLK_PERIOD_PS),$(PNR) -version)
 
 $(BUILD_DIR)/%/5_route.odb $(BUILD_DIR)/%/5_route.def $(BUILD_DIR)/%/5_route.v $(BUILD_DIR)/%/5_route.spef: \
     $(BUILD_DIR)/%/5_route.inputs.sha
@@ -133,7 +138,7 @@ $(BUILD_DIR)/%/5_route.odb $(BUILD_DIR)/%/5_route.def $(BUILD_DIR)/%/5_route.v $
 $(BUILD_DIR)/%/6_eco.inputs.sha: $(BUILD_DIR)/%/5_route.odb flow/%/eco_ir.tcl flow/common/eco.tcl \
     flow/common/report.tcl $$(SDC_$$*) $$(MODE_SDC_$$*) $$(MACRO_SLOW_LIBS_$$*) $$(MACRO_FAST_LIBS_$$*) \
     $(LAYOUT_COMMON) FORCE
-	$(call stamp,$(VT_FLAVOURS) $(PNR_FLAGS),$(PNR) -version)
+	$(call stamp,$(VT_FLAVOURS) $(PNR_FLAGS) $(CLK_PERIOD_PS),$(PNR) -version)
 
 $(BUILD_DIR)/%/6_eco.odb $(BUILD_DIR)/%/6_eco.def $(BUILD_DIR)/%/6_eco.v $(BUILD_DIR)/%/6_eco.spef: \
     $(BUILD_DIR)/%/6_eco.inputs.sha
@@ -207,7 +212,7 @@ views: $(TILE_VIEW_DIR)/cdeq_tile.lef $(foreach corner,$(VIEW_CORNERS),$(TILE_VI
 
 $(TILE_VIEW_DIR)/views.inputs.sha: $(BUILD_DIR)/cdeq_tile/$(TILE_VIEW_STAGE).odb flow/common/views.tcl \
     flow/common/platform.tcl $(SDC_cdeq_tile) FORCE
-	$(call stamp,$(VT_FLAVOURS) $(PNR_FLAGS) $(TILE_VIEW_STAGE),$(PNR) -version)
+	$(call stamp,$(VT_FLAVOURS) $(PNR_FLAGS) $(CLK_PERIOD_PS) $(TILE_VIEW_STAGE),$(PNR) -version)
 
 $(TILE_VIEW_DIR)/cdeq_tile.lef $(foreach corner,$(VIEW_CORNERS),$(TILE_VIEW_DIR)/cdeq_tile_$(corner).lib) &: \
     $(TILE_VIEW_DIR)/views.inputs.sha

@@ -1,14 +1,7 @@
-# cdeq_tile after the IR ECO, judged against the routed database that the ECO starts from
-include = ["signoff/cdeq_tile.limits.toml", "signoff/cdeq_tile.common.toml"]
-
-[files]
-synth = "build/cdeq_tile/1_synth.v"
-def = "build/cdeq_tile/final.def"
-gds = "build/cdeq_tile/final.gds"
-
-[frozen]
-start = "build/cdeq_tile/5_route.def"
-keep = ["netlist", "logic", "ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
+# cdeq_tile after the IR ECO at 1.5 GHz, the specification's grade, judged against the routed database that
+# the ECO starts from
+include = ["signoff/cdeq_tile.limits.toml", "signoff/cdeq_tile.common.toml", "signoff/cdeq_tile.grade-1500.toml",
+  "signoff/cdeq_tile.eco.toml"]
 
 # The ECO's own target: the band of port buffers along the south edge read 0.457% before it on release 1.0's
 # outline and 0.420% on release 1.3's (2.94 mV at a clock leaf buffer at (47.8, 1.9) um, signoff/cdeq_tile-route.toml

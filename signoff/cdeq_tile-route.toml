@@ -1,6 +1,6 @@
-# cdeq_tile's routed database before its ECO (5_route), for the ECO's start figures alone: run with
-# --only power,ir and its own --out. It is no sign-off configuration of a release.
-include = ["signoff/cdeq_tile.limits.toml", "signoff/cdeq_tile.common.toml"]
+# cdeq_tile's routed database before its ECO (5_route) at 1.5 GHz, for the ECO's start figures alone:
+# run with --only power,ir and its own --out. It is no sign-off configuration of a release.
+include = ["signoff/cdeq_tile.limits.toml", "signoff/cdeq_tile.common.toml", "signoff/cdeq_tile.grade-1500.toml"]
 
 [files]
 synth = "build/cdeq_tile/1_synth.v"

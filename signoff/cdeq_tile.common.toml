@@ -1,9 +1,10 @@
-# Sign-off settings of cdeq_tile that its configurations share
-design = "designs/cdeq_tile.json"
+# Sign-off settings of cdeq_tile that its configurations share. Each configuration gives its design file, its
+# speed grade's clk period in ps (clk_period_ps, which the functional SDC reads) and its power goal.
 
 [[mode]]
 name = "func"
 sdc = ["constraints/cdeq_tile/func.sdc", "constraints/cdeq_tile/func_mode.sdc"]
+vars = { CDEQ_CLK_PERIOD_PS = "$clk_period_ps" }
 
 [[mode]]
 name = "shift"
@@ -47,11 +48,6 @@ load_ff = 10.0
 top = "cdeq_tile_tb"
 files = ["tb/cdeq_tile_tb.sv"]
 plusargs = ["+test=tile_traffic", "+test=tile_reset", "+test=tile_extremes"]
-
-# Power at the virus, the derivative's own target: within 2% of release 1.2's 16.80 mW
-[[goal]]
-figure = "power_mw"
-max = 17.1
 
 # The rtl check reads each multiplier's carry registers and the tree's group and total registers as differing
 # from the RTL, and its reference has three carry bits fewer a pair. Only the sum of a carry-save pair is ever

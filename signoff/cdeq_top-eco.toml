@@ -1,18 +1,7 @@
-# cdeq_top after its ECO on the routed database (supply straps, hold buffers), judged against that database
-include = ["signoff/cdeq_top.limits.toml", "signoff/cdeq_top.common.toml"]
-design = "designs/cdeq_top.json"
-
-[files]
-synth = "build/cdeq_top/1_synth.v"
-def = "build/cdeq_top/final.def"
-gds = "build/cdeq_top/final.gds"
-
-
-# The ECO adds hold buffers on the routed wires, so the netlist may grow by buffers alone (logic); no start
-# cell moves or goes.
-[frozen]
-start = "build/cdeq_top/5_route.def"
-keep = ["logic", "ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
+# cdeq_top after its ECO at 1.5 GHz, the specification's grade, judged against the routed database that the
+# ECO starts from
+include = ["signoff/cdeq_top.limits.toml", "signoff/cdeq_top.common.toml", "signoff/cdeq_top.grade-1500.toml",
+  "signoff/cdeq_top.eco.toml"]
 
 # The ECO's own target: the top's worst drop no higher than before it, the start rounded up to 0.01%. On the
 # release 1.0 layout the spine read up to 6.5 mV at its west end and 5.5 mV over the channels, below the

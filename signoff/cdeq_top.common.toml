@@ -1,9 +1,12 @@
-# Sign-off settings of cdeq_top that its configurations share
+# Sign-off settings of cdeq_top that its configurations share. Each configuration gives its design file, its
+# speed grade's clk period in ps (clk_period_ps, which the functional SDC reads), the tile run whose pass it
+# counts and its power goal.
 include = "signoff/cdeq_top.sources.toml"
 
 [[mode]]
 name = "func"
 sdc = ["constraints/cdeq_top/func.sdc", "constraints/cdeq_top/func_mode.sdc"]
+vars = { CDEQ_CLK_PERIOD_PS = "$clk_period_ps" }
 
 [[mode]]
 name = "shift"
@@ -12,12 +15,6 @@ sdc = ["constraints/cdeq_top/shift.sdc"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/fakeram7_64x256.v"]
-
-[[macro]]
-name = "cdeq_tile"
-lef = "build/cdeq_tile/views/cdeq_tile.lef"
-gds = "build/cdeq_tile/final.gds"
-lib = { slow = "build/cdeq_tile/views/cdeq_tile_slow.lib", fast = "build/cdeq_tile/views/cdeq_tile_fast.lib", typical = "build/cdeq_tile/views/cdeq_tile_typical.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -58,8 +55,3 @@ reason = "the status word, held still while the acknowledge is high and copied o
 scheme = "qualified"
 from = ["u_reg_port.g_stage[*].stage", "u_reg_port.command_code", "u_reg_port.command_bank"]
 reason = "the staging word, code and bank, held still from request to acknowledge and captured on the synchronized request"
-
-# Power of the block at the virus, the derivative's own target: within 2% of release 1.2's 162.9 mW
-[[goal]]
-figure = "power_mw"
-max = 166.0

@@ -1,7 +1,15 @@
 # cdeq_top, functional mode (times in ps, loads in fF)
 
+# clk's functional period in ps, set by speed grade: 666.7 at 1.5 GHz, the specification's, and 625.0 at
+# 1.6 GHz (Kahoolawe-CDEQ specification, Speed grades). The flow and every sign-off configuration set
+# CDEQ_CLK_PERIOD_PS; an SDC read without it stops here rather than time a grade that nobody chose.
+if {![info exists ::env(CDEQ_CLK_PERIOD_PS)]} {
+  error "CDEQ_CLK_PERIOD_PS is not set: 666.7 for the 1.5 GHz grade, 625.0 for the 1.6 GHz grade"
+}
+set clk_period $::env(CDEQ_CLK_PERIOD_PS)
+
 # Clocks
-create_clock -name clk -period 666.7 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 set_clock_uncertainty -setup 20 [get_clocks {clk reg_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk reg_clk}]
@@ -52,8 +60,8 @@ set clk_test_inputs [get_ports $clk_test_inputs]
 set clk_test_outputs [get_ports $clk_test_outputs]
 set_input_delay {*}$on_clk 0 $clk_test_inputs
 set_output_delay {*}$on_clk 0 $clk_test_outputs
-set_max_delay 666.7 -from $clk_test_inputs
-set_max_delay 666.7 -to $clk_test_outputs
+set_max_delay $clk_period -from $clk_test_inputs
+set_max_delay $clk_period -to $clk_test_outputs
 
 # reg_clk: register port
 set register_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
@@ -74,7 +82,7 @@ set_max_delay 10000 -to [get_ports {scan_out[36]}]
 # data only once a synchronized request or acknowledge has been seen, at least one cycle of the
 # receiving clock later. We bound each path by one receiving period, without the clock trees'
 # latency, and drop hold, which a synchronized qualifier makes irrelevant.
-set_max_delay -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk] 666.7
+set_max_delay -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk] $clk_period
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk] 10000
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
@@ -85,7 +93,7 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 # clock and has no hold or removal check, since the synchronizer absorbs the timing of the release.
 set_input_delay {*}$on_clk 0 [get_ports rst_n]
 set_input_delay {*}$on_reg_clk 0 [get_ports reg_rst_n]
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] 666.7
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] $clk_period
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports reg_rst_n] 10000
 set_false_path -hold -from [get_ports reg_rst_n]

@@ -1,0 +1,12 @@
+# cdeq_tile after the IR ECO at 1.6 GHz, on the same database as the 1.5 GHz grade, judged against the
+# routed database that the ECO starts from
+include = ["signoff/cdeq_tile.limits.toml", "signoff/cdeq_tile.common.toml", "signoff/cdeq_tile.grade-1600.toml",
+  "signoff/cdeq_tile.eco.toml"]
+
+# The ECO's own target: the band of port buffers along the south edge read 0.457% before it on release 1.0's
+# outline and 0.420% on release 1.3's (2.94 mV at a clock leaf buffer at (47.8, 1.9) um, signoff/cdeq_tile-route.toml
+# with --only power,ir), and the rest of the tile stays under 0.35%. The VDD strap added to the pin is a supply
+# shape, which the pins item does not count.
+[[goal]]
+figure = "ir_drop_pct"
+max = 0.40

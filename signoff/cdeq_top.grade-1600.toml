@@ -1,0 +1,25 @@
+# cdeq_top's 1.6 GHz grade: the design file, whose bench runs get +period_ns=0.625, clk's period for the
+# functional SDC, the tile and the tile run of the same grade whose pass the levels check counts, and the
+# grade's goals (Kahoolawe-CDEQ specification, Speed grades). The locked period of 0.6667 ns is a longest
+# period, which 0.625 ns is within.
+design = "designs/cdeq_top-1600.json"
+
+[vars]
+clk_period_ps = "625.0"
+
+[[macro]]
+name = "cdeq_tile"
+lef = "build/cdeq_tile/views/cdeq_tile.lef"
+gds = "build/cdeq_tile/final.gds"
+lib = { slow = "build/cdeq_tile/views/cdeq_tile_slow.lib", fast = "build/cdeq_tile/views/cdeq_tile_fast.lib", typical = "build/cdeq_tile/views/cdeq_tile_typical.lib" }
+report = "build/signoff/cdeq_tile-1600/report.json"
+
+[[goal]]
+figure = "period_ns"
+max = 0.625
+
+# Power of the block at the 1.6 GHz virus: release 1.3's 165.7 mW scaled by 1.6/1.5, plus 3% for the
+# closure at 625 ps
+[[goal]]
+figure = "power_mw"
+max = 182.0
