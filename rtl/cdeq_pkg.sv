@@ -23,6 +23,11 @@ package cdeq_pkg;
   // never negative and fits in PRODUCT_WIDTH bits, and the adder tree takes the bias off.
   localparam int PRODUCT_BIAS = (2 ** (COEF_WIDTH + 2)) * ((4 ** (SAMPLE_WIDTH / 2) - 1) / 3);
 
+  // The adder tree registers its total in two parts, split at bit TOTAL_SPLIT, with the carries out of the low
+  // part apart, and the rounding stage adds them in. The low part is below 2^(TOTAL_SPLIT + 3).
+  localparam int TOTAL_SPLIT = 11;
+  localparam int TOTAL_CARRY_WIDTH = 3;
+
   // Coefficient banks and the load bus
   localparam int BANKS = 64;
   localparam int BANK_ADDR_WIDTH = 6;

@@ -155,51 +155,63 @@ module cdeq_tile
   // Adder trees. Bits below the rounding bit are never read, so the trees do not register them.
   localparam int FRACTION_BITS = COEF_WIDTH - 1;
 
-  logic [SUM_WIDTH-1:FRACTION_BITS-1] total_i;
-  logic [SUM_WIDTH-1:FRACTION_BITS-1] total_q;
+  logic [TOTAL_SPLIT-1:FRACTION_BITS-1] total_low_i;
+  logic [TOTAL_CARRY_WIDTH-1:0]         total_carry_i;
+  logic [SUM_WIDTH-1:TOTAL_SPLIT]       total_high_i;
+  logic [TOTAL_SPLIT-1:FRACTION_BITS-1] total_low_q;
+  logic [TOTAL_CARRY_WIDTH-1:0]         total_carry_q;
+  logic [SUM_WIDTH-1:TOTAL_SPLIT]       total_high_q;
 
   cdeq_adder_tree #(
     .LOW_BIT (FRACTION_BITS - 1)
   ) u_tree_i (
-    .group_clk (group_clk),
-    .total_clk (total_clk),
-    .sums      (sum_i),
-    .carries   (carry_i),
-    .total     (total_i)
+    .group_clk   (group_clk),
+    .total_clk   (total_clk),
+    .sums        (sum_i),
+    .carries     (carry_i),
+    .total_low   (total_low_i),
+    .total_carry (total_carry_i),
+    .total_high  (total_high_i)
   );
 
   cdeq_adder_tree #(
     .LOW_BIT (FRACTION_BITS - 1)
   ) u_tree_q (
-    .group_clk (group_clk),
-    .total_clk (total_clk),
-    .sums      (sum_q),
-    .carries   (carry_q),
-    .total     (total_q)
+    .group_clk   (group_clk),
+    .total_clk   (total_clk),
+    .sums        (sum_q),
+    .carries     (carry_q),
+    .total_low   (total_low_q),
+    .total_carry (total_carry_q),
+    .total_high  (total_high_q)
   );
 
-  // Rounding and saturation
+  // Rounding, registered with the saturation decision, and the saturated values
   logic [OUT_WIDTH-1:0] rounded_i;
   logic [OUT_WIDTH-1:0] rounded_q;
 
   cdeq_round #(
     .FRACTION_BITS (FRACTION_BITS)
   ) u_round_i (
-    .round_clk (round_clk),
-    .total     (total_i),
-    .rounded   (rounded_i)
+    .round_clk   (round_clk),
+    .total_low   (total_low_i),
+    .total_carry (total_carry_i),
+    .total_high  (total_high_i),
+    .saturated   (rounded_i)
   );
 
   cdeq_round #(
     .FRACTION_BITS (FRACTION_BITS)
   ) u_round_q (
-    .round_clk (round_clk),
-    .total     (total_q),
-    .rounded   (rounded_q)
+    .round_clk   (round_clk),
+    .total_low   (total_low_q),
+    .total_carry (total_carry_q),
+    .total_high  (total_high_q),
+    .saturated   (rounded_q)
   );
 
-  // Output register. The tap products are never registered, so this stage keeps the tile at six registers
-  // and the window-to-output latency at its fixed value.
+  // Output register, after the saturation. The tap products are never registered, so this stage keeps the
+  // tile at six registers and the window-to-output latency at its fixed value.
   always_ff @(posedge out_clk) begin
     out_i <= rounded_i;
     out_q <= rounded_q;
