@@ -139,18 +139,19 @@ balance_clock_tree slow 8.0 8 [list BUFx2$main_suffix 22.0 BUFx4f$main_suffix 17
 read_modes
 estimate_parasitics -placement
 
-# Limits, then setup and hold in every mode at both corners
+# Limits, then setup in every mode at both corners. Hold waits for the extracted wires, in the ECO: on
+# placement estimates the window ports' registers read 45 ps later than the tree's mean arrival at the fast
+# corner, where the routed tree puts them 29 ps later, so hold repair here padded their paths with two HB3xp67
+# that cost 138 ps at SS and left win_i[162] 3 ps short of setup at 625 ps, with 60 ps of hold to spare at
+# sign-off.
 repair_design
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-repair_hold
 
 # Power recovery. Setup repair sizes up whole cones at once, and many cells end with more slack than the
-# margin needs; these go back down, and to LVT where that meets timing. It leaves cells on paths that miss
-# hold as they are, so it runs after hold repair, and hold is repaired again behind it.
+# margin needs; these go back down, and to LVT where that meets timing.
 repair_timing -recover_power 100
 downsize_buffers
-repair_hold
 
 # Legal placement
 detailed_placement

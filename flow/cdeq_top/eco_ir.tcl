@@ -107,9 +107,10 @@ foreach name $touched {
   odb::dbWire_destroy [[$block findNet $name] getWire]
 }
 
-# Hold on the routed wires. Repair on the global routes left the first flop of a shift chain, which its
-# scan_in port reaches through one buffer, 8 ps short of hold at sign-off. Hold is repaired again here on the
-# routed database's parasitics; only the new buffers are placed, around cells that stay where they are.
+# Hold on the routed wires, repaired here alone: estimates of the clock arrivals before extraction padded the
+# window ports' paths past their setup at 625 ps, and repair on the global routes left the first flop of a
+# shift chain 8 ps short of hold at sign-off. Only the new buffers are placed, around cells that stay where
+# they are.
 read_spef [file rootname $::env(STAGE_INPUT)].spef
 remove_fillers
 set locked {}
@@ -132,8 +133,8 @@ repair_hold
 puts "eco: [expr {[llength [$block getInsts]] - $before}] hold buffers on the routed wires"
 
 # A hold delay cell drives no long wire. One on an SRAM data pin, 33 um from it, came to a 340 ps edge against
-# the slow corner's 320 ps limit; a new hold cell whose output net spans over 20 um gets a BUFx4f beside it
-# that drives the net.
+# the slow corner's 320 ps limit; a new hold cell whose output net spans over 20 um, counted between the pins
+# themselves, or reaches a macro's pin, gets a BUFx4f beside it that drives the net.
 set drivers 0
 foreach inst [$block getInsts] {
   if {[dict exists $old_insts [$inst getName]] || ![string match HB* [[$inst getMaster] getName]]} continue
@@ -141,13 +142,25 @@ foreach inst [$block getInsts] {
   set xs {}
   set ys {}
   foreach iterm [$net getITerms] {
-    lassign [[$iterm getInst] getLocation] x y
+    # The pin's own place: an SRAM's data pins lie up to 30 um from its origin
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
     lappend xs $x
     lappend ys $y
   }
   set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
     - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
-  if {$span <= 20.0} continue
+  # A macro's pin counts as a long wire too: an HB1xp67 on an SRAM data pin 28 um from the SRAM's origin, but
+  # under 20 um from the pin itself, came to 320.5 ps on the 1.6 GHz grade's first layout
+  set on_macro 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set on_macro 1
+    }
+  }
+  if {$span <= 20.0 && !$on_macro} continue
   lassign [$inst getLocation] x y
   insert_buffer -buffer_cell BUFx4f$main_suffix -net [get_nets [$net getName]] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \

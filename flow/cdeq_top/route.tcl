@@ -20,9 +20,9 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_hold
-# Hold buffers on the SRAM's data pins drive wires of up to 60 um, and two of them came 2% over the slow
-# corner's 320 ps edge once extracted. Their edges are repaired on the global routes with 10% in hand.
+# Hold is repaired once, by the ECO on the extracted wires. Repaired here, on the global routes, win_i[91]
+# got three delay cells (237 ps at SS) and missed setup at 625 ps by 0.7 ps, with 70 ps of hold to spare at
+# sign-off.
 repair_design -slew_margin 10
 detailed_placement
 check_placement
