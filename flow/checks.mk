@@ -6,15 +6,30 @@
 CHECK_SIGNOFF_DIR ?= $(BUILD_DIR)/signoff
 CHECK_OUT_DIR ?= $(BUILD_DIR)/checks
 
+# Speed grades of the one layout: clk's functional period in ps, which the functional SDCs read, and the
+# suffix of the grade's sign-off runs in CHECK_SIGNOFF_DIR. Each check below runs at both; CHECK-GRADE at one.
+GRADES := 1500 1600
+GRADE_PERIOD_PS_1500 := 666.7
+GRADE_PERIOD_PS_1600 := 625.0
+GRADE_PERIOD_NS_1500 := 0.6667
+GRADE_PERIOD_NS_1600 := 0.625
+GRADE_RUN_1500 :=
+GRADE_RUN_1600 := -1600
+
 # The top with all eight tiles' netlists and parasitics, both modes at both corners, one session of one
 # thread each
-flat-timing:
-	FLAT_SIGNOFF_DIR=$(CHECK_SIGNOFF_DIR) FLAT_OUT_DIR=$(CHECK_OUT_DIR)/flat-timing FLAT_RAM_LIB=$(RAM_LIB) \
+flat-timing: $(addprefix flat-timing-,$(GRADES))
+
+flat-timing-%:
+	CDEQ_CLK_PERIOD_PS=$(GRADE_PERIOD_PS_$*) FLAT_SIGNOFF_DIR=$(CHECK_SIGNOFF_DIR) FLAT_RUN_SUFFIX=$(GRADE_RUN_$*) \
+	  FLAT_OUT_DIR=$(CHECK_OUT_DIR)/flat-timing-$* FLAT_RAM_LIB=$(RAM_LIB) \
 	  sta -no_init -no_splash -threads 1 -exit flow/checks/flat_timing.tcl
 
 # Both levels' worst rail and the tile's M6 term against 2.4% at the virus power
-ir-budget:
-	python3 flow/checks/ir_budget.py $(CHECK_SIGNOFF_DIR)
+ir-budget: $(addprefix ir-budget-,$(GRADES))
+
+ir-budget-%:
+	python3 flow/checks/ir_budget.py $(CHECK_SIGNOFF_DIR) $(GRADE_RUN_$*)
 
 # Static IR-drop maps of the last sign-off run, one picture per level and rail in runs/ir. Each level and
 # rail has a fixed top of scale in mV, so that maps of other runs drawn with it compare directly;
@@ -53,11 +68,35 @@ ir-map-%:
 # (in the top's RTL) and on the routed top with its tiles. The register map is revision 1.
 POWER_LEVELS ?= tile top
 
-power-compare: $(SIM_CELLS)
-	python3 flow/checks/power_compare.py --levels $(POWER_LEVELS) \
-	  --tile-netlist $(CHECK_SIGNOFF_DIR)/cdeq_tile/layout/final.v \
-	  --tile-spef $(CHECK_SIGNOFF_DIR)/cdeq_tile/parasitics/TT.spef --tile-sdc $(SDC_cdeq_tile) \
-	  --top-netlist $(CHECK_SIGNOFF_DIR)/cdeq_top/layout/final.v \
-	  --top-spef $(CHECK_SIGNOFF_DIR)/cdeq_top/parasitics/TT.spef --top-sdc $(SDC_cdeq_top) --ram-lib $(RAM_LIB) \
-	  --rtl $(RTL_cdeq_top) --plusargs +revision=1 --models $(SIM_CELLS) tb/fakeram7_64x256.v --bench tb/cdeq_tb.sv \
-	  --sim "$(SIM_GATE)" --out $(CHECK_OUT_DIR)/power-compare
+power-compare: $(addprefix power-compare-,$(GRADES))
+
+power-compare-%: $(SIM_CELLS)
+	CDEQ_CLK_PERIOD_PS=$(GRADE_PERIOD_PS_$*) python3 flow/checks/power_compare.py --levels $(POWER_LEVELS) \
+	  --period-ns $(GRADE_PERIOD_NS_$*) \
+	  --tile-netlist $(CHECK_SIGNOFF_DIR)/cdeq_tile$(GRADE_RUN_$*)/layout/final.v \
+	  --tile-spef $(CHECK_SIGNOFF_DIR)/cdeq_tile$(GRADE_RUN_$*)/parasitics/TT.spef --tile-sdc $(SDC_cdeq_tile) \
+	  --top-netlist $(CHECK_SIGNOFF_DIR)/cdeq_top$(GRADE_RUN_$*)/layout/final.v \
+	  --top-spef $(CHECK_SIGNOFF_DIR)/cdeq_top$(GRADE_RUN_$*)/parasitics/TT.spef --top-sdc $(SDC_cdeq_top) \
+	  --ram-lib $(RAM_LIB) --rtl $(RTL_cdeq_top) --plusargs +revision=1 --models $(SIM_CELLS) tb/fakeram7_64x256.v \
+	  --bench tb/cdeq_tb.sv --sim "$(SIM_GATE)" --out $(CHECK_OUT_DIR)/power-compare-$*
+
+# The worst setup paths of each level at SS in the functional mode, timed at STAGE_GRADE's period on the
+# sign-off runs' routed netlists and parasitics and sorted by pipeline stage. STAGE_RUN_LEVEL names another
+# run, such as an earlier release's run timed at the faster grade.
+STAGE_GRADE ?= 1600
+STAGE_PATH_COUNT ?= 200
+STAGE_RUN_cdeq_tile ?= $(CHECK_SIGNOFF_DIR)/cdeq_tile$(GRADE_RUN_$(STAGE_GRADE))
+STAGE_RUN_cdeq_top ?= $(CHECK_SIGNOFF_DIR)/cdeq_top$(GRADE_RUN_$(STAGE_GRADE))
+STAGE_MACRO_LIBS_cdeq_top := $(RAM_LIB) $(TILE_VIEW_DIR)/cdeq_tile_slow.lib
+
+.PHONY: stage-paths
+stage-paths: $(addprefix stage-paths-,$(LEVELS))
+
+stage-paths-%:
+	@mkdir -p $(CHECK_OUT_DIR)/stage-paths
+	CDEQ_CLK_PERIOD_PS=$(GRADE_PERIOD_PS_$(STAGE_GRADE)) STAGE_LEVEL=$* STAGE_SIGNOFF_DIR=$(STAGE_RUN_$*) \
+	  STAGE_MACRO_LIBS="$(STAGE_MACRO_LIBS_$*)" STAGE_PATHS=$(STAGE_PATH_COUNT) \
+	  STAGE_OUT=$(CHECK_OUT_DIR)/stage-paths/$*_$(STAGE_GRADE).tsv \
+	  sta -no_init -no_splash -threads 1 -exit flow/checks/stage_paths.tcl > $(CHECK_OUT_DIR)/stage-paths/$*.log 2>&1 \
+	  || { tail -n 20 $(CHECK_OUT_DIR)/stage-paths/$*.log; exit 1; }
+	python3 flow/checks/stage_paths.py $* $(CHECK_OUT_DIR)/stage-paths/$*_$(STAGE_GRADE).tsv --worst $(STAGE_PATH_COUNT)

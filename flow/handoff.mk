@@ -1,9 +1,13 @@
 # Hand-off views of both levels for chip integration: GDS, DEF, abstract LEF, Liberty for each corner,
 # netlist, parasitics and stand-alone constraints of each mode and corner, gathered in build/handoff/LEVEL.
+# One layout serves both speed grades; the functional mode's constraints are written for each grade
+# (LEVEL_func_1500_CORNER.sdc, LEVEL_func_1600_CORNER.sdc), the shift mode's once.
 
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 MACRO_TYPICAL_LIBS_cdeq_top := $(RAM_LIB) $(TILE_VIEW_DIR)/cdeq_tile_typical.lib
 HANDOFF_MODES := func shift
+# Constraint sets of the hand-off, as MODE:GRADE; shift mode does not depend on the grade
+HANDOFF_SDC_VIEWS := func:1500 func:1600 shift:
 MODE_SDCS_func = constraints/$(1)/func.sdc constraints/$(1)/func_mode.sdc
 MODE_SDCS_shift = constraints/$(1)/shift.sdc
 SDC_TOLERANCE_PS ?= 3
@@ -27,16 +31,19 @@ handoff-level:
 	  EXTRACT_SPEF=$(HANDOFF_DIR)/$(HANDOFF_LEVEL)/$(HANDOFF_LEVEL).spef \
 	  $(VIEWER) -no_splash -no_init -threads 4 -exit flow/handoff/extract.tcl \
 	  > $(HANDOFF_DIR)/$(HANDOFF_LEVEL)/extract.log 2>&1 || { tail -n 20 $(HANDOFF_DIR)/$(HANDOFF_LEVEL)/extract.log; exit 1; }
-	@for mode in $(HANDOFF_MODES); do \
+	@for view in $(HANDOFF_SDC_VIEWS); do \
+	  mode=$${view%%:*}; grade=$${view#*:}; \
 	  for corner in SS FF; do \
-	    echo "$(HANDOFF_LEVEL) $$mode constraints, $$corner"; \
-	    sdcs="$(call MODE_SDCS_func,$(HANDOFF_LEVEL))"; \
+	    echo "$(HANDOFF_LEVEL) $$mode constraints$${grade:+ at grade $$grade}, $$corner"; \
+	    sdcs="$(call MODE_SDCS_func,$(HANDOFF_LEVEL))"; period=$(GRADE_PERIOD_PS_1500); \
 	    [ $$mode = shift ] && sdcs="$(call MODE_SDCS_shift,$(HANDOFF_LEVEL))"; \
-	    $(call handoff_sdc_env,$(HANDOFF_LEVEL)) SDC_STEP=write SDC_WRITE_CORNERS=$$corner SDC_FILES="$$sdcs" \
-	      SDC_OUT=$(HANDOFF_DIR)/$(HANDOFF_LEVEL)/$(HANDOFF_LEVEL)_$${mode}_$$corner.sdc \
+	    [ "$$grade" = 1600 ] && period=$(GRADE_PERIOD_PS_1600); \
+	    name=$(HANDOFF_LEVEL)_$${mode}$${grade:+_$$grade}_$$corner; \
+	    CDEQ_CLK_PERIOD_PS=$$period $(call handoff_sdc_env,$(HANDOFF_LEVEL)) SDC_STEP=write SDC_WRITE_CORNERS=$$corner \
+	      SDC_FILES="$$sdcs" SDC_OUT=$(HANDOFF_DIR)/$(HANDOFF_LEVEL)/$$name.sdc \
 	      sta -no_init -no_splash -threads 4 -exit flow/handoff/sdc.tcl \
-	      > $(HANDOFF_DIR)/$(HANDOFF_LEVEL)/sdc_$${mode}_$$corner.log 2>&1 \
-	      || { tail -n 20 $(HANDOFF_DIR)/$(HANDOFF_LEVEL)/sdc_$${mode}_$$corner.log; exit 1; }; \
+	      > $(HANDOFF_DIR)/$(HANDOFF_LEVEL)/sdc_$$name.log 2>&1 \
+	      || { tail -n 20 $(HANDOFF_DIR)/$(HANDOFF_LEVEL)/sdc_$$name.log; exit 1; }; \
 	  done; \
 	done
 	@if [ $(HANDOFF_LEVEL) = cdeq_tile ]; then \
@@ -64,7 +71,8 @@ handoff-view-corner:
 	  || { tail -n 30 $(HANDOFF_DIR)/cdeq_top/views_$(CORNER).log; exit 1; }
 
 # Each hand-off SDC, read alone with the hand-off netlist and parasitics in a fresh session of one corner,
-# against the slack of the sign-off run in CHECK_SIGNOFF_DIR
+# against the slack of the sign-off run of its grade in CHECK_SIGNOFF_DIR; the shift mode's against the runs
+# of both grades
 .PHONY: handoff-check-level
 handoff-check:
 	@failed=0; for level in $(LEVELS); do \
@@ -73,14 +81,17 @@ handoff-check:
 
 handoff-check-level:
 	@failed=0; \
-	for mode in $(HANDOFF_MODES); do \
+	for check in func:1500:1500 func:1600:1600 shift::1500 shift::1600; do \
+	  mode=$${check%%:*}; rest=$${check#*:}; grade=$${rest%%:*}; run=$${rest#*:}; \
+	  suffix=; [ $$run = 1600 ] && suffix=$(GRADE_RUN_1600); \
 	  for corner in SS FF; do \
+	    name=$(HANDOFF_LEVEL)_$${mode}$${grade:+_$$grade}_$$corner; \
 	    result=$$($(call handoff_sdc_env,$(HANDOFF_LEVEL)) SDC_STEP=check SDC_MODE=$$mode SDC_CORNER=$$corner \
-	      SDC_OUT=$(HANDOFF_DIR)/$(HANDOFF_LEVEL)/$(HANDOFF_LEVEL)_$${mode}_$$corner.sdc \
-	      SDC_REPORT=$(CHECK_SIGNOFF_DIR)/$(HANDOFF_LEVEL)/report.json SDC_TOLERANCE_PS=$(SDC_TOLERANCE_PS) \
+	      SDC_OUT=$(HANDOFF_DIR)/$(HANDOFF_LEVEL)/$$name.sdc \
+	      SDC_REPORT=$(CHECK_SIGNOFF_DIR)/$(HANDOFF_LEVEL)$$suffix/report.json SDC_TOLERANCE_PS=$(SDC_TOLERANCE_PS) \
 	      sta -no_init -no_splash -threads 4 -exit flow/handoff/sdc.tcl 2>&1 | grep -E '^(pass|FAIL|ERROR|note)'); \
-	    echo "$$result"; \
-	    [ "$$(echo "$$result" | grep -c '^pass')" = 2 ] || { failed=1; echo "FAIL $(HANDOFF_LEVEL)/$$mode/$$corner: not both checks passed"; }; \
+	    echo "$$name against $(HANDOFF_LEVEL)$$suffix:"; echo "$$result"; \
+	    [ "$$(echo "$$result" | grep -c '^pass')" = 2 ] || { failed=1; echo "FAIL $$name: not both checks passed"; }; \
 	  done; \
 	done; exit $$failed
 

@@ -6,6 +6,8 @@ set modes {func shift}
 set corners {SS FF}
 set tiles 8
 set signoff_dir $::env(FLAT_SIGNOFF_DIR)
+# The grade's runs are LEVEL and LEVEL-1600; the SDCs read the grade's clk period from CDEQ_CLK_PERIOD_PS
+set run_suffix [expr {[info exists ::env(FLAT_RUN_SUFFIX)] ? $::env(FLAT_RUN_SUFFIX) : ""}]
 set out_dir $::env(FLAT_OUT_DIR)
 set script [info script]
 file mkdir $out_dir
@@ -63,7 +65,7 @@ proc drives_a_load {pin} {
 
 # One session: one mode at one corner
 proc time_one {mode corner} {
-  global signoff_dir out_dir tiles
+  global signoff_dir out_dir tiles run_suffix
   set report [open $out_dir/$mode.$corner.rpt w]
   set path_report $out_dir/$mode.$corner.paths.rpt
   file delete $path_report
@@ -75,7 +77,7 @@ proc time_one {mode corner} {
   read_liberty $::env(FLAT_RAM_LIB)
 
   foreach level {cdeq_tile cdeq_top} {
-    set netlist $signoff_dir/$level/layout/final.v
+    set netlist $signoff_dir/$level$run_suffix/layout/final.v
     if {![file readable $netlist]} {
       error "cannot read $netlist"
     }
@@ -254,8 +256,8 @@ proc report_session {mode corner figures seconds} {
 foreach corner $corners {
   set joined $out_dir/spef/$corner
   file mkdir $joined
-  if {[catch {exec python3 flow/checks/join_spef.py $signoff_dir/cdeq_top/parasitics/$corner.spef \
-      $signoff_dir/cdeq_tile/parasitics/$corner.spef {u_tile[0-7]} $joined 2>@1} message]} {
+  if {[catch {exec python3 flow/checks/join_spef.py $signoff_dir/cdeq_top$run_suffix/parasitics/$corner.spef \
+      $signoff_dir/cdeq_tile$run_suffix/parasitics/$corner.spef {u_tile[0-7]} $joined 2>@1} message]} {
     puts "FAIL flat/$corner/join: $message"
     exit 1
   }

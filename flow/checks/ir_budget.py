@@ -1,5 +1,6 @@
 # Static drop of the tile and the top together, with the tile's M6 term, against the two levels' budget.
-# Run as: python3 flow/checks/ir_budget.py SIGNOFF_DIR
+# Run as: python3 flow/checks/ir_budget.py SIGNOFF_DIR [RUN_SUFFIX], where the runs of a speed grade are
+# cdeq_tile and cdeq_top at 1.5 GHz and cdeq_tile-1600 and cdeq_top-1600 at 1.6 GHz.
 
 import csv
 import json
@@ -11,10 +12,12 @@ LEVELS = ("cdeq_tile", "cdeq_top")
 RAILS = ("VDD", "VSS")
 
 # Drop along a tile's M6 straps between the top's M7 vias, which neither level's analysis sees. This is
-# the estimate of the release 1.3 grid at the tile's 5.07 W/mm2 on its core under the virus: the northmost
-# VDD strap, which gathers a band of 6.21 um, at its end 4.31 um past its last via (0.079%, carried as
-# 0.080%), from the specification's section Power grid and IR drop.
+# the estimate of the release 1.3 grid at the tile's 5.07 W/mm2 on its core under the virus (16.89 mW): the
+# northmost VDD strap, which gathers a band of 6.21 um, at its end 4.31 um past its last via (0.079%,
+# carried as 0.080%), from the specification's section Power grid and IR drop. The drop is linear in the
+# current, so the term scales with the tile's power in the grade's run.
 M6_TERM_PCT = 0.080
+M6_TERM_POWER_MW = 16.89
 
 # 3% at 1.25 times the virus power is 2.4% at the virus power, since static drop is linear in current
 LIMIT_PCT = 2.4
@@ -23,11 +26,12 @@ VIRUS_SCALE = 1.25
 # The rail figures of report.json and of the voltage tables must agree to this
 AGREEMENT_PCT = 0.01
 
-if len(sys.argv) != 2:
-    print("FAIL usage: ir_budget.py SIGNOFF_DIR")
+if len(sys.argv) not in (2, 3):
+    print("FAIL usage: ir_budget.py SIGNOFF_DIR [RUN_SUFFIX]")
     print("ir budget: 0 passed, 1 failed")
     sys.exit(1)
 signoff_dir = Path(sys.argv[1])
+run_suffix = sys.argv[2] if len(sys.argv) == 3 else ""
 passed = 0
 failed = 0
 
@@ -56,8 +60,9 @@ def table_drop_pct(level_dir, rail):
 
 # Worst rail of each level
 worst = {}
+tile_power_mw = None
 for level in LEVELS:
-    level_dir = signoff_dir / level
+    level_dir = signoff_dir / f"{level}{run_suffix}"
     try:
         report = json.loads((level_dir / "report.json").read_text())
         items = {item["name"]: item["text"] for item in report["checks"]["ir"]["items"]}
@@ -68,6 +73,8 @@ for level in LEVELS:
                 raise ValueError(f"cannot read drop/{rail}: {items[f'drop/{rail}']}")
             rails[rail] = float(match.group(1))
         figure = float(report["figures"]["ir_drop_pct"])
+        if level == "cdeq_tile":
+            tile_power_mw = float(report["figures"]["power_mw"])
         tables = {rail: table_drop_pct(level_dir, rail) for rail in RAILS}
     except (OSError, KeyError, ValueError, TypeError, ZeroDivisionError) as error:
         print(f"FAIL ir/{level}: {error}")
@@ -86,11 +93,13 @@ for level in LEVELS:
     worst[level] = (rail, rails[rail])
 
 # The budget
-if len(worst) == len(LEVELS):
-    total = sum(drop for _, drop in worst.values()) + M6_TERM_PCT
-    terms = " + ".join(f"{level} {rail} {drop:.3f}%" for level, (rail, drop) in worst.items())
+if len(worst) == len(LEVELS) and tile_power_mw is not None:
+    m6_term = M6_TERM_PCT * tile_power_mw / M6_TERM_POWER_MW
+    total = sum(drop for _, drop in worst.values()) + m6_term
+    terms = " + ".join(f"{level}{run_suffix} {rail} {drop:.3f}%" for level, (rail, drop) in worst.items())
     verdict = "pass" if total <= LIMIT_PCT else "FAIL"
-    print(f"{verdict} ir/budget: {terms} + tile M6 {M6_TERM_PCT:.3f}% = {total:.3f}% against {LIMIT_PCT}% "
+    print(f"{verdict} ir/budget: {terms} + tile M6 {m6_term:.3f}% (at {tile_power_mw:.2f} mW) = {total:.3f}% "
+          f"against {LIMIT_PCT}% "
           f"at the virus power ({total * VIRUS_SCALE:.2f}% against 3% at {VIRUS_SCALE} times)")
     if verdict == "pass":
         passed += 1
