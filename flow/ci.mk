@@ -8,7 +8,7 @@ CI_STEPS ?= tools-check model-check cases-check \
   cdeq_tile-equiv scan-shift-cdeq_tile \
   cdeq_top-final route-check-cdeq_top sources-check floorplan-check-cdeq_top slvt-check-cdeq_top early-cdeq_top \
   cdeq_top-equiv scan-shift-cdeq_top reset-x-check reg-port-bench keepout-test \
-  signoff-function-cdeq_tile signoff-function-cdeq_top
+  signoff-function-cdeq_tile signoff-function-cdeq_top signoff-function-cdeq_tile-1600 signoff-function-cdeq_top-1600
 CI_LOG_DIR := $(BUILD_DIR)/ci
 
 ci:
@@ -53,10 +53,15 @@ SIGNOFF_FUNCTION ?= lock,design,bench,mutants,coverage
 signoff-function-%:
 	signoff run signoff/$*.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD_DIR)/signoff/$*.function
 
-# Every sign-off run, the tile first since the top needs its pass, then the project's own scripts, which read
-# the runs' output in build/signoff. Everything is built to GDS first; the run continues past a failing step
-# so that every result is seen.
-SIGNOFF_RUNS := cdeq_tile cdeq_top
+# The bench at the 1.6 GHz grade's period, from its own design file; the RTL and its mutants are the same
+SIGNOFF_FUNCTION_1600 ?= lock,design,bench
+signoff-function-%-1600:
+	signoff run signoff/$*-1600.toml --only $(SIGNOFF_FUNCTION_1600) --out $(BUILD_DIR)/signoff/$*-1600.function
+
+# Every sign-off run, each grade's tile before its top since the top needs its pass, then the project's own
+# scripts, which read the runs' output in build/signoff at both grades. Everything is built to GDS first;
+# the run continues past a failing step so that every result is seen.
+SIGNOFF_RUNS := cdeq_tile cdeq_top cdeq_tile-1600 cdeq_top-1600
 PROJECT_CHECKS := $(foreach level,$(LEVELS),route-check-$(level) floorplan-check-$(level) slvt-check-$(level) \
   $(level)-equiv scan-shift-$(level)) sources-check reset-x-check reg-port-bench \
   flat-timing ir-budget power-compare handoff handoff-check
@@ -68,12 +73,16 @@ signoff: cdeq_top-final
 	done; \
 	exit $$status
 
-# Each level's final configuration is its ECO's, which holds every check of the level's own configuration and
-# adds the frozen start and the ECO's targets
+# Each level's final configuration at each grade is its ECO's, which holds every check of the level's own
+# configuration and adds the frozen start and the ECO's targets
 SIGNOFF_CONFIG_cdeq_tile ?= cdeq_tile-eco
 SIGNOFF_CONFIG_cdeq_top ?= cdeq_top-eco
+SIGNOFF_CONFIG_cdeq_tile-1600 ?= cdeq_tile-1600
+SIGNOFF_CONFIG_cdeq_top-1600 ?= cdeq_top-1600
 SIGNOFF_BUILD_cdeq_tile := cdeq_tile-final
 SIGNOFF_BUILD_cdeq_top := cdeq_top-final
+SIGNOFF_BUILD_cdeq_tile-1600 := cdeq_tile-final
+SIGNOFF_BUILD_cdeq_top-1600 := cdeq_top-final
 SIGNOFF_FLAGS ?=
 
 signoff-%: $$(SIGNOFF_BUILD_$$*)
