@@ -101,4 +101,4 @@ route-check-%: $(BUILD_DIR)/%/final.def
 	@$(call level_env,$*) STAGE_INPUT=$(BUILD_DIR)/$*/$(FINAL_STAGE_$*).odb PNR_HOOKS=$(PNR_HOOKS) \
 	  $(PNR) $(PNR_FLAGS) -log $(BUILD_DIR)/$*/logs/route_checks.log flow/common/route_checks.tcl > /dev/null \
 	  || { tail -n 30 $(BUILD_DIR)/$*/logs/route_checks.log; exit 1; }
-	python3 flow/checks/route_check.py $* $(BUILD_DIR)/$*/reports
+	python3 flow/checks/route_check.py $* $(BUILD_DIR)/$*/reports $(FINAL_STAGE_$*)

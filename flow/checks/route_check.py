@@ -1,6 +1,7 @@
 # A routed level's checks for CI: constraints that bind, legal macros, connected supplies, routed nets,
-# no router violation and no negative slack, unless signoff/pending lists the item.
-# Run as: python3 flow/checks/route_check.py LEVEL REPORT_DIR
+# no router violation and no negative slack, unless signoff/pending lists the item. Slack and the router's
+# check are the last layout stage's (STAGE, 6_eco by default), where the top's hold is repaired.
+# Run as: python3 flow/checks/route_check.py LEVEL REPORT_DIR [STAGE]
 
 import os
 import re
@@ -9,9 +10,10 @@ import sys
 ITEMS = ["unmatched_constraints", "unconstrained_endpoints", "illegal_macros", "unconnected_supplies",
          "unrouted_nets", "router_violations", "negative_slack"]
 
-if len(sys.argv) != 3:
-    raise SystemExit("FAIL usage: route_check.py LEVEL REPORT_DIR")
+if len(sys.argv) not in (3, 4):
+    raise SystemExit("FAIL usage: route_check.py LEVEL REPORT_DIR [STAGE]")
 level, folder = sys.argv[1], sys.argv[2]
+stage = sys.argv[3] if len(sys.argv) == 4 else "6_eco"
 
 
 def read_pairs(path, strict=True):
@@ -29,12 +31,12 @@ def read_pairs(path, strict=True):
 
 
 counts = read_pairs(os.path.join(folder, "route_checks.txt"))
-summary = read_pairs(os.path.join(folder, "5_route.summary"), strict=False)
-markers = open(os.path.join(folder, "5_route.check.rpt")).read()
+summary = read_pairs(os.path.join(folder, f"{stage}.summary"), strict=False)
+markers = open(os.path.join(folder, f"{stage}.check.rpt")).read()
 counts["router_violations"] = len(re.findall(r"violation type", markers, re.I)) or (1 if markers.strip() else 0)
 slacks = [value for name, value in summary.items() if re.fullmatch(r"(setup|hold)_\w+_ns", name) and "_tns_" not in name]
 if not slacks:
-    raise SystemExit(f"FAIL {level}: no slack lines in 5_route.summary")
+    raise SystemExit(f"FAIL {level}: no slack lines in {stage}.summary")
 counts["negative_slack"] = sum(1 for value in slacks if value < 0)
 
 pending = set()

@@ -40,6 +40,23 @@ proc read_modes {} {
   foreach sdc $::mode_files {
     read_sdc -mode [file rootname [file tail $sdc]] $sdc
   }
+  flow_scan_enable_gates
+}
+
+# The functional SDC leaves scan_en free so that the flow repairs the shift paths through SI, which shift
+# mode leaves untimed behind its forced clock gates. Its setup into the clock gates' SE pins then counts
+# against the functional period from the 400 ps input delay, and the gates' clock pins lie 70 to 120 ps
+# ahead of the mean arrival. Sign-off times these paths in neither mode: its functional mode holds scan_en
+# at 0, and its shift mode gives scan_en 4 ns of a 10 ns cycle. The flow does not repair their setup; their
+# hold stays in.
+proc flow_scan_enable_gates {} {
+  set pins {}
+  foreach cell [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] {
+    lappend pins {*}[get_pins -quiet [get_full_name $cell]/SE]
+  }
+  if {[llength $pins] > 0} {
+    set_false_path -setup -from [get_ports -quiet scan_en] -to $pins
+  }
 }
 
 read_modes
