@@ -31,17 +31,17 @@ ir-budget: $(addprefix ir-budget-,$(GRADES))
 ir-budget-%:
 	python3 flow/checks/ir_budget.py $(CHECK_SIGNOFF_DIR) $(GRADE_RUN_$*)
 
-# Static IR-drop maps of the last sign-off run, one picture per level and rail in runs/ir. Each level and
+# Static IR-drop maps of the last 1.5 GHz sign-off runs, one picture per level and rail in runs/ir. Each level and
 # rail has a fixed top of scale in mV, so that maps of other runs drawn with it compare directly;
-# runs/ir/README.rst gives the command lines of the maps before the ECOs.
+# runs/ir/README.rst gives the command lines of the maps before the ECOs and at 1.6 GHz.
 IR_MAP_LEVELS ?= cdeq_tile cdeq_top
 IR_MAP_DIR ?= runs/ir
 IR_MAP_RUN_cdeq_tile ?= $(CHECK_SIGNOFF_DIR)/cdeq_tile
 IR_MAP_RUN_cdeq_top ?= $(CHECK_SIGNOFF_DIR)/cdeq_top
-IR_MAP_LABEL_cdeq_tile ?= after ECO
-IR_MAP_LABEL_cdeq_top ?= after ECO
-IR_MAP_NAME_cdeq_tile ?= after
-IR_MAP_NAME_cdeq_top ?= after
+IR_MAP_LABEL_cdeq_tile ?= after ECO, 1.5 GHz
+IR_MAP_LABEL_cdeq_top ?= after ECO, 1.5 GHz
+IR_MAP_NAME_cdeq_tile ?= 1500_after
+IR_MAP_NAME_cdeq_top ?= 1500_after
 IR_MAP_MAX_MV_cdeq_tile_VDD ?= 3.5
 IR_MAP_MAX_MV_cdeq_tile_VSS ?= 2.5
 IR_MAP_MAX_MV_cdeq_top_VDD ?= 17

@@ -52,3 +52,17 @@ cdeq_top-held,cdeq_top,eco,2be2891,0.0000,0.0000,0.0122,0,0,16485,,tree held in 
 cdeq_top-routebalance,cdeq_top,eco,2be2891-dirty,-0.0014,,0.0125,0,0,17055,,balanced once more on the global routes: flow spread 37.9 ps and port registers 17.8 ps once routed; not kept
 cdeq_top-spares12,cdeq_top,eco,3089442,0.0000,0.0000,0.0121,0,0,16505,,hold buffers' edges repaired with 10% in hand; ECO locks its cells through hold repair: sign-off electrical and frozen pass; clocks spread 23.7 ps; port 10.2 ps; but 332 spares in 16505 cells (2.01%); not kept
 cdeq_top-1.3,cdeq_top,eco,2b4d48c,0.0000,0.0000,0.0124,0,0,16944,2279.8,release 1.3 top: no spare cluster on a macro (290 spares; 1.71%); ECO drivers behind 14 hold cells with long wires; whole sign-off SIGNOFF PASS (30 checks) with --record (94e8d20); 165.7 mW; setup +35.6 ps; hold +12.3 ps; IR 1.121% (1.128% before the ECO); clocks spread 22.0 ps; port 10.2 ps; edge 25.3 ps
+cdeq_tile-1.3-at625,cdeq_tile,eco,754298c,-0.0162,,,,,17019,2490.6,release 1.3's routed tile timed at 625 ps on its sign-off netlist and SS parasitics (make stage-paths): 96 of the worst 200 endpoints fail; edges 3 to 4 -16.2 ps; 4 to 5 -13.0 ps; 2 to 3 -11.7 ps (runs/speed-grade-1.4-stages.rst)
+cdeq_top-1.3-at625,cdeq_top,eco,2b4d48c,-0.0061,,,,,16944,2279.8,release 1.3's routed top timed at 625 ps: 4 tiles' scan outputs fail their one-period bound; window ports +40.4 ps
+cdeq_tile-625-resynth,cdeq_tile,route,305f53c,-0.0070,,0.0101,0,0,16620,2495.4,release 1.3's RTL implemented at 625 ps: functional paths -7.0 ps in the flow (group sums); 27 flow-only scan_en paths into clock gates down to -12.2 ps; not kept
+cdeq_tile-splitsums,cdeq_tile,eco,b1136f0-dirty,0.0080,,0.0116,0,0,16626,2478.4,group sums and total split into low part; carries and high part: sign-off --only slack and clocks at 625 ps: setup +8.0 ps; hold +11.6 ps; equivalence passes; kept
+cdeq_top-625-first,cdeq_top,eco,b1136f0-dirty,-0.0034,,0.0112,0,0,15917,,first top at 625 ps: sign-off setup -3.4 ps on win_i[162] (two HB3xp67 of the tree stage's hold repair and two BUFx4 with 60 ps of hold to spare); an HB1xp67 on an SRAM data pin at 320.5 ps against 320; not kept
+cdeq_top-ecotrim,cdeq_top,eco,b1136f0-dirty,,,,,,,,hold delay cells on paths short of setup swapped in place for BUFx2 in the ECO: 233 to 907 candidates; the ECO's hold repair put back 319 to 477 buffers and the router's check failed; not kept
+cdeq_top-ctsnohold,cdeq_top,eco,b1136f0-dirty,-0.0007,,0.0094,0,0,15612,,hold repair left out of the tree stage only: the global routes' repair put three delay cells on win_i[91]; sign-off setup -0.7 ps with 70 ps of hold to spare; not kept
+cdeq_top-ecohold,cdeq_top,eco,b1136f0-dirty,0.0309,,0.0114,0,0,15459,,hold repaired once by the ECO on the extracted wires (1946 hold buffers): sign-off --only slack clocks electrical frozen at 625 ps: setup +30.9 ps; hold +11.4 ps; kept
+cdeq_tile-margin20,cdeq_tile,eco,1171abe-dirty,-0.0189,,0.0111,0,0,16840,2488.0,setup repair on the global routes with 20 ps in hand against the flow-only scan_en paths into clock gates: those fell to -18.9 ps in the flow; not kept
+cdeq_tile-scangates,cdeq_tile,eco,075ca87,0.0129,0.0000,0.0102,0,0,16352,2464.2,the flow no longer repairs scan_en's setup into the clock gates' SE pins (timed by sign-off in neither mode): flow +12.9 ps; sign-off at 625 ps setup +18.7 ps; hold +9.6 ps; kept
+cdeq_tile-1.4,cdeq_tile,eco,075ca87,0.0000,0.0000,0.0096,0,0,16352,2464.2,release 1.4 tile at 1.5 GHz: whole sign-off of cdeq_tile-eco SIGNOFF PASS (28 checks) with --record; 16.92 mW; setup +60.4 ps; hold +9.6 ps; IR 0.248% VDD (0.361% before the ECO); clock skew 6.4 ps; port 3.8 ps; edge 31.4 ps
+cdeq_tile-1.4-1600,cdeq_tile,eco,075ca87,0.0000,0.0000,0.0096,0,0,16352,2464.2,release 1.4 tile at 1.6 GHz: whole sign-off of cdeq_tile-1600 SIGNOFF PASS (28 checks) with --record; 18.05 mW; setup +18.7 ps; hold +9.6 ps; IR 0.265% VDD (0.385% before the ECO)
+cdeq_top-1.4,cdeq_top,eco,075ca87,0.0000,0.0000,0.0104,0,0,17025,2266.3,"release 1.4 top at 1.5 GHz: whole sign-off of cdeq_top-eco SIGNOFF PASS (30 checks) with --record; 165.1 mW; setup +83.2 ps; hold +10.4 ps; IR 1.124% VSS (1.129% before the ECO); clocks spread 26.4 ps; port 7.7 ps (clk), 9.8 ps (reg_clk); edge 24.6 ps; 2119 hold buffers of the ECO"
+cdeq_top-1.4-1600,cdeq_top,eco,075ca87,0.0000,0.0000,0.0104,0,0,17025,2266.3,"release 1.4 top at 1.6 GHz: whole sign-off of cdeq_top-1600 SIGNOFF PASS (30 checks) with --record, counting the tile's 1600 run; 175.9 mW; setup +41.5 ps; hold +10.4 ps; IR 1.199% VSS (1.204% before the ECO)"

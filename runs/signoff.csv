@@ -15,22 +15,38 @@ cdeq_tile,setup_slack_ns,0.025534
 cdeq_tile,synth_cells,15101
 cdeq_tile,timed_endpoints,12983
 cdeq_tile,wire_length_um,66518.8
+cdeq_tile-1600,bench_latency_cycles,10
+cdeq_tile-1600,bench_samples_per_cycle,8
+cdeq_tile-1600,bench_virus_end_ns,3168
+cdeq_tile-1600,bench_virus_start_ns,1096
+cdeq_tile-1600,cell_area_um2,2464.15
+cdeq_tile-1600,core_area_um2,3310.51
+cdeq_tile-1600,die_area_um2,3563.73
+cdeq_tile-1600,excepted_endpoints,0
+cdeq_tile-1600,exceptions,2
+cdeq_tile-1600,hold_slack_ns,0.009585
+cdeq_tile-1600,period_ns,0.625
+cdeq_tile-1600,power_mw,18.0455
+cdeq_tile-1600,setup_slack_ns,0.018665
+cdeq_tile-1600,synth_cells,13970
+cdeq_tile-1600,timed_endpoints,8484
+cdeq_tile-1600,wire_length_um,65414.1
 cdeq_tile-eco,bench_latency_cycles,10
 cdeq_tile-eco,bench_samples_per_cycle,8
 cdeq_tile-eco,bench_virus_end_ns,3178
 cdeq_tile-eco,bench_virus_start_ns,1098
-cdeq_tile-eco,cell_area_um2,2490.56
+cdeq_tile-eco,cell_area_um2,2464.15
 cdeq_tile-eco,core_area_um2,3310.51
 cdeq_tile-eco,die_area_um2,3563.73
 cdeq_tile-eco,excepted_endpoints,0
 cdeq_tile-eco,exceptions,2
-cdeq_tile-eco,hold_slack_ns,0.010429
+cdeq_tile-eco,hold_slack_ns,0.009585
 cdeq_tile-eco,period_ns,0.6667
-cdeq_tile-eco,power_mw,16.8942
-cdeq_tile-eco,setup_slack_ns,0.025488
-cdeq_tile-eco,synth_cells,14226
-cdeq_tile-eco,timed_endpoints,8348
-cdeq_tile-eco,wire_length_um,66597.8
+cdeq_tile-eco,power_mw,16.9168
+cdeq_tile-eco,setup_slack_ns,0.060365
+cdeq_tile-eco,synth_cells,13970
+cdeq_tile-eco,timed_endpoints,8484
+cdeq_tile-eco,wire_length_um,65414.1
 cdeq_top,bench_latency_cycles,10
 cdeq_top,bench_samples_per_cycle,8
 cdeq_top,bench_virus_end_ns,3178
@@ -48,20 +64,37 @@ cdeq_top,setup_slack_ns,0.08013
 cdeq_top,synth_cells,6670
 cdeq_top,timed_endpoints,20539
 cdeq_top,wire_length_um,441383
+cdeq_top-1600,bench_latency_cycles,10
+cdeq_top-1600,bench_samples_per_cycle,8
+cdeq_top-1600,bench_virus_end_ns,3168
+cdeq_top-1600,bench_virus_start_ns,1096
+cdeq_top-1600,cell_area_um2,2266.29
+cdeq_top-1600,core_area_um2,45689.8
+cdeq_top-1600,die_area_um2,68203
+cdeq_top-1600,excepted_endpoints,1274
+cdeq_top-1600,exceptions,24
+cdeq_top-1600,hold_slack_ns,0.010449
+cdeq_top-1600,max_delays_ns,10.625
+cdeq_top-1600,period_ns,0.625
+cdeq_top-1600,power_mw,175.89
+cdeq_top-1600,setup_slack_ns,0.041522
+cdeq_top-1600,synth_cells,6652
+cdeq_top-1600,timed_endpoints,17736
+cdeq_top-1600,wire_length_um,405210
 cdeq_top-eco,bench_latency_cycles,10
 cdeq_top-eco,bench_samples_per_cycle,8
 cdeq_top-eco,bench_virus_end_ns,3178
 cdeq_top-eco,bench_virus_start_ns,1098
-cdeq_top-eco,cell_area_um2,2279.82
+cdeq_top-eco,cell_area_um2,2266.29
 cdeq_top-eco,core_area_um2,45689.8
 cdeq_top-eco,die_area_um2,68203
 cdeq_top-eco,excepted_endpoints,1274
 cdeq_top-eco,exceptions,24
-cdeq_top-eco,hold_slack_ns,0.01226
+cdeq_top-eco,hold_slack_ns,0.010449
 cdeq_top-eco,max_delays_ns,10.6667
 cdeq_top-eco,period_ns,0.6667
-cdeq_top-eco,power_mw,165.686
-cdeq_top-eco,setup_slack_ns,0.035584
-cdeq_top-eco,synth_cells,6685
+cdeq_top-eco,power_mw,165.086
+cdeq_top-eco,setup_slack_ns,0.083222
+cdeq_top-eco,synth_cells,6652
 cdeq_top-eco,timed_endpoints,17736
-cdeq_top-eco,wire_length_um,455330
+cdeq_top-eco,wire_length_um,405210

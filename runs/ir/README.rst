@@ -10,20 +10,23 @@ gives its drop in mV and in % of 0.7 V.
 
 ``flow/checks/ir_map.py`` draws the maps with matplotlib, on the outline that it reads from the run's own
 DEF: the die, the tiles and the SRAM (with the macros' LEFs) and the keep-out (the placement blockage). Each
-level and rail has one fixed scale, so maps of different runs compare directly. ``make ir-maps`` draws the
-final ("after ECO") maps of both levels from the sign-off runs in ``build/signoff``; the maps before the ECOs
-were drawn with::
+level and rail has one fixed scale, so maps of different runs compare directly. The maps of release 1.4 are
+named ``LEVEL_RAIL_GRADE_before.png`` and ``LEVEL_RAIL_GRADE_after.png``, GRADE 1500 for 1.5 GHz and 1600
+for 1.6 GHz; each was drawn with::
 
-   make ir-maps IR_MAP_LEVELS=cdeq_tile IR_MAP_RUN_cdeq_tile=RUN IR_MAP_LABEL_cdeq_tile="before ECO, release 1.3" IR_MAP_NAME_cdeq_tile=before
-   make ir-maps IR_MAP_LEVELS=cdeq_top IR_MAP_RUN_cdeq_top=RUN IR_MAP_LABEL_cdeq_top="before ECO, release 1.3" IR_MAP_NAME_cdeq_top=before
+   make ir-maps IR_MAP_LEVELS=LEVEL IR_MAP_RUN_LEVEL=RUN IR_MAP_LABEL_LEVEL="before ECO, release 1.4, 1.5 GHz" IR_MAP_NAME_LEVEL=1500_before
 
-where RUN is the output folder of ``signoff run signoff/cdeq_tile-route.toml --only power,ir`` and of
-``signoff run signoff/cdeq_top-route.toml --only levels,power,ir`` (the top needs the tile's run for the
-tiles' power), each on the ECO's start database, the routed layout before the ECO.
+where RUN is, after the ECO, the grade's whole sign-off run (``build/signoff/cdeq_tile``,
+``build/signoff/cdeq_top``, ``build/signoff/cdeq_tile-1600``, ``build/signoff/cdeq_top-1600``) and, before
+it, the output folder of ``signoff run signoff/cdeq_tile-route.toml --only power,ir`` and of
+``signoff run signoff/cdeq_top-route.toml --only levels,power,ir`` (``-1600-route`` for 1.6 GHz; the top
+needs the tile's run of the same grade for the tiles' power), each on the ECO's start database, the routed
+layout before the ECO.
 
-The ``before`` and ``after`` maps of both levels are release 1.3's, on its outline (tile 59.724 by 59.670 um,
-top 350.352 by 194.670 um). The ``wide`` and ``first`` maps of the top are release 1.0's earlier grids, on
-the outline of releases 1.0 to 1.2 (360.72 by 200.61 um), kept as the record of how the grid was chosen.
+All 16 maps are release 1.4's, on release 1.3's outline (tile 59.724 by 59.670 um, top 350.352 by 194.670
+um), from the layouts built at commit 075ca87. Release 1.3's maps are in the history at commit 94e8d20. The
+``wide`` and ``first`` maps of the top are release 1.0's earlier grids, on the outline of releases 1.0 to 1.2
+(360.72 by 200.61 um), kept as the record of how the grid was chosen.
 
 .. list-table::
    :header-rows: 1
@@ -33,37 +36,69 @@ the outline of releases 1.0 to 1.2 (360.72 by 200.61 um), kept as the record of 
      - run
      - worst drop
      - scale
-   * - ``cdeq_tile_VDD_before.png``
-     - release 1.3 tile before its ECO, ``signoff/cdeq_tile-route.toml``
-     - 2.94 mV (0.420%)
+   * - ``cdeq_tile_VDD_1500_before.png``
+     - 1.5 GHz, tile before its ECO, ``signoff/cdeq_tile-route.toml``
+     - 2.52 mV (0.361%)
      - 3.5 mV
-   * - ``cdeq_tile_VSS_before.png``
+   * - ``cdeq_tile_VSS_1500_before.png``
      - the same
-     - 1.80 mV (0.257%)
+     - 1.67 mV (0.238%)
      - 2.5 mV
-   * - ``cdeq_tile_VDD_after.png``
-     - release 1.3 tile after its ECO, record run of ``signoff/cdeq_tile-eco.toml``
-     - 1.91 mV (0.273%)
+   * - ``cdeq_tile_VDD_1500_after.png``
+     - 1.5 GHz, tile after its ECO, record run of ``signoff/cdeq_tile-eco.toml``
+     - 1.74 mV (0.248%)
      - 3.5 mV
-   * - ``cdeq_tile_VSS_after.png``
+   * - ``cdeq_tile_VSS_1500_after.png``
      - the same
-     - 1.80 mV (0.257%)
+     - 1.67 mV (0.238%)
      - 2.5 mV
-   * - ``cdeq_top_VDD_before.png``
-     - release 1.3 top before its ECO, ``signoff/cdeq_top-route.toml``
-     - 7.48 mV (1.068%)
+   * - ``cdeq_tile_VDD_1600_before.png``
+     - 1.6 GHz, tile before its ECO, ``signoff/cdeq_tile-1600-route.toml``
+     - 2.69 mV (0.385%)
+     - 3.5 mV
+   * - ``cdeq_tile_VSS_1600_before.png``
+     - the same
+     - 1.78 mV (0.254%)
+     - 2.5 mV
+   * - ``cdeq_tile_VDD_1600_after.png``
+     - 1.6 GHz, tile after its ECO, record run of ``signoff/cdeq_tile-1600.toml``
+     - 1.85 mV (0.265%)
+     - 3.5 mV
+   * - ``cdeq_tile_VSS_1600_after.png``
+     - the same
+     - 1.78 mV (0.254%)
+     - 2.5 mV
+   * - ``cdeq_top_VDD_1500_before.png``
+     - 1.5 GHz, top before its ECO, ``signoff/cdeq_top-route.toml``
+     - 7.48 mV (1.069%)
      - 17 mV
-   * - ``cdeq_top_VSS_before.png``
+   * - ``cdeq_top_VSS_1500_before.png``
      - the same
-     - 7.89 mV (1.128%)
+     - 7.90 mV (1.129%)
      - 16 mV
-   * - ``cdeq_top_VDD_after.png``
-     - release 1.3 top after its ECO, record run of ``signoff/cdeq_top-eco.toml``
-     - 7.43 mV (1.062%)
+   * - ``cdeq_top_VDD_1500_after.png``
+     - 1.5 GHz, top after its ECO, record run of ``signoff/cdeq_top-eco.toml``
+     - 7.45 mV (1.064%)
      - 17 mV
-   * - ``cdeq_top_VSS_after.png``
+   * - ``cdeq_top_VSS_1500_after.png``
      - the same
-     - 7.84 mV (1.121%)
+     - 7.87 mV (1.124%)
+     - 16 mV
+   * - ``cdeq_top_VDD_1600_before.png``
+     - 1.6 GHz, top before its ECO, ``signoff/cdeq_top-1600-route.toml``
+     - 7.98 mV (1.140%)
+     - 17 mV
+   * - ``cdeq_top_VSS_1600_before.png``
+     - the same
+     - 8.43 mV (1.204%)
+     - 16 mV
+   * - ``cdeq_top_VDD_1600_after.png``
+     - 1.6 GHz, top after its ECO, record run of ``signoff/cdeq_top-1600.toml``
+     - 7.95 mV (1.135%)
+     - 17 mV
+   * - ``cdeq_top_VSS_1600_after.png``
+     - the same
+     - 8.39 mV (1.199%)
      - 16 mV
    * - ``cdeq_top_VDD_wide.png``
      - release 1.0, an earlier grid: 2.0 um M8 and M9 without the M7 centre pair (power and ir checks only)
@@ -82,10 +117,11 @@ the outline of releases 1.0 to 1.2 (360.72 by 200.61 um), kept as the record of 
      - 15.6 mV (2.23%)
      - own worst
 
-The tile's worst VDD pin before its ECO is a clock leaf buffer at the south pin edge, (47.8, 1.9) um, in the
-band of port buffers that the ECO's added straps clear, as on release 1.0's outline (3.20 mV there); after
-the ECO the worst pin is a clock buffer inside the tile. The top's worst pins before and after its ECO are the feed points of u_tile0 (VDD) and u_tile1 (VSS), which
-follow from their distance to the nearest bump of the net; the ECO's spine straps take the spine's own drop
-down a little and leave the tiles' feed points almost as they were. The voltage tables of release 1.0's first
-grid were not kept, so its two maps are still the earlier drawings, each coloured from green to red up to
-its own worst drop, with no legend and no axes.
+At both grades the tile's worst VDD pin before its ECO is a port buffer at the south pin edge, (48.2, 1.4)
+um, in the band of port buffers that the ECO's added straps clear, as on releases 1.0 to 1.3; after the ECO
+the worst pin is a clock leaf buffer inside the tile. The top's worst pins before and after its ECO are the
+feed points of u_tile0 (VDD) and u_tile1 (VSS), which follow from their distance to the nearest bump of the
+net; the ECO's spine straps take the spine's own drop down a little and leave the tiles' feed points almost
+as they were. The 1.6 GHz maps read about 6.7% more than the 1.5 GHz ones, the frequency's share of the
+power. The voltage tables of release 1.0's first grid were not kept, so its two maps are still the earlier
+drawings, each coloured from green to red up to its own worst drop, with no legend and no axes.
