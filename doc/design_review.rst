@@ -7,8 +7,9 @@ specification or the reason for none, and the test or run that covers it. Rows R
 first review, S1 to S4 from the second, C1 to C5 from a read of the signed-off runs, constraints and pictures,
 E1 to E3 from the IR ECO, V1 to V10 from release 1.1: cases worked through the change request for register
 port revision 1 and through the spare cells, and faults that the runs on the spared base showed, P1 to
-P9 from release 1.2's power recovery, and D1 to D5 from one review of release 1.3's derivative outline against
-the budgets and limits that the smaller outline sets. The metal-only ECO that rows V5, V6 and V9 name (``make rev1`` and its
+P9 from release 1.2's power recovery, D1 to D5 from one review of release 1.3's derivative outline against
+the budgets and limits that the smaller outline sets, and G1 to G4 from one review of release 1.4's 1.6 GHz
+speed grade against the budgets and at the mode changes. The metal-only ECO that rows V5, V6 and V9 name (``make rev1`` and its
 files) is in release 1.1, commit 44568a0; release 1.2 has revision 1 in its base RTL. Every bench run named below passes on the RTL, the sign-off checks
 named pass at both levels, and the project's scripts named pass on the last sign-off runs.
 
@@ -337,3 +338,38 @@ named pass at both levels, and the project's scripts named pass on the last sign
      - The specification derives it again (0.079% at the tile's 5.07 W/mm2 under the virus), and the budget
        script carries 0.080%.
      - ``make ir-budget``
+   * - G1
+     - The 1.5 GHz configurations kept release 1.3's power goals (17.1 and 166.0 mW, measured 16.89 and
+       165.7). The block had 0.3 mW in hand, so any upsizing, SLVT swap or hold buffer for 625 ps would fail
+       the 1.5 GHz sign-off, which must stay at SIGNOFF PASS.
+     - high
+     - The 1.5 GHz goals are tile 17.4 and block 170.7 mW, 3% over release 1.3's, with the closure at 625 ps as
+       the written reason, in the change that makes the flow implement at 625 ps (305f53c).
+     - whole sign-off runs of ``cdeq_tile-eco`` and ``cdeq_top-eco`` on the 625 ps layout
+   * - G2
+     - Sign-off's power check runs the bench at the SDC's period, and the locked workload names only the test.
+       A 1600 configuration on the 1.5 GHz design file would run the virus at 666.7 ps against a 625 ps SDC,
+       and the top's levels check would read whichever tile run came last.
+     - medium
+     - Each grade has its own design file (``designs/cdeq_tile-1600.json``, ``designs/cdeq_top-1600.json``),
+       whose clk period gives every bench run ``+period_ns=0.625``, and its own clk period for the SDCs
+       (``clk_period_ps`` in ``signoff/LEVEL.grade-1600.toml``); the top's 1600 configuration names the tile's
+       1600 run's report.
+     - sign-off lock, bench, power and levels of ``cdeq_tile-1600`` and ``cdeq_top-1600``; CI's bench runs
+       at 625 ps
+   * - G3
+     - Giving a multiplier reduction level to the next stage widens the carry-save register by 544 scan flops
+       that the virus clocks every cycle, half the power that the 1.6 GHz goal leaves above frequency scaling.
+     - medium
+     - The worst paths of release 1.3's layouts at 625 ps, sorted by stage, put the tile's misses in the group
+       sums' and the total's carry chains (edges 3 to 5). Both sums are registered as a low part, its carries
+       and a high part, and the rounding stage takes the carries in, for 34 flops a tile and no register
+       more; the multiplier is unchanged.
+     - ``runs/speed-grade-1.4-stages.rst`` (``make stage-paths``); equivalence, bench at both periods,
+       mutants and coverage of the new RTL
+   * - G4
+     - The tile's 1.6 GHz goal of 18.6 mW did not fit the block's 182.0 mW: eight tiles at 18.6 and the top's
+       own share scaled alike give 182.4 mW, so every tile could pass while the top failed.
+     - low
+     - The tile's goal is 18.55 mW.
+     - sign-off power of ``cdeq_tile-1600`` and ``cdeq_top-1600``

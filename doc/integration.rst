@@ -223,9 +223,12 @@ specification, Power grid and IR drop.
    * - supply (V)
      - 0.7
      - nominal, 0.63 at the SS corner
-   * - power at the virus, whole block (mW)
-     - 165.7
-     - whole sign-off of ``cdeq_top-eco``, with the SRAM at 3 mW and each tile at 16.89 mW (release 1.2: 162.9)
+   * - power at the virus, whole block, 1.5 GHz (mW)
+     - 165.1
+     - whole sign-off of ``cdeq_top-eco``, with the SRAM at 3 mW and each tile at 16.92 mW (release 1.3: 165.7)
+   * - power at the virus, whole block, 1.6 GHz (mW)
+     - 175.9
+     - whole sign-off of ``cdeq_top-1600``, with the SRAM at 3 mW and each tile at 18.05 mW
 
 IR drop
 -------
@@ -234,57 +237,55 @@ The requirement is 3% of 0.7 V (21 mV) at 1.25 times the virus power, for both l
 drop along a tile's M6 straps between the top's M7 vias, which neither level's analysis sees. Static drop
 is linear in current, so the drop at 1.25 times the virus power is 1.25 times the drop at the virus power.
 Sign-off holds each level to its share at the virus power, given in the limit column, and the M6 term has
-the rest. The tile and top rows are sign-off's static drop at the virus power in the whole runs of the
-tile and of the top of release 1.3, after the ECOs. The M6 term is the specification's estimate for release
-1.3's grid at the tile's 5.07 W/mm2 under the virus (Kahoolawe-CDEQ specification, Power grid and IR drop).
+the rest. The tile and top rows are sign-off's static drop at the virus power of each speed grade in the
+whole runs of the tile and of the top of release 1.4, after the ECOs. The M6 term is the specification's
+estimate for release 1.3's grid at the tile's 5.07 W/mm2 under the virus (0.080% at 16.89 mW), scaled by the
+tile's power in the grade's run (Kahoolawe-CDEQ specification, Power grid and IR drop).
 
 .. list-table::
    :header-rows: 1
    :widths: 34 22 22 22
 
    * - item
-     - virus power (% of 0.7 V)
-     - 1.25 times (% of 0.7 V)
+     - 1.5 GHz virus, and 1.25 times (% of 0.7 V)
+     - 1.6 GHz virus, and 1.25 times (% of 0.7 V)
      - limit, 1 and 1.25 times
    * - tile, VDD
-     - 0.273
-     - 0.341
+     - 0.248, 0.310
+     - 0.265, 0.331
      - 0.5, 0.625
    * - tile, VSS
-     - 0.257
-     - 0.321
+     - 0.238, 0.297
+     - 0.254, 0.317
      - 0.5, 0.625
    * - top, VDD
-     - 1.062
-     - 1.328
+     - 1.064, 1.330
+     - 1.135, 1.419
      - 1.8, 2.25
    * - top, VSS
-     - 1.121
-     - 1.401
+     - 1.124, 1.405
+     - 1.199, 1.498
      - 1.8, 2.25
    * - tile's M6 straps between the top's M7 vias
-     - 0.080
-     - 0.100
+     - 0.080, 0.100
+     - 0.085, 0.107
      - 0.1, 0.125
-   * - both levels, VDD
-     - 1.415
-     - 1.769
-     - 2.4, 3.0
-   * - both levels, VSS
-     - 1.458
-     - 1.823
+   * - both levels, worst rails
+     - 1.452, 1.81
+     - 1.549, 1.94
      - 2.4, 3.0
 
 Clocks
 ------
 
-``clk`` runs at 1.5 GHz (666.7 ps) and ``reg_clk`` at 100 MHz, asynchronous to ``clk``. Every crossing
+``clk`` runs at 1.5 GHz (666.7 ps) or, in the faster speed grade, at 1.6 GHz (625.0 ps), and ``reg_clk`` at
+100 MHz, asynchronous to ``clk``. Both grades are the same layout (Speed grades below). Every crossing
 between them is handled inside the block by synchronizers and a handshake, and no path joins the two
 clocks at the ports.
 
 The port budgets count from the mean arrival of each clock at the block's registers, not from the clock
 pin. The table gives that arrival, measured from the pin on the routed top by the whole sign-off of
-``cdeq_top-eco``.
+``cdeq_top-eco``; ``cdeq_top-1600`` reads the same on the same layout.
 
 .. list-table::
    :header-rows: 1
@@ -294,14 +295,15 @@ pin. The table gives that arrival, measured from the pin on the routed top by th
      - slow corner, SS (ps)
      - fast corner, FF (ps)
    * - ``clk``
-     - 334.4
-     - 204.4
+     - 290.3
+     - 183.3
    * - ``reg_clk``
-     - 187.8
-     - 117.1
+     - 183.6
+     - 114.2
 
-Release 1.2 read 311.7 and 191.1 ps for ``clk`` and 183.9 and 111.0 ps for ``reg_clk``; release 1.3's tree
-balances its branches with added buffers, which puts ``clk`` 23 ps later at the slow corner.
+Release 1.3 read 334.4 and 204.4 ps for ``clk`` and 187.8 and 117.1 ps for ``reg_clk``; release 1.4's tree
+is built on the layout closed at 625 ps, with its hold repaired after extraction, and is 44 ps earlier at
+the slow corner.
 
 The chip's clock tree must be balanced to the block's clock pins with these figures as the pins' insertion
 delay, so that the clock reaches the block's registers together with the delay line's and the
@@ -371,6 +373,60 @@ sign-off never times a change of either. The resets have no budget outside becau
 a synchronizer, and their paths inside are bounded by one period of their own clock, with no removal
 check. The scan ports have no functional budget either, and their paths inside are bounded by one cycle of
 their clock.
+
+Speed grades
+------------
+
+The block has two speed grades of one layout and one set of hand-off files but the SDC: 1.5 GHz (``clk`` at
+666.7 ps), the specification's, and 1.6 GHz (625.0 ps) for the DSP's part that samples at 64 GS/s. Ports,
+pin order and edges, register map, latency (10 cycles) and test modes are the same. The window's and the
+samples' budgets are absolute, since the neighbours' clock-to-output and wire do not shrink with the
+period; what changes is clk's period and the bounds that stand for one of its periods.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - 1.5 GHz
+     - 1.6 GHz
+   * - ``clk`` period
+     - 666.7 ps
+     - 625.0 ps
+   * - window, input delay max and min
+     - 267, 0 ps (380 ps left inside after 20 ps uncertainty)
+     - 267, 0 ps (338 ps left inside)
+   * - samples out, output delay max and min
+     - 333, 0 ps (314 ps left inside)
+     - 333, 0 ps (272 ps left inside)
+   * - scan ports and test controls on ``clk``, reset ``rst_n``, crossings into ``clk``: bound
+     - 666.7 ps
+     - 625.0 ps
+   * - register port, shift mode, resets on ``reg_clk``
+     - unchanged
+     - unchanged
+   * - power at the virus, whole block
+     - 165.1 mW (goal 170.7)
+     - 175.9 mW (goal 182.0)
+   * - static drop at the virus, tile and top
+     - 0.248%, 1.124%
+     - 0.265%, 1.199%
+   * - both levels and the M6 term at 1.25 times the virus
+     - 1.81%
+     - 1.94%
+   * - mean ``clk`` arrival at the registers, SS and FF
+     - 290.3, 183.3 ps
+     - 290.3, 183.3 ps
+   * - setup slack inside, SS, tile and top
+     - +60.4, +83.2 ps
+     - +18.7, +41.5 ps
+   * - hold slack inside, FF, tile and top
+     - +9.6, +10.4 ps
+     - +9.6, +10.4 ps
+
+The figures come from the whole sign-off runs of ``cdeq_tile-eco``, ``cdeq_top-eco``, ``cdeq_tile-1600`` and
+``cdeq_top-1600`` on the release 1.4 layouts. The chip's timing of the faster grade uses the ``_1600`` SDCs of
+the hand-off; the Liberty views hold no period and serve both grades.
 
 Resets
 ------
@@ -617,8 +673,8 @@ eight tiles. The tile's own files serve to time or check a tile alone.
      - the final netlist, scan chains included
    * - ``LEVEL.spef``
      - parasitics of the routed layout
-   * - ``LEVEL_MODE_CORNER.sdc``
-     - stand-alone constraints of the func and shift modes at SS and FF
+   * - ``LEVEL_func_1500_CORNER.sdc``, ``LEVEL_func_1600_CORNER.sdc``, ``LEVEL_shift_CORNER.sdc``
+     - stand-alone constraints of the func mode at each speed grade and of the shift mode, at SS and FF
 
 OpenROAD extracts the SPEF with the kit's rules, taking the via resistance from the platform's RC settings
 because the technology LEF gives none. The kit has one set of rules, so the one SPEF serves every corner.
@@ -628,6 +684,6 @@ plain SDC. The port budgets, which count from the mean clock arrival, are resolv
 register, the one nearest that arrival. No one register sits at the mean arrival at both corners, so each
 corner has a file of its own. ``make handoff-check`` reads each SDC alone with the hand-off netlist and
 SPEF in a fresh session of its corner, and passes when its worst setup and hold slack are within 3 ps of
-sign-off's. In the shift mode it holds the flops' own SE pins at 1 in place of ``scan_en``, because OpenSTA
+sign-off's run of the same grade (the shift mode's against both grades' runs). In the shift mode it holds the flops' own SE pins at 1 in place of ``scan_en``, because OpenSTA
 passes no clock through a clock gate whose SE is held at 1, and anyone timing the shift SDC in OpenSTA
 will meet the same limit.

@@ -171,19 +171,20 @@ requirements allow 14, so four stages stay spare for later timing work.
      - tile
      - 62 a tap
    * - 4
-     - adder tree, the pairs of four taps to one sum, 16 terms to 4
+     - adder tree, the pairs of four taps to one sum, 16 terms to 4, each sum as a low part, its carries and a
+       high part
      - tile
-     - 4 x 38
+     - 4 x 44
    * - 5
-     - adder tree, 4 terms to 1
+     - adder tree, 4 terms to 1, as a low part, its carries and a high part
      - tile
-     - 30
+     - 36
    * - 6
-     - rounding and saturation
+     - rounding, with the saturation decision
      - tile
-     - 20 and valid
+     - 24 and valid
    * - 7
-     - tile output register
+     - saturation and tile output register
      - tile
      - 20 and valid
    * - 8
@@ -208,9 +209,18 @@ draw more current than the power virus.
 The multiplier never resolves its product. Each partial-product row is kept with its sign bit inverted, so
 every row is a positive number and the registered carry-save pair adds up to the product plus a fixed bias
 of 87,040 (85 times 2^10), which stays below 2^17 for every input. The first tree stage adds the pairs of four
-taps and takes off four times the bias as one constant. A tap therefore costs 62 register bits, where
-release 1.1 registered the pair and then the 34-bit product, and the stage freed that way becomes the
-tile's output register, so the latency stays at 10 cycles.
+taps. A tap therefore costs 62 register bits, where release 1.1 registered the pair and then the 34-bit
+product, and the stage freed that way becomes the tile's output register, so the latency stays at 10 cycles.
+
+Since release 1.4, neither tree sum is resolved in its own stage (Speed grades). A group sum of four taps,
+below 2^19, is registered as the sum of the pairs' low 8 bits (8 bits and its 3 carries) and the sum of
+their high 9 bits (11 bits) without those carries. The total adds the groups' parts at their weights and
+takes off 16 times the bias as one constant, a multiple of 2^11 modulo 2^21; it is registered the same way,
+split at bit 11 (bits 6 to 10, 3 carries, bits 11 to 20), since nothing reads the bits below the rounding
+bit. The rounding stage takes the carries in, rounds, and registers the rounded value's 10 bits with
+whether it fits the output width and its sign; the saturation's select then stands ahead of the output
+register. Each part's value is the same modulo 2^21 as the resolved sum, so the outputs are those of
+release 1.3.
 
 Each data stage is clock gated by the valid bit of its input, and the valid bits are the only reset
 registers of the datapath. Data therefore holds while no window arrives. The tile's output register is
@@ -539,6 +549,83 @@ variation and clock uncertainty of 20 ps for setup and 8 ps for hold. That leave
 by ``BUFx4_ASAP7_75t_L`` and outputs carry 10 fF. LVT is the main flavour, and SLVT is at most 32% of the
 cells at each level.
 
+Speed grades
+------------
+
+The block has two speed grades of one layout. The 1.5 GHz grade (clk at 666.7 ps) is the one that the
+locked limits give, and its sign-off configurations are ``signoff/cdeq_tile-eco.toml`` and
+``signoff/cdeq_top-eco.toml``. The 1.6 GHz grade (625.0 ps), for the DSP's part that samples at 64 GS/s,
+takes 8 samples a cycle as well, 12.8 GS/s a lane, with the same function, ports, pin order and edges,
+register map, outline, grid, bumps, spares, modes and latency of 10 cycles. Its configurations are
+``signoff/cdeq_tile-1600.toml`` and ``signoff/cdeq_top-1600.toml``. Both include the level's locked limits,
+whose 0.6667 ns is a longest period, and add the grade's goals: the period at most 0.625 ns and the power
+goals below. The flow implements the layout at 625 ps, and both grades sign off the same databases.
+
+What changes in the constraints. Both functional SDCs read clk's period in ps from ``CDEQ_CLK_PERIOD_PS``,
+which the flow and each configuration set (each configuration's ``clk_period_ps``), and stop when it is not
+set. Every bound that stands for one clk period follows it: the ``set_max_delay`` on the clk scan ports and
+test controls, the bound on the crossings from ``reg_clk`` into clk, and the bound on ``rst_n``. The window's
+input delay of 267 ps and the samples' output delay of 333 ps stay absolute, since the neighbours'
+clock-to-output and wire do not shrink with the period, so at 625 ps the window input register has 338 ps
+and the output port register 272 ps after the uncertainty. The tile's port budgets (400 ps in, 450 ps out)
+stay absolute for the same reason: the spine's part does not shrink, so the tile's part does, from 247 to
+205 ps in and from 197 to 155 ps out. ``reg_clk``, the shift mode, hold, the uncertainty and the derates are
+unchanged, and no constraint is looser.
+
+Each grade has its own design file, ``designs/cdeq_tile.json`` and ``designs/cdeq_top.json`` at 0.6667 ns
+and ``designs/cdeq_tile-1600.json`` and ``designs/cdeq_top-1600.json`` at 0.625 ns, so that every bench run
+of the grade, the power virus's included, gets its period. The top's 1.6 GHz run counts its tiles with the
+tile's 1.6 GHz run, read from that run's report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - goal
+     - release 1.3, 1.5 GHz
+     - release 1.4, 1.5 GHz
+     - release 1.4, 1.6 GHz
+   * - clk period
+     - 666.7 ps
+     - 666.7 ps
+     - 625.0 ps
+   * - power at the virus, tile
+     - at most 17.1 mW
+     - at most 17.4 mW
+     - at most 18.55 mW
+   * - power at the virus, block
+     - at most 166.0 mW
+     - at most 170.7 mW
+     - at most 182.0 mW
+
+The 1.5 GHz power goals are 3% over release 1.3's figures (16.89 and 165.7 mW), since the layout closed at
+625 ps carries the sizing, SLVT cells and hold buffers of the faster grade at 1.5 GHz too. The 1.6 GHz goals
+are release 1.3's figures scaled by 1.6/1.5, plus 3%; eight tiles at 18.55 mW and the top's own share scaled
+alike fit the block's 182.0 mW.
+
+Stage budget at 625 ps. Of the 625 ps cycle, 20 ps go to uncertainty, and a flop's clock-to-output
+(60 to 80 ps for SDFHx1 at SS) and setup time (17 to 30 ps) leave about 500 ps of logic and wire a stage,
+against about 540 ps at 666.7 ps; the 5% derates on the tile's 180 ps gated tree take another 20 to 26 ps
+between late launch and early capture. Release 1.3's layouts timed at 625 ps missed by 16.2 ps in the tile
+and 6.1 ps at the top (``runs/speed-grade-1.4-stages.rst``). In the tile, the group sums (edges 3 to 4,
+-16.2 ps, 32 endpoints, from ``g_tap[5].u_cmul.partial_sum[1][0]`` to ``u_tree_q.group_sum[33]``, 19 cells)
+and the total (edges 4 to 5, -13.0 ps, from ``u_tree_i.group_sum[57]`` to ``u_tree_i.total[19]``) were limited
+by their carry chains of 19 and 21 bits, with 65% and 56% of their cells SLVT already; the multipliers
+(edges 2 to 3, -11.7 ps, 59 endpoints) by the sample bits' fanout of up to 24; edges 5 to 6 had 69.6 ps to
+spare and edge 6 to 7, the output register alone, 448 ps. At the top, only the tiles' scan outputs missed,
+on their bound of one period, by wire.
+
+The RTL moves of release 1.4 follow from those paths, between the tree and the rounding at almost the same
+register widths, and add no register (Pipeline and latency): each group sum and the total are registered as
+a low part, its carries and a high part, so edges 3 to 4 and 4 to 5 keep carry chains of 11 and 14 bits;
+the rounding stage takes the carries in, and the saturation's select moves ahead of the output register.
+The registers grow by 34 flops a tile (2,056 to 2,090 at synthesis), against 544 for a multiplier reduction
+level moved to edge 4, and the tile's placed cell area fell from 2,376 to 2,352 um2 on the same flow at
+625 ps. The multipliers' edges met through synthesis and repair at 625 ps. At the top, hold repair before
+extraction read the window registers' clock 45 ps late against the tree's mean at the fast corner, where
+the routed tree has them 29 ps late, and padded the window ports' paths past their setup at 625 ps; hold
+is now repaired once, by the top's ECO on the extracted wires.
+
 Spare cells
 -----------
 
@@ -673,3 +760,8 @@ Release 1.2 is a respin for power. It takes register port revision 1 into ``rtl/
 datapath so that the multipliers' carry-save pairs go straight into the adder tree (Pipeline and latency),
 with the latency unchanged. The RTL was frozen at commit f8ec769 after the bench (16 runs through the top and
 3 of the tile's own), coverage and mutant runs of both levels' record runs had passed on it.
+
+Release 1.4 adds the 1.6 GHz grade (Speed grades). It changes the tile's adder tree and rounding so that
+neither tree sum is resolved in its own stage, for the worst paths of release 1.3's tile at 625 ps, with the
+latency unchanged. The RTL was frozen at commit b1136f0, after the equivalence check of the 625 ps netlist
+against it, the locked bench at both periods and the mutant and coverage runs had passed on it.
