@@ -543,7 +543,7 @@ Timing
 
 Setup and hold are closed at the slow corner (SS, 0.63 V, 100 C) and the fast corner, with 5% on-chip
 variation and clock uncertainty of 20 ps for setup and 8 ps for hold. That leaves about 530 ps of each
-667 ps cycle for logic and wire. The window has an input delay of 267 ps and the outputs an output delay of
+667 ps cycle for logic and wire, and about 500 ps of the 1.6 GHz grade's 625 ps (Speed grades). The window has an input delay of 267 ps and the outputs an output delay of
 333 ps, so the window and output port registers sit at their edges. The register port has 5 ns on
 ``reg_clk``, and in shift mode every port has 4 ns of its 10 ns cycle outside the block. Inputs are driven
 by ``BUFx4_ASAP7_75t_L`` and outputs carry 10 fF. LVT is the main flavour, and SLVT is at most 32% of the
@@ -743,6 +743,9 @@ Release 1.2's tile has no product registers and synthesizes to 14,226 cells. Aft
 tile has 16,966 cells and the top 16,432, spares included, so the block holds 152,160 (flow reports of
 6_eco, built from commit c9e75bf). On release 1.3's outline the same netlist routes to 17,019 cells a tile and
 16,944 at the top, spares included, 153,096 in the block (flow reports of 6_eco, built from commit 2b4d48c).
+Release 1.4's tile, with its split tree sums, synthesizes to 13,970 cells (2,090 registers) and, implemented
+at 625 ps, routes to 16,352 cells a tile and 17,025 at the top, spares and the top's 2,119 hold buffers
+included, 147,841 in the block (flow reports of 6_eco, built from commit 075ca87).
 
 RTL freeze
 ----------

@@ -99,8 +99,14 @@ What was done at each cause
 The 625 ps layouts
 ------------------
 
-Tile (sign-off ``--only slack,clocks,electrical`` with ``signoff/cdeq_tile-1600.toml``): setup +8.0 ps,
-hold +11.6 ps at 625 ps.
+Each idea was judged on the flow's placed and routed timing at SS at 625 ps, with scan flops, clock gates,
+OCV and uncertainty in, and then on sign-off's slack, clocks and electrical checks (each run is a row of
+``runs/runs.csv``). On the final layouts (commit 075ca87) placement gives +5.1 ps in the tile at 71.4%
+utilization and +9.1 ps at the top, and global routing ends without overflow at both levels (the route
+stage stops otherwise).
+
+The first tile with the split sums (sign-off ``--only slack,clocks,electrical`` with
+``signoff/cdeq_tile-1600.toml``): setup +8.0 ps, hold +11.6 ps at 625 ps.
 
 =================================== ===== ======= ======== ===== ====== ==== ========= ==========
 stage                               paths failing worst ps cells fanout SLVT launch ps capture ps
@@ -113,8 +119,8 @@ edge 4 to 5 (total)                 5     0       +21.9    16-18 3      61%  177
 edge 7 to tile pins                 9     0       +30.6    3-3   2      100% 179.4     0.0
 =================================== ===== ======= ======== ===== ====== ==== ========= ==========
 
-Top (sign-off ``--only slack,clocks,electrical,frozen`` with ``signoff/cdeq_top-1600.toml``): setup
-+30.9 ps, hold +11.4 ps at 625 ps.
+The first top with hold repaired by the ECO alone (sign-off ``--only slack,clocks,electrical,frozen`` with
+``signoff/cdeq_top-1600.toml``): setup +30.9 ps, hold +11.4 ps at 625 ps.
 
 ============================ ===== ======= ======== ===== ====== ==== ========= ==========
 stage                        paths failing worst ps cells fanout SLVT launch ps capture ps
@@ -124,4 +130,9 @@ scan ports through the tiles 22    0       +30.9    2-4   1      58%  212.0     
 crossings and register port  1     0       +39.0    15-15 3      67%  354.8     372.5
 ============================ ===== ======= ======== ===== ====== ==== ========= ==========
 
-The figures of the whole sign-off runs are in ``runs/runs.csv`` and the README.
+The flow then stopped repairing ``scan_en``'s setup into the clock gates' SE pins, a path that sign-off
+times in neither mode and that cost the tile's flow its last 1 ps (075ca87). The record runs of the final
+layouts, at 625 ps, give setup +18.7 ps in the tile, whose worst path is now ``rst_n`` to the output clock
+gate's enable (the datapath's worst: edges 2 to 3, +19.4 ps), and +41.5 ps at the top, whose worst path is
+``u_bist.issue_enable`` to an SRAM data pin (``make stage-paths`` on those runs). The whole figures are in
+``runs/speed-grade-1.4.rst`` and the README.
