@@ -51,8 +51,9 @@ plusargs = ["+test=tile_traffic", "+test=tile_reset", "+test=tile_extremes"]
 
 # The rtl check reads each multiplier's carry registers and the tree's group and total registers as differing
 # from the RTL, and its reference has three carry bits fewer a pair. Only the sum of a carry-save pair is ever
-# read, and eqcheck proves the final netlist equal to the RTL with registers free (make cdeq_tile-equiv); the
-# bench passes on the netlist (gatesim).
+# read, and the equivalence check proves the final netlist equal to the RTL with registers free
+# (make cdeq_tile-equiv); the bench passes on the netlist (gatesim). Since release 1.4 the group and total
+# registers are split into low part, carries and high part, under the same names.
 [[retimed]]
 registers = ["g_tap*.u_cmul.partial_carry*", "u_tree_*.group_sum*", "u_tree_*.total*"]
-reason = "synthesis balances each carry-save pair between its sum and carry registers, whose sum alone is read; eqcheck proves the netlist equal to the RTL with registers free"
+reason = "synthesis balances each carry-save pair between its sum and carry registers, whose sum alone is read; the equivalence check proves the netlist equal to the RTL with registers free"
