@@ -69,7 +69,7 @@ placed SLVT share, and the project's scripts on the record runs (``make flat-tim
    * - virus against traffic and the +119/-119 bank, top
      - 98.0%, 97.9%
      - 97.9%, 97.9% (virus 161.6 mW in the script)
-     - @PC1600@
+     - 97.9%, 97.9% (virus 172.4 mW in the script)
    * - SLVT share, placed (routed): tile, top
      - 16.5%, 1.1% (16.6%, 2.1%)
      - 17.2%, 1.5% (22.8%, 2.0%)
