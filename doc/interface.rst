@@ -173,7 +173,7 @@ Addresses are byte addresses of 32-bit registers. An address that is not listed,
      - none
      - staging word bits [32k+31:32k]
 
-This is revision 1 of the register map, which releases 1.1 and 1.2 ship. Revision 0, that of release 1.0,
+This is revision 1 of the register map, which the base top, ``cdeq_top``, ships from release 1.1 on. The derivative, ``cdeq_top128``, has revision 2 (Register map revision 2). Revision 0, that of release 1.0,
 reads ID as 0xCDE0_0810 and STATUS bit 5 as 0, and has no SWAP_DONE; every other register and bit is the
 same in both.
 
@@ -376,6 +376,86 @@ Minimum reset lengths:
        through the port's synchronizer (3 ``reg_clk`` edges)
 
 At power-up both resets are asserted together for at least these lengths, with both clocks running.
+
+Register map revision 2 (cdeq_top128)
+-------------------------------------
+
+The derivative, ``cdeq_top128``, holds 128 banks in four 128 by 64 macros and answers with register map
+revision 2. Its ports, protocol, commands, conflict rules, resets and minimum reset lengths are those of
+revision 1 given above, and every register and bit not listed here is revision 1's, with the same reset
+value. A bank number is 7 bits wide, so the fields that carry one grow by a bit into bits that read 0 in
+revision 1, and BIST_FAIL also names the macro of the first failure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 16 58
+
+   * - address
+     - name
+     - reset value
+     - contents in revision 2
+   * - 0x0000
+     - ID
+     - 0xCDE2_0810
+     - [31:20] 0xCDE, [19:16] revision (2), [15:8] lanes (8), [7:0] taps (16)
+   * - 0x0004
+     - STATUS
+     - see revision 1
+     - ACTIVE_BANK [14:8], SHADOW_BANK [22:16]; bits 0 to 5 as in revision 1
+   * - 0x000C
+     - BANK
+     - none
+     - [6:0] bank used by WRITE and LOAD (0 to 127); [31:7] read 0
+   * - 0x0010
+     - BIST_FAIL
+     - 0
+     - first BIST failure: [6:0] word, [10:8] March element, [12] background, [17:16] macro
+
+ID's revision field alone tells the derivative (2) from the base (1). Software that reads revision 2 writes
+7-bit banks and reads 7-bit bank fields. A bank is the same 256-bit word as in revision 1. Macro k holds
+beat k of every bank, that is taps 4k to 4k+3 in bank bits ``[64k+63:64k]``, at word b for bank b.
+
+Commands in revision 2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 78
+
+   * - code
+     - command
+     - effect on the four macros
+   * - 1
+     - WRITE
+     - all four macros are written at word BANK on the same ``clk`` edge, each with its 64-bit quarter of the
+       staging word
+   * - 2
+     - LOAD
+     - four reads as in revision 1; read k goes to macro k alone, and beat k comes from it
+   * - 3
+     - SWAP
+     - as in revision 1; no macro is accessed
+   * - 4
+     - BIST
+     - March C- over all 128 words, the four macros tested in parallel as one 256-bit word with the solid
+       and then the checkerboard background of revision 1 (bit i of the 256-bit word, so bit 64k+j of macro
+       k); sets BIST_DONE, BIST_PASS and BIST_FAIL and overwrites every bank
+
+A macro is clocked only in the ``clk`` cycles in which it is accessed, so a LOAD clocks each macro once and
+a WRITE or a BIST cycle clocks all four.
+
+BIST_FAIL records the first read that differs, in the order of the test, as in revision 1. Its word is the
+word of that read, and its macro is the lowest-numbered macro whose 64 bits differ in that read. The
+elements run upwards from word 0 to 127 and downwards from 127 to 0. BIST_FAIL reads 0 after a pass.
+
+Durations in revision 2: a BIST takes at most 2,600 ``clk`` cycles from its start in the ``clk`` domain to the
+acknowledge there, and BUSY stays high for at most 178 ``reg_clk`` cycles after an accepted BIST at the
+1.5 GHz grade and 167 at the 1.6 GHz grade (the BIST's cycles at the grade's period, plus the 4 cycles of the
+handshake that revision 1's bound of 92 also holds). WRITE, LOAD and SWAP keep revision 1's bounds.
+
+WRITE, LOAD and BIST never meet on one macro or bank, because the command engine runs one command at a time
+and a COMMAND write while BUSY is refused (Conflicts and their outcomes). A LOAD of bank b after a WRITE of
+bank b reads the written word, and a LOAD after a BIST reads the checkerboard "0" of each word. Banks that
+differ only in bit 6 (b and b + 64) are separate words in every macro.
 
 Tile ports
 ----------
