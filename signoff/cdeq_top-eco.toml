@@ -1,7 +1,7 @@
 # cdeq_top after its ECO at 1.5 GHz, the specification's grade, judged against the routed database that the
 # ECO starts from
-include = ["signoff/cdeq_top.limits.toml", "signoff/cdeq_top.common.toml", "signoff/cdeq_top.grade-1500.toml",
-  "signoff/cdeq_top.eco.toml"]
+include = ["signoff/cdeq_top.limits.toml", "signoff/cdeq_top.common.toml", "signoff/cdeq_top.store.toml",
+  "signoff/cdeq_top.grade-1500.toml", "signoff/cdeq_top.eco.toml"]
 
 # The ECO's own target: the top's worst drop no higher than before it, the start rounded up to 0.01%. On the
 # release 1.0 layout the spine read up to 6.5 mV at its west end and 5.5 mV over the channels, below the

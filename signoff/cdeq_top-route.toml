@@ -1,6 +1,7 @@
 # cdeq_top's routed database before its ECO (5_route) at 1.5 GHz, for the ECO's start figures alone:
 # run with --only levels,power,ir and its own --out. It is no sign-off configuration of a release.
-include = ["signoff/cdeq_top.limits.toml", "signoff/cdeq_top.common.toml", "signoff/cdeq_top.grade-1500.toml"]
+include = ["signoff/cdeq_top.limits.toml", "signoff/cdeq_top.common.toml", "signoff/cdeq_top.store.toml",
+  "signoff/cdeq_top.grade-1500.toml"]
 
 [files]
 synth = "build/cdeq_top/1_synth.v"

@@ -1,6 +1,7 @@
-# Sign-off settings of cdeq_top that its configurations share. Each configuration gives its design file, its
-# speed grade's clk period in ps (clk_period_ps, which the functional SDC reads), the tile run whose pass it
-# counts and its power goal.
+# Sign-off settings that the configurations of both tops share, cdeq_top and cdeq_top128: the bumps, modes,
+# scan ports and crossings. Each top adds its coefficient store (signoff/TOP.store.toml), and each
+# configuration its design file, its speed grade's clk period in ps (clk_period_ps, which the functional SDC
+# reads), the tile run whose pass it counts and its power goal.
 include = "signoff/cdeq_top.sources.toml"
 
 [[mode]]
@@ -11,10 +12,6 @@ vars = { CDEQ_CLK_PERIOD_PS = "$clk_period_ps" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/cdeq_top/shift.sdc"]
-
-[[macro]]
-name = "fakeram7_64x256"
-model = ["tb/fakeram7_64x256.v"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1,0 +1,22 @@
+# cdeq_top128's 1.6 GHz grade: the design file, whose bench runs get +period_ns=0.625, clk's period for the
+# functional SDC, the tile and the tile run of the same grade whose pass the levels check counts, and the
+# grade's goals, those of the base (Kahoolawe-CDEQ specification, Speed grades)
+design = "designs/cdeq_top128-1600.json"
+
+[vars]
+clk_period_ps = "625.0"
+
+[[macro]]
+name = "cdeq_tile"
+lef = "build/cdeq_tile/views/cdeq_tile.lef"
+gds = "build/cdeq_tile/final.gds"
+lib = { slow = "build/cdeq_tile/views/cdeq_tile_slow.lib", fast = "build/cdeq_tile/views/cdeq_tile_fast.lib", typical = "build/cdeq_tile/views/cdeq_tile_typical.lib" }
+report = "build/signoff/cdeq_tile-1600/report.json"
+
+[[goal]]
+figure = "period_ns"
+max = 0.625
+
+[[goal]]
+figure = "power_mw"
+max = 182.0
