@@ -10,17 +10,20 @@ SHELL := /bin/bash
 .SECONDEXPANSION:
 
 LEVEL ?= cdeq_tile
-LEVELS := cdeq_tile cdeq_top
+LEVELS := cdeq_tile cdeq_top cdeq_top128
 BUILD_DIR ?= build
 
 export FLOW_HOME ?= /opt/orfs/flow
 export VT_FLAVOURS ?= LVT SLVT
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
-# RTL by level. The top reads the tile as a macro, so it takes every file but the tile's own modules.
+# RTL by level. A top reads the tile as a macro, so it takes every file but the tile's own modules and the
+# other top. cdeq_top128 is the derivative with 128 banks in four 128 by 64 macros.
 TILE_OWN_RTL := rtl/cdeq_cmul.sv rtl/cdeq_adder_tree.sv rtl/cdeq_round.sv rtl/cdeq_coef_regs.sv rtl/cdeq_tile.sv
+TOP_RTL := rtl/cdeq_pkg.sv $(filter-out rtl/cdeq_pkg.sv $(TILE_OWN_RTL),$(sort $(wildcard rtl/*.sv)))
 RTL_cdeq_tile := rtl/cdeq_pkg.sv rtl/cdeq_clock_gate.sv $(TILE_OWN_RTL)
-RTL_cdeq_top := rtl/cdeq_pkg.sv $(filter-out rtl/cdeq_pkg.sv $(TILE_OWN_RTL),$(sort $(wildcard rtl/*.sv)))
+RTL_cdeq_top := $(filter-out rtl/cdeq_top128.sv,$(TOP_RTL))
+RTL_cdeq_top128 := $(filter-out rtl/cdeq_top.sv,$(TOP_RTL))
 
 # Speed grade that the layout is implemented at: clk's functional period in ps, which the functional SDCs read
 # from CDEQ_CLK_PERIOD_PS. One layout serves both grades, 1.6 GHz (625.0) and 1.5 GHz (666.7), so it is built
@@ -29,20 +32,35 @@ CLK_PERIOD_PS ?= 625.0
 
 # The flow's constraints are the functional mode's, in which scan_en is free. Layout also times and repairs
 # the other modes that sign-off judges.
+# The derivative has the base's constraints.
 SDC_cdeq_tile := constraints/cdeq_tile/func.sdc
 SDC_cdeq_top := constraints/cdeq_top/func.sdc
+SDC_cdeq_top128 := $(SDC_cdeq_top)
 MODE_SDC_cdeq_tile := constraints/cdeq_tile/shift.sdc
 MODE_SDC_cdeq_top := constraints/cdeq_top/shift.sdc
+MODE_SDC_cdeq_top128 := $(MODE_SDC_cdeq_top)
 
-# Macros, read after the cells: the SRAM and the tile at the top. The tile's views come from its last
-# layout stage.
+# Macros, read after the cells: the coefficient store's macro and the tile at each top. The tile's views
+# come from its last layout stage.
 TILE_VIEW_STAGE ?= $(FINAL_STAGE_cdeq_tile)
 TILE_VIEW_DIR := $(BUILD_DIR)/cdeq_tile/views
-RAM_LEF ?= $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
-RAM_LIB ?= $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
-MACRO_LEFS_cdeq_top := $(RAM_LEF) $(TILE_VIEW_DIR)/cdeq_tile.lef
-MACRO_SLOW_LIBS_cdeq_top := $(RAM_LIB) $(TILE_VIEW_DIR)/cdeq_tile_slow.lib
-MACRO_FAST_LIBS_cdeq_top := $(RAM_LIB) $(TILE_VIEW_DIR)/cdeq_tile_fast.lib
+RAM_cdeq_top := fakeram7_64x256
+RAM_cdeq_top128 := fakeram7_128x64
+RAM_LEF_cdeq_top := $(PLATFORM_DIR)/lef/$(RAM_cdeq_top).lef
+RAM_LIB_cdeq_top := $(PLATFORM_DIR)/lib/NLDM/$(RAM_cdeq_top).lib
+RAM_LEF_cdeq_top128 := $(PLATFORM_DIR)/lef/$(RAM_cdeq_top128).lef
+RAM_LIB_cdeq_top128 := $(PLATFORM_DIR)/lib/NLDM/$(RAM_cdeq_top128).lib
+RAM_LEF := $(RAM_LEF_cdeq_top)
+RAM_LIB := $(RAM_LIB_cdeq_top)
+TOPS := cdeq_top cdeq_top128
+$(foreach top,$(TOPS),$(eval MACRO_LEFS_$(top) := $(RAM_LEF_$(top)) $(TILE_VIEW_DIR)/cdeq_tile.lef))
+$(foreach top,$(TOPS),$(eval MACRO_SLOW_LIBS_$(top) := $(RAM_LIB_$(top)) $(TILE_VIEW_DIR)/cdeq_tile_slow.lib))
+$(foreach top,$(TOPS),$(eval MACRO_FAST_LIBS_$(top) := $(RAM_LIB_$(top)) $(TILE_VIEW_DIR)/cdeq_tile_fast.lib))
+
+# Layout scripts by level. The derivative runs the top's stage scripts; its coefficient store has scripts of
+# its own in flow/cdeq_top128, which the stages read by LEVEL.
+FLOW_cdeq_top128 := cdeq_top
+flow_dir = $(or $(FLOW_$(1)),$(1))
 
 # Scripts that the layout stages read
 LAYOUT_COMMON := flow/common/platform.tcl flow/common/setup.tcl flow/common/scan.tcl $(PNR_HOOKS)
@@ -66,7 +84,7 @@ define layout_stage
 @mkdir -p $(@D)/logs $(@D)/reports
 @echo "$* $(1): $(2) -> $@"
 @$(call level_env,$*) STAGE_INPUT=$(2) STAGE_OUTPUT=$(basename $@).odb PNR_HOOKS=$(PNR_HOOKS) \
-  $(PNR) $(PNR_FLAGS) -log $(@D)/logs/$(notdir $(basename $@)).log flow/$*/$(1).tcl > /dev/null \
+  $(PNR) $(PNR_FLAGS) -log $(@D)/logs/$(notdir $(basename $@)).log flow/$(call flow_dir,$*)/$(1).tcl > /dev/null \
   || { tail -n 30 $(@D)/logs/$(notdir $(basename $@)).log; exit 1; }
 endef
 
@@ -98,7 +116,7 @@ $(BUILD_DIR)/%/1_synth.v: $(BUILD_DIR)/%/1_synth.inputs.sha
 	  || { tail -n 30 $(@D)/logs/1_synth.log; exit 1; }
 
 # Floorplan: die, rows, scan swap, taps, grid and pins
-$(BUILD_DIR)/%/2_floorplan.inputs.sha: $(BUILD_DIR)/%/1_synth.v flow/%/floorplan.tcl $$(wildcard flow/$$*/pdn.tcl) \
+$(BUILD_DIR)/%/2_floorplan.inputs.sha: $(BUILD_DIR)/%/1_synth.v flow/$$(call flow_dir,$$*)/floorplan.tcl $$(wildcard flow/$$(call flow_dir,$$*)/pdn.tcl) \
     $$(SDC_$$*) $$(MODE_SDC_$$*) $$(MACRO_LEFS_$$*) $$(MACRO_SLOW_LIBS_$$*) $$(MACRO_FAST_LIBS_$$*) \
     $(LAYOUT_COMMON) FORCE
 	$(call stamp,$(VT_FLAVOURS) $(PNR_FLAGS) $(CLK_PERIOD_PS),$(PNR) -version)
@@ -107,7 +125,7 @@ $(BUILD_DIR)/%/2_floorplan.odb $(BUILD_DIR)/%/2_floorplan.def: $(BUILD_DIR)/%/2_
 	$(call layout_stage,floorplan,$(BUILD_DIR)/$*/1_synth.v)
 
 # Placement with the spare cells and the scan chains; the DEF is what sign-off and OpenROAD read
-$(BUILD_DIR)/%/3_place.inputs.sha: $(BUILD_DIR)/%/2_floorplan.odb flow/%/place.tcl flow/common/report.tcl \
+$(BUILD_DIR)/%/3_place.inputs.sha: $(BUILD_DIR)/%/2_floorplan.odb flow/$$(call flow_dir,$$*)/place.tcl flow/common/report.tcl \
     flow/common/spares.tcl \
     $$(SDC_$$*) $$(MODE_SDC_$$*) $$(MACRO_SLOW_LIBS_$$*) $$(MACRO_FAST_LIBS_$$*) $(LAYOUT_COMMON) FORCE
 	$(call stamp,$(VT_FLAVOURS) $(PNR_FLAGS) $(CLK_PERIOD_PS),$(PNR) -version)
@@ -116,7 +134,7 @@ $(BUILD_DIR)/%/3_place.odb $(BUILD_DIR)/%/3_place.def: $(BUILD_DIR)/%/3_place.in
 	$(call layout_stage,place,$(BUILD_DIR)/$*/2_floorplan.odb)
 
 # Clock tree, port budgets on its mean arrival, the scan_en tree, and repair in every mode at both corners
-$(BUILD_DIR)/%/4_cts.inputs.sha: $(BUILD_DIR)/%/3_place.odb flow/%/cts.tcl flow/common/report.tcl \
+$(BUILD_DIR)/%/4_cts.inputs.sha: $(BUILD_DIR)/%/3_place.odb flow/$$(call flow_dir,$$*)/cts.tcl flow/common/report.tcl \
     $$(SDC_$$*) $$(MODE_SDC_$$*) $$(MACRO_SLOW_LIBS_$$*) $$(MACRO_FAST_LIBS_$$*) $(LAYOUT_COMMON) FORCE
 	$(call stamp,$(VT_FLAVOURS) $(PNR_FLAGS) $(CLK_PERIOD_PS),$(PNR) -version)
 
@@ -125,7 +143,7 @@ $(BUILD_DIR)/%/4_cts.odb $(BUILD_DIR)/%/4_cts.def: $(BUILD_DIR)/%/4_cts.inputs.s
 
 # Global and detailed routing, fill and extraction. The database, DEF and netlist are written before the
 # extraction, and the parasitics after it.
-$(BUILD_DIR)/%/5_route.inputs.sha: $(BUILD_DIR)/%/4_cts.odb flow/%/route.tcl flow/common/report.tcl \
+$(BUILD_DIR)/%/5_route.inputs.sha: $(BUILD_DIR)/%/4_cts.odb flow/$$(call flow_dir,$$*)/route.tcl flow/common/report.tcl \
     $$(SDC_$$*) $$(MODE_SDC_$$*) $$(MACRO_SLOW_LIBS_$$*) $$(MACRO_FAST_LIBS_$$*) $(LAYOUT_COMMON) FORCE
 	$(call stamp,$(VT_FLAVOURS) $(PNR_FLAGS) $(CLK_PERIOD_PS),$(PNR) -version)
 
@@ -135,7 +153,7 @@ $(BUILD_DIR)/%/5_route.odb $(BUILD_DIR)/%/5_route.def $(BUILD_DIR)/%/5_route.v $
 
 # IR ECO on the routed database: added straps, vias and pins, and the nets that they displace routed again.
 # The routed database stays as the ECO's frozen start.
-$(BUILD_DIR)/%/6_eco.inputs.sha: $(BUILD_DIR)/%/5_route.odb flow/%/eco_ir.tcl flow/common/eco.tcl \
+$(BUILD_DIR)/%/6_eco.inputs.sha: $(BUILD_DIR)/%/5_route.odb flow/$$(call flow_dir,$$*)/eco_ir.tcl flow/common/eco.tcl \
     flow/common/report.tcl $$(SDC_$$*) $$(MODE_SDC_$$*) $$(MACRO_SLOW_LIBS_$$*) $$(MACRO_FAST_LIBS_$$*) \
     $(LAYOUT_COMMON) FORCE
 	$(call stamp,$(VT_FLAVOURS) $(PNR_FLAGS) $(CLK_PERIOD_PS),$(PNR) -version)
@@ -150,15 +168,21 @@ $(BUILD_DIR)/%/6_eco.odb $(BUILD_DIR)/%/6_eco.def $(BUILD_DIR)/%/6_eco.v $(BUILD
 # check read
 FINAL_STAGE_cdeq_tile ?= 6_eco
 FINAL_STAGE_cdeq_top ?= 6_eco
+FINAL_STAGE_cdeq_top128 ?= 6_eco
 
-# The top's clock and routing stages also read its clock report
-$(BUILD_DIR)/cdeq_top/4_cts.inputs.sha $(BUILD_DIR)/cdeq_top/5_route.inputs.sha: flow/cdeq_top/clock_report.tcl
+# Each top's clock and routing stages also read the clock report
+$(foreach top,$(TOPS),$(BUILD_DIR)/$(top)/4_cts.inputs.sha $(BUILD_DIR)/$(top)/5_route.inputs.sha): \
+  flow/cdeq_top/clock_report.tcl
 
-# The top's clock tree stage also hangs the spare flops on its leaves
-$(BUILD_DIR)/cdeq_top/4_cts.inputs.sha: flow/common/spares.tcl flow/cdeq_top/clock_balance.tcl
+# A top's clock tree stage also hangs the spare flops on its leaves
+$(foreach top,$(TOPS),$(BUILD_DIR)/$(top)/4_cts.inputs.sha): flow/common/spares.tcl flow/cdeq_top/clock_balance.tcl
 
-# The top's floorplan also writes the bump sources
-$(BUILD_DIR)/cdeq_top/2_floorplan.inputs.sha: flow/cdeq_top/bumps.tcl
+# A top's floorplan also writes the bump sources
+$(foreach top,$(TOPS),$(BUILD_DIR)/$(top)/2_floorplan.inputs.sha): flow/cdeq_top/bumps.tcl
+
+# Each top's coefficient store: its macros' places, the rows of the cells that serve them, and their clocks
+$(foreach top,$(TOPS),$(foreach stage,2_floorplan 3_place 4_cts,$(eval \
+  $(BUILD_DIR)/$(top)/$(stage).inputs.sha: flow/$(top)/store.tcl)))
 
 # The final files follow the stage's database alone: naming the stage's other files too would have make
 # remake the stage once for each of them
@@ -177,7 +201,9 @@ $(BUILD_DIR)/%/final.spef: $(BUILD_DIR)/%/$$(FINAL_STAGE_$$*).odb
 # The top places the tile's own GDS. The kit has no layout of the SRAM, which stays an empty cell, a black
 # box, in the top's GDS; a macro named here is the only cell that may come out empty.
 MACRO_GDS_cdeq_top := $(BUILD_DIR)/cdeq_tile/final.gds
+MACRO_GDS_cdeq_top128 := $(BUILD_DIR)/cdeq_tile/final.gds
 GDS_BLACK_BOXES_cdeq_top := fakeram7_64x256
+GDS_BLACK_BOXES_cdeq_top128 := fakeram7_128x64
 
 # GDS of the final DEF, streamed by KLayout with the platform's layer map, and the layouts of the cells and of
 # the level's macros (MACRO_GDS_LEVEL) placed as instances. The technology file names its LEFs relative to

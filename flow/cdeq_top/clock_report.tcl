@@ -1,5 +1,5 @@
-# Clock latency and skew of clk over the top's registers, the tiles' clock pins and the tiles' own flops, and
-# the port registers' offsets from the mean. A tile's flops are its pin's arrival plus the insertion latency
+# Clock latency and skew of clk over the top's registers, the tiles' clock pins and the tiles' own flops, the
+# port registers' offsets from the mean, and the store's macros against their registers. A tile's flops are its pin's arrival plus the insertion latency
 # of its timing view (min and max_clock_tree_path at the pin's slew), which the top's own figures leave out.
 
 # The rising insertion tables of the clk pin in one tile view: {min {slews values} max {slews values}}
@@ -79,9 +79,66 @@ proc port_register_names {inputs outputs} {
   dict keys $names
 }
 
+# The store's macros must see clk within these bounds of the mean arrival at the registers that launch
+# their inputs and capture their outputs, in ps (Kahoolawe-CDEQ specification, Clocks of the coefficient
+# store). Later reads eat into the read path's setup, and the store's inputs need up to 50 ps of hold more
+# for each ps that the macro is late.
+set store_clock_early_ps 100.0
+set store_clock_late_ps 40.0
+
+# The coefficient store's macros, any block but the tiles
+proc store_clock_macros {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [$master getName] ne "cdeq_tile"} { lappend found $inst }
+  }
+  lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found
+}
+
+proc store_macro_label {name} {
+  if {[regexp {([0-9])[^0-9]*$} $name -> index]} { return "macro$index" }
+  return "macro"
+}
+
+# For each store macro in one scene: {name {clock pin latency, registers' mean, offset, registers}}
+proc store_clock_offsets {scene} {
+  set latencies [register_latencies clk $scene]
+  set figures {}
+  foreach macro [store_clock_macros] {
+    set name [$macro getName]
+    set inputs {}
+    set outputs {}
+    foreach iterm [$macro getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "clk"} continue
+      set pin [get_pins $name/[[$iterm getMTerm] getName]]
+      if {[$iterm isInputSignal]} { lappend inputs $pin } else { lappend outputs $pin }
+    }
+    set registers {}
+    foreach pin [get_fanin -to $inputs -startpoints_only] {
+      if {![get_property $pin is_port]} { dict set registers [get_full_name [get_cells -of_objects $pin]] 1 }
+    }
+    foreach pin [get_fanout -from $outputs -endpoints_only] {
+      if {![get_property $pin is_port]} { dict set registers [get_full_name [get_cells -of_objects $pin]] 1 }
+    }
+    set values {}
+    foreach register [dict keys $registers] {
+      if {[dict exists $latencies $register]} { lappend values [dict get $latencies $register] }
+    }
+    if {![llength $values]} { error "clock report: no clk registers serve $name in $scene" }
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    lassign [rising_arrival [get_pins $name/clk] clk $scene] early late
+    set latency [expr {($early + $late) / 2.0}]
+    lappend figures $name [list $latency $mean [expr {$latency - $mean}] [llength $values]]
+  }
+  return $figures
+}
+
 proc report_clock_tree {stage} {
   set report [open $::report_dir/$stage.clock_tree.rpt w]
   set figures {}
+  set ::store_clock_over 0
 
   # Ports with an outside budget, by clock. Chains 32 to 35 end at output ports that carry a delay, so their
   # last flops count too.
@@ -121,12 +178,21 @@ proc report_clock_tree {stage} {
       }
     }
 
-    # SRAM
-    lassign [rising_arrival [get_pins u_coef_ram.u_ram/clk] clk $corner] early late
-    set ram_latency [expr {($early + $late) / 2.0}]
-    puts $report [format "%s clk: SRAM clock pin %.1f ps, %+.1f ps from the registers' mean" $corner $ram_latency \
-      [expr {$ram_latency - $clk_mean}]]
-    lappend figures ram_latency_${corner}_ps [format %.1f $ram_latency]
+    # The store's macros against the registers that launch their inputs and capture their outputs
+    foreach scene [list $corner shift_$corner] {
+      foreach {name figure} [store_clock_offsets $scene] {
+        lassign $figure latency mean offset registers
+        set verdict [expr {$offset < -$::store_clock_early_ps || $offset > $::store_clock_late_ps ? "over" : "within"}]
+        puts $report [format "%s clk: %s clock pin %.1f ps, %+.1f ps from the mean of its %d registers, %s %.0f to %+.0f ps" \
+          $scene $name $latency $offset $registers $verdict -$::store_clock_early_ps $::store_clock_late_ps]
+        if {$verdict eq "over"} {
+          incr ::store_clock_over
+        }
+        if {$scene eq $corner} {
+          lappend figures store_clock_offset_${corner}_[store_macro_label $name]_ps [format %.1f $offset]
+        }
+      }
+    }
 
     # Tiles: pin arrival, view latency at the pin's slew, and their flops' span
     set view [lsearch -inline [macro_views ${corner}_libs] *cdeq_tile_${corner}.lib]
@@ -176,6 +242,7 @@ proc report_clock_tree {stage} {
     with_output_to_variable text {report_clock_latency -clocks clk -scenes $corner -include_internal_latency}
     puts $report $text
   }
+  lappend figures store_clock_over $::store_clock_over
   close $report
 
   set summary [open $::report_dir/$stage.summary a]

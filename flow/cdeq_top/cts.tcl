@@ -1,4 +1,5 @@
-# cdeq_top clock trees, with the tiles and the SRAM on clk's register tree, and repair behind them
+# Clock trees of a top (cdeq_top, cdeq_top128), with the tiles and the coefficient store on clk's register
+# tree, and repair behind them
 
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/common/scan.tcl
@@ -6,6 +7,7 @@ source $::env(FLOW_DIR)/common/spares.tcl
 source $::env(FLOW_DIR)/common/report.tcl
 source $::env(FLOW_DIR)/cdeq_top/clock_report.tcl
 source $::env(FLOW_DIR)/cdeq_top/clock_balance.tcl
+source $::env(FLOW_DIR)/$::env(LEVEL)/store.tcl
 
 set block [ord::get_db_block]
 estimate_parasitics -placement
@@ -26,18 +28,8 @@ foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
   puts "cts: port buffer put back on [$bterm getName]"
 }
 
-# SRAM off the tree
-# Left on clk, the SRAM's clock pin is reached some 35 ps after the registers that write and read it, with
-# an edge of 130 ps. We take the pin off clk while the trees are built and put it on the register tree
-# afterwards.
-set ram {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeram7_64x256"} { lappend ram $inst }
-}
-if {[llength $ram] != 1} { error "cts: expected one fakeram7_64x256, found [llength $ram]" }
-set ram [lindex $ram 0]
-set ram_clock [$ram findITerm clk]
-$ram_clock disconnect
+# The store's clock pins that wait off the tree while it is built
+set store_clocks [store_clock_detach]
 
 # Spare flops off the tree while it is built. Taken as sinks, the 32 spare flops scattered over the spine and
 # the pocket doubled the spread of the clk tree (80.8 ps against 41.9 ps at this stage), and the output
@@ -68,9 +60,8 @@ clock_tree_synthesis -clk_nets {clk reg_clk} \
   -buf_list [list BUFx12f$main_suffix] \
   {*}[run_hook cts_options]
 
-# SRAM on a leaf of its own: a twin of the ungated clk leaf buffer nearest its clock pin, on the same net and
-# placed at the pin. The pin stands at the north end of the SRAM's pin edge, some 75 um from the nearest
-# leaf, so the twin takes that wire on its input, where the tree's strong driver carries it.
+# The ungated clk leaf buffer nearest a point, in database units: a buffer that drives registers and
+# reaches the clk port through buffers and inverters alone
 proc ungated_clk_net {net} {
   while {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {
@@ -85,43 +76,31 @@ proc ungated_clk_net {net} {
   }
   return 0
 }
-set ram_box [$ram_clock getBBox]
-set ram_x [expr {([$ram_box xMin] + [$ram_box xMax]) / 2}]
-set ram_y [expr {([$ram_box yMin] + [$ram_box yMax]) / 2}]
-set leaf_buffer NULL
-set best_distance 0
-foreach net [$block getNets] {
-  set driver NULL
-  set registers 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } elseif {[string match SDFH* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
-      incr registers
+proc nearest_clk_leaf {to_x to_y} {
+  set leaf_buffer NULL
+  set best_distance 0
+  foreach net [[ord::get_db_block] getNets] {
+    set driver NULL
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[string match SDFH* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        incr registers
+      }
     }
+    if {$driver eq "NULL" || $registers == 0 || ![string match BUF* [[$driver getMaster] getName]]} continue
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $to_x) + abs($y - $to_y)}]
+    if {$leaf_buffer ne "NULL" && $distance >= $best_distance} continue
+    if {![ungated_clk_net $net]} continue
+    set leaf_buffer $driver
+    set best_distance $distance
   }
-  if {$driver eq "NULL" || $registers == 0 || ![string match BUF* [[$driver getMaster] getName]]} continue
-  lassign [$driver getLocation] x y
-  set distance [expr {abs($x - $ram_x) + abs($y - $ram_y)}]
-  if {$leaf_buffer ne "NULL" && $distance >= $best_distance} continue
-  if {![ungated_clk_net $net]} continue
-  set leaf_buffer $driver
-  set best_distance $distance
+  if {$leaf_buffer eq "NULL"} { error "cts: no ungated clk leaf" }
+  return $leaf_buffer
 }
-if {$leaf_buffer eq "NULL"} { error "cts: no ungated clk leaf for the SRAM" }
-$ram_clock connect [[$leaf_buffer findITerm A] getNet]
-set dbu [$block getDbUnitsPerMicron]
-insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] -load_pins [get_pins [$ram getName]/clk] \
-  -location [list [expr {double($ram_x) / $dbu - 3.0}] [expr {double($ram_y) / $dbu}]] \
-  -buffer_name ram_clock_buffer -net_name ram_clock
-set_dont_touch [get_cells ram_clock_buffer*]
-
-# Legal placement keeps cells that belong to no region out of the control pocket's region, so the twin
-# joins it to stay at the pin
-set ram_buffer [$block findInst [get_full_name [get_cells ram_clock_buffer*]]]
-[$block findRegion control] addInst $ram_buffer
-puts [format "cts: SRAM on its own leaf beside %s, %.1f um from its clock pin" [$leaf_buffer getName] \
-  [expr {double($best_distance) / $dbu}]]
+store_clock_attach $store_clocks
 
 spare_clock_attach $spare_flops
 

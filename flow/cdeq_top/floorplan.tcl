@@ -1,8 +1,9 @@
-# cdeq_top floorplan: die from the tile's abstract, tiles and SRAM, keep-out, rows, scan swap, taps, power
-# grid and pins
+# Floorplan of a top (cdeq_top, cdeq_top128): die from the tile's abstract, tiles and the coefficient
+# store's macros, keep-out, rows, scan swap, taps, power grid and pins
 
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/common/scan.tcl
+source $::env(FLOW_DIR)/$::env(LEVEL)/store.tcl
 
 set db [ord::get_db]
 set tech [$db getTech]
@@ -33,19 +34,10 @@ proc lcm {a b} {
   expr {$a / $x * $b}
 }
 
-# Tile and SRAM
+# Tile
 set tile_master [$db findMaster cdeq_tile]
 set tile_width [um [$tile_master getWidth]]
 set tile_height [um [$tile_master getHeight]]
-
-set ram {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeram7_64x256"} { lappend ram $inst }
-}
-if {[llength $ram] != 1} { error "expected one fakeram7_64x256, found [llength $ram]" }
-set ram [lindex $ram 0]
-set ram_width [um [[$ram getMaster] getWidth]]
-set ram_height [um [[$ram getMaster] getHeight]]
 
 set site_name asap7sc7p5t
 foreach lib [$db getLibs] {
@@ -76,11 +68,10 @@ proc macro_grid {master} {
   list [um $x] [um $y]
 }
 lassign [macro_grid $tile_master] tile_x_step tile_y_step
-lassign [macro_grid [$ram getMaster]] ram_x_step ram_y_step
 
 # Die
 # Columns step by the tile plus a 10 um channel, rounded up to the tile's grid. The east strip holds
-# the 60 um keep-out, a 10 um gap and the SRAM above them.
+# the 60 um keep-out, a 10 um gap and the coefficient store above them.
 set west_margin [snap_up 10.0 $tile_x_step]
 set column_pitch [snap_up [expr {$tile_width + 10.0}] $tile_x_step]
 set channel [expr {$column_pitch - $tile_width}]
@@ -128,13 +119,8 @@ for {set column 0} {$column < 4} {incr column} {
   }
 }
 
-# SRAM
-# R0 in the north-east corner of the core, against its east edge, so that its M4 pin edge faces west
-# into the control pocket
-set ram_x [snap_down [expr {$die_width - $core_margin - $ram_width}] $ram_x_step]
-set ram_y [snap_down [expr {$die_height - $core_margin - $ram_height}] $ram_y_step]
-place_macro -macro_name [$ram getName] -location [list $ram_x $ram_y] -orientation R0 -exact
-puts [format "%s R0 at (%.3f, %.3f)" [$ram getName] $ram_x $ram_y]
+# Coefficient store in the north-east corner of the core
+store_floorplan [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]
 
 # Keep-out for the monitor
 set keepout [list [expr {$die_width - 60.0}] 0 $die_width 60.0]
@@ -145,7 +131,7 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
 
 # Rows
 # Rows stay only in the spine and the east strip. Each piece is cut back from the tiles (a halo for
-# their pin access on the spine side), the SRAM and the keep-out, and pieces under 14 um go, since
+# their pin access on the spine side), the store's macros and the keep-out, and pieces under 14 um go, since
 # such rows get no taps. Channels and margins are narrower than that and lose their rows entirely.
 set halo 2.16
 set blocked {}

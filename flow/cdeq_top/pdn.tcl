@@ -98,9 +98,10 @@ add_pdn_stripe -grid tiles -layer M7 -width $m7_width -spacing $tile_pair_gap \
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid tiles -layers {M7 M8}
 
-# SRAM: M5 straps of its own, laid from its edge so that none ends up straddling the ends of its M4
-# rails, join the rails to the core's M6
-define_pdn_grid -name ram -macro -cells fakeram7_64x256 -voltage_domains CORE -grid_over_boundary \
+# The store's macros: M5 straps of their own, laid from each macro's edge so that none ends up straddling
+# the ends of its M4 rails, join the rails to the core's M6
+set store_masters [lsort -unique [lmap inst [store_macros] { [$inst getMaster] getName }]]
+define_pdn_grid -name ram -macro -cells $store_masters -voltage_domains CORE -grid_over_boundary \
   -halo {2.0 2.0 2.0 2.0}
 add_pdn_stripe -grid ram -layer M5 -width 0.12 -pitch 2.7 -offset 1.35
 add_pdn_connect -grid ram -layers {M4 M5}

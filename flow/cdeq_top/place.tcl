@@ -1,17 +1,19 @@
-# cdeq_top placement: spine registers by their columns, control logic in the pocket by the SRAM, the top's
-# scan chains, port buffers, timing-driven placement, repair and legal placement
+# Placement of a top (cdeq_top, cdeq_top128): spine registers by their columns, control logic in the pocket
+# by the coefficient store, the top's scan chains, port buffers, timing-driven placement, repair and legal
+# placement
 
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/common/scan.tcl
 source $::env(FLOW_DIR)/common/spares.tcl
 source $::env(FLOW_DIR)/common/report.tcl
+source $::env(FLOW_DIR)/$::env(LEVEL)/store.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 proc um {value} { expr {double($value) / $::dbu} }
 
-# Floorplan as placed: tiles by lane, the spine between the rows, the SRAM
+# Floorplan as placed: tiles by lane, the spine between the rows, the store's macros and their bounding box
 set spine_low 0.0
 set spine_high [um [[$block getDieArea] yMax]]
 set tiles_east 0.0
@@ -24,9 +26,17 @@ for {set lane 0} {$lane < 8} {incr lane} {
   }
   set tiles_east [expr {max($tiles_east, [um [$box xMax]])}]
 }
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeram7_64x256"} { set ram_box [$inst getBBox] }
+set store_box {}
+foreach inst [store_macros] {
+  set box [$inst getBBox]
+  if {![llength $store_box]} {
+    set store_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  lassign $store_box x1 y1 x2 y2
+  set store_box [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] \
+    [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
 }
+lassign [lmap value $store_box { um $value }] store_west store_south store_east store_north
 
 # Register groups by what they connect to: the registers reached from a set of nets through at most a
 # few gates, forwards to their data inputs or backwards to their outputs. Clock pins and clock gates
@@ -156,18 +166,21 @@ for {set column 0} {$column < 4} {incr column} {
     [list [list [expr {$middle - $half}] $spine_low [expr {min($core_east, $middle + $half)}] $spine_high]]
 }
 
-# Loader, command engine, BIST, register port and its reset synchronizer in the pocket west of the SRAM
-# and south of it to the spine. Synthesis keeps the unit in a register's name, so they are found by it.
+# Loader, command engine, BIST, register port and its reset synchronizer, and the store's own clock gates,
+# in the pocket west of the store and the band south of it to the spine. Synthesis keeps the unit in a
+# register's name, so they are found by it.
 set control {}
 foreach inst [$block getInsts] {
   if {[regexp {^u_(loader|engine|bist|reg_port|reg_reset_sync)[./]} [$inst getName]]
       && [is_register $inst]} {
     lappend control $inst
+  } elseif {[regexp {^u_coef_ram[./]} [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
+    lappend control $inst
   }
 }
 make_region control $control [list \
-  [list $tiles_east $spine_high $core_east [um [$ram_box yMin]]] \
-  [list $tiles_east [um [$ram_box yMin]] [um [$ram_box xMin]] [um [$core yMax]]]]
+  [list $tiles_east $spine_high $core_east $store_south] \
+  [list $tiles_east $store_south $store_west [um [$core yMax]]]]
 
 # Placement density well above the top's own utilization, which the wide spine keeps low, so that each
 # group stays close to its pins
@@ -228,9 +241,10 @@ global_placement -timing_driven -density $density
 estimate_parasitics -placement
 repair_design
 
-# Legal placement
+# Legal placement, with the store's clock gates beside their macros' clock pins
 detailed_placement
 improve_placement
+store_gates_to_pins
 check_placement
 
 # Reports and database

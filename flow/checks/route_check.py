@@ -9,6 +9,9 @@ import sys
 
 ITEMS = ["unmatched_constraints", "unconstrained_endpoints", "illegal_macros", "unconnected_supplies",
          "unrouted_nets", "router_violations", "negative_slack"]
+# A top's clock report on the routed wires counts the store's macros whose clock is outside its bounds
+if level.startswith("cdeq_top"):
+    ITEMS.append("store_clock_over")
 
 if len(sys.argv) not in (3, 4):
     raise SystemExit("FAIL usage: route_check.py LEVEL REPORT_DIR [STAGE]")
@@ -38,6 +41,10 @@ slacks = [value for name, value in summary.items() if re.fullmatch(r"(setup|hold
 if not slacks:
     raise SystemExit(f"FAIL {level}: no slack lines in {stage}.summary")
 counts["negative_slack"] = sum(1 for value in slacks if value < 0)
+if "store_clock_over" in ITEMS:
+    routed = read_pairs(os.path.join(folder, "5_route.summary"), strict=False)
+    if "store_clock_over" in routed:
+        counts["store_clock_over"] = routed["store_clock_over"]
 
 pending = set()
 if os.path.exists("signoff/pending"):
