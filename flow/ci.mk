@@ -40,8 +40,12 @@ cases-check:
 	diff -r -q tests/cases $(BUILD_DIR)/cases
 
 # Floorplan, pin, layer and scan targets on a placed DEF
-floorplan-check-%: $(BUILD_DIR)/%/3_place.def
-	openroad -python -exit flow/checks/floorplan_check.py $* $< $(MACRO_LEFS_$*) 2>&1 \
+# The derivative keeps the base's outline and pins, so its check reads the base's placed DEF too
+FLOORPLAN_REFERENCE_cdeq_top128 := $(BUILD_DIR)/cdeq_top/3_place.def
+
+floorplan-check-%: $(BUILD_DIR)/%/3_place.def $$(FLOORPLAN_REFERENCE_$$*)
+	openroad -python -exit flow/checks/floorplan_check.py $* $< $(MACRO_LEFS_$*) \
+	  $(if $(FLOORPLAN_REFERENCE_$*),--reference $(FLOORPLAN_REFERENCE_$*)) 2>&1 \
 	  | grep -E '^(pass|open|FAIL)|passed' ; exit $${PIPESTATUS[0]}
 
 # Constraints and taps of the placed layout, in every mode and corner

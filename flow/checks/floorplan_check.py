@@ -1,6 +1,7 @@
 # Floorplan and scan targets of a placed level, read from its DEF in OpenROAD's Python.
-# Run as: openroad -python -exit flow/checks/floorplan_check.py LEVEL DEF [MACRO_LEF ...]
-# The first LEF arguments after DEF are macros' views; the kit's LEFs come from $FLOW_HOME.
+# Run as: openroad -python -exit flow/checks/floorplan_check.py LEVEL DEF [MACRO_LEF ...] [--reference DEF]
+# The LEF arguments after DEF are macros' views; the kit's LEFs come from $FLOW_HOME. The derivative's check
+# takes the base's placed DEF as its reference, whose outline and pins it must keep.
 
 import os
 import re
@@ -23,8 +24,20 @@ TILE_CHAINS = 4
 TOP_CHAINS = 37
 SYNCHRONIZER_MASTER = "DFFASRHQNx1"
 SYNCHRONIZER_FLOPS = 5
-SIGNAL_TOP_LAYER = {"cdeq_tile": "M6", "cdeq_top": "M7"}
-FLOW_SETTINGS = {"cdeq_tile": "flow/cdeq_tile/floorplan.tcl", "cdeq_top": "flow/cdeq_top/floorplan.tcl"}
+SIGNAL_TOP_LAYER = {"cdeq_tile": "M6", "cdeq_top": "M7", "cdeq_top128": "M7"}
+FLOW_SETTINGS = {"cdeq_tile": "flow/cdeq_tile/floorplan.tcl", "cdeq_top": "flow/cdeq_top/floorplan.tcl",
+                 "cdeq_top128": "flow/cdeq_top/floorplan.tcl"}
+
+# Coefficient store of each top: the macro, and each macro's column (west 0, east 1) and row (south 0, north
+# 1) by its index, the last digit of its name. The base's single SRAM stands in the north-east corner; the
+# derivative's 2 by 2 cluster has macros 0 and 1 in the west column and 2 and 3 in the east one, all R0, with
+# a routing channel of 9.7 to 16 um between the columns and no rows in it.
+STORE = {"cdeq_top": ("fakeram7_64x256", {0: (1, 1)}),
+         "cdeq_top128": ("fakeram7_128x64", {0: (0, 0), 1: (0, 1), 2: (1, 0), 3: (1, 1)})}
+STORE_CHANNEL_UM = (9.7, 16.0)
+CORNER_UM = 5.0
+ROW_HALO_UM = 2.16
+SITE_UM = 0.054
 
 results = []
 level_name = ""
@@ -201,7 +214,74 @@ def overlaps(box, x0, y0, x1, y1):
     return box.xMin() < x1 and box.xMax() > x0 and box.yMin() < y1 and box.yMax() > y0
 
 
-def check_top(block):
+def check_store(block, level, tiles):
+    master, places = STORE[level]
+    die = block.getDieArea()
+    dbu = block.getDbUnitsPerMicron()
+    macros = {}
+    for inst in block.getInsts():
+        if inst.getMaster().getName() == master:
+            found = re.search(r"([0-9])[^0-9]*$", inst.getName())
+            macros[int(found.group(1)) if found and len(places) > 1 else 0] = inst
+    item("store_macros", sorted(macros) == sorted(places), f"{len(macros)} {master} placed, {len(places)} planned")
+    if sorted(macros) != sorted(places):
+        return
+    wrong = [inst.getName() for inst in macros.values() if inst.getOrient() != "R0"]
+    item("store_orientation", not wrong, f"every macro R0; wrong: {wrong}")
+    boxes = {index: inst.getBBox() for index, inst in macros.items()}
+    east = min(um(block, die.xMax() - box.xMax()) for index, box in boxes.items() if places[index][0] == 1)
+    north = min(um(block, die.yMax() - box.yMax()) for index, box in boxes.items() if places[index][1] == 1)
+    item("store_corner", east < CORNER_UM and north < CORNER_UM,
+         f"{east:.1f} um from the east edge and {north:.1f} um from the north edge")
+    order = []
+    for a, box_a in boxes.items():
+        for b, box_b in boxes.items():
+            (column_a, row_a), (column_b, row_b) = places[a], places[b]
+            if column_a == column_b and row_a < row_b:
+                order.append(box_a.yMax() <= box_b.yMin() and box_a.xMin() == box_b.xMin())
+            if row_a == row_b and column_a < column_b:
+                order.append(box_a.xMax() <= box_b.xMin() and box_a.yMin() == box_b.yMin())
+    item("store_positions", all(order), f"{len(macros)} macros in their columns and rows, aligned; "
+         f"lower left corners {[(round(um(block, boxes[k].xMin()), 3), round(um(block, boxes[k].yMin()), 3)) for k in sorted(boxes)]}")
+    off_grid = [inst.getName() for inst in macros.values()
+                if round(um(block, inst.getBBox().xMin()) / SITE_UM, 6) % 1 != 0]
+    item("store_grid", not off_grid, f"macros off the site grid: {off_grid}")
+    if len(places) > 1:
+        west_edge = max(box.xMax() for index, box in boxes.items() if places[index][0] == 0)
+        east_edge = min(box.xMin() for index, box in boxes.items() if places[index][0] == 1)
+        channel = um(block, east_edge - west_edge)
+        low = min(box.yMin() for box in boxes.values())
+        high = max(box.yMax() for box in boxes.values())
+        rows = [row.getName() for row in block.getRows() if overlaps(row.getBBox(), west_edge, low, east_edge, high)]
+        item("store_channel", STORE_CHANNEL_UM[0] <= channel <= STORE_CHANNEL_UM[1] and not rows,
+             f"{channel:.2f} um between the columns, {len(rows)} rows in it")
+    spine_high = min(inst.getBBox().yMin() for inst in tiles if inst.getOrient() == "R0")
+    clear = min(um(block, box.yMin()) for box in boxes.values()) - um(block, spine_high)
+    keepout = min(um(block, box.yMin() - die.yMin()) for box in boxes.values()) - KEEPOUT_UM
+    item("store_clearance", clear >= ROW_HALO_UM and keepout > 0,
+         f"{clear:.2f} um above the spine's rows, {keepout:.2f} um above the keep-out")
+
+
+def check_reference(block, reference_path, macro_lefs):
+    reference = load(reference_path, macro_lefs)
+    same_die = block.getDieArea().ll() == reference.getDieArea().ll() and block.getDieArea().ur() == reference.getDieArea().ur()
+    item("outline_as_base", same_die, f"die {um(block, block.getDieArea().dx()):.3f} x {um(block, block.getDieArea().dy()):.3f} um, "
+         f"base {um(reference, reference.getDieArea().dx()):.3f} x {um(reference, reference.getDieArea().dy()):.3f} um")
+
+    def shapes(design):
+        found = {}
+        for bterm in design.getBTerms():
+            found[bterm.getName()] = sorted((box.getTechLayer().getName() if box.getTechLayer() else "", box.xMin(), box.yMin(),
+                                             box.xMax(), box.yMax()) for pin in bterm.getBPins() for box in pin.getBoxes())
+        return found
+    mine, base = shapes(block), shapes(reference)
+    moved = [name for name in base if mine.get(name) != base[name]]
+    extra = [name for name in mine if name not in base]
+    item("pins_as_base", bool(base) and not moved and not extra,
+         f"{len(base)} pins of the base, {len(moved)} moved or missing {moved[:5]}, {len(extra)} extra {extra[:5]}")
+
+
+def check_top(block, level):
     die = block.getDieArea()
     width, height = um(block, die.dx()), um(block, die.dy())
     item("aspect", TOP_ASPECT[0] <= width / height <= TOP_ASPECT[1], f"width over height {width / height:.3f}")
@@ -217,15 +297,7 @@ def check_top(block):
         gaps += [um(block, right.xMin() - left.xMax()) for left, right in zip(boxes, boxes[1:])]
     item("channels", bool(gaps) and max(gaps) <= CHANNEL_MAX_UM, f"channels between tiles {sorted(set(round(gap, 2) for gap in gaps))} um")
 
-    rams = [inst for inst in block.getInsts() if inst.getMaster().getName() == "fakeram7_64x256"]
-    if len(rams) != 1:
-        item("sram", False, f"{len(rams)} SRAMs found")
-    else:
-        box = rams[0].getBBox()
-        east = um(block, die.xMax() - box.xMax())
-        north = um(block, die.yMax() - box.yMax())
-        item("sram", rams[0].getOrient() == "R0" and east < 5 and north < 5,
-             f"orientation {rams[0].getOrient()}, {east:.1f} um from the east edge and {north:.1f} um from the north edge")
+    check_store(block, level, tiles)
 
     x0, y0 = die.xMax() - KEEPOUT_UM * block.getDbUnitsPerMicron(), die.yMin()
     x1, y1 = die.xMax(), die.yMin() + KEEPOUT_UM * block.getDbUnitsPerMicron()
@@ -260,16 +332,30 @@ def check_top(block):
 
 
 def main():
-    if len(sys.argv) < 3 or sys.argv[1] not in SIGNAL_TOP_LAYER:
-        raise SystemExit("FAIL usage: floorplan_check.py cdeq_tile|cdeq_top DEF [MACRO_LEF ...]")
+    arguments = sys.argv[1:]
+    reference = None
+    if "--reference" in arguments:
+        at = arguments.index("--reference")
+        if at + 1 >= len(arguments):
+            raise SystemExit("FAIL usage: --reference needs a DEF")
+        reference = arguments[at + 1]
+        del arguments[at:at + 2]
+    if len(arguments) < 2 or arguments[0] not in SIGNAL_TOP_LAYER:
+        raise SystemExit("FAIL usage: floorplan_check.py cdeq_tile|cdeq_top|cdeq_top128 DEF [MACRO_LEF ...] [--reference DEF]")
     global level_name
-    level, def_path, macro_lefs = sys.argv[1], sys.argv[2], sys.argv[3:]
+    level, def_path, macro_lefs = arguments[0], arguments[1], arguments[2:]
     level_name = level
     block = load(def_path, macro_lefs)
     if level == "cdeq_tile":
         check_tile(block)
     else:
-        check_top(block)
+        check_top(block, level)
+    if level == "cdeq_top128":
+        if reference is None:
+            raise SystemExit("FAIL usage: the derivative's check needs the base's placed DEF (--reference)")
+        base_lefs = [path for path in macro_lefs if "fakeram7_128x64" not in path]
+        base_lefs.append(os.path.join(PLATFORM, "lef", "fakeram7_64x256.lef"))
+        check_reference(block, reference, base_lefs)
     check_layers(block, level)
     check_chains(block, level)
     failed = results.count(False)
