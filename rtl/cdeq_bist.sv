@@ -1,11 +1,17 @@
 // March C- test of the coefficient SRAM.
 // Elements 0 to 5 are w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0 and r0, run once on the solid and once
-// on the checkerboard background, one SRAM operation every cycle. Each read is checked two cycles later,
-// first in sixteen 16-bit groups and then as a whole, and the first read that differs is kept as its
-// word, element and background. The results change only at a start, at the end and under clear.
+// on the checkerboard background, one operation on the whole word every cycle, so a store of several macros
+// is tested in parallel. Each read is checked two cycles later, first in sixteen 16-bit groups and then as a
+// whole, and the first read that differs is kept as its word, element, background and lowest failing macro.
+// The results change only at a start, at the end and under clear.
 module cdeq_bist
-  import cdeq_pkg::*;
-(
+  import cdeq_pkg::BANK_WIDTH;
+#(
+  parameter int BANKS = cdeq_pkg::BANKS,
+  parameter int MACROS = 1,
+  localparam int BANK_ADDR_WIDTH = $clog2(BANKS),
+  localparam int MACRO_BITS = (MACROS > 1) ? $clog2(MACROS) : 1
+) (
   input  logic                       clk,
   input  logic                       rst_n,
   input  logic                       start,
@@ -20,7 +26,8 @@ module cdeq_bist
   output logic                       pass,
   output logic [BANK_ADDR_WIDTH-1:0] fail_word,
   output logic [2:0]                 fail_element,
-  output logic                       fail_background
+  output logic                       fail_background,
+  output logic [MACRO_BITS-1:0]      fail_macro
 );
 
   localparam int ELEMENTS = 6;
@@ -236,6 +243,37 @@ module cdeq_bist
       if (compare_last) begin
         done <= 1'b1;
         pass <= !found && !failing;
+      end
+    end
+  end
+
+  // Failing macro, the lowest one whose groups differ. A single macro is always number 0.
+  if (MACROS == 1) begin : g_one_macro
+    assign fail_macro = '0;
+  end else begin : g_macro_index
+    localparam int MACRO_GROUPS = GROUPS / MACROS;
+
+    logic [MACROS-1:0]     macro_differs;
+    logic [MACRO_BITS-1:0] lowest_macro;
+
+    for (genvar k = 0; k < MACROS; k++) begin : g_macro
+      assign macro_differs[k] = |group_differs[k*MACRO_GROUPS +: MACRO_GROUPS];
+    end
+
+    always_comb begin
+      lowest_macro = '0;
+      for (int k = MACROS - 1; k >= 0; k--) begin
+        if (macro_differs[k]) begin
+          lowest_macro = MACRO_BITS'(k);
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (clear || start) begin
+        fail_macro <= '0;
+      end else if (failing && !found) begin
+        fail_macro <= lowest_macro;
       end
     end
   end

@@ -5,8 +5,12 @@
 // the BIST. It raises the acknowledge once the command's effect is in place, in the SRAM or in the tiles,
 // and lowers it when the request has fallen and the engine is idle.
 module cdeq_cmd_engine
-  import cdeq_pkg::*;
-(
+  import cdeq_pkg::BANK_WIDTH;
+#(
+  parameter int BANKS = cdeq_pkg::BANKS,
+  parameter int MACROS = 1,
+  localparam int BANK_ADDR_WIDTH = $clog2(BANKS)
+) (
   input  logic                       clk,
   input  logic                       rst_n,
   input  logic                       scan_en,
@@ -17,13 +21,13 @@ module cdeq_cmd_engine
   output logic                       acknowledge,
   output logic [BANK_ADDR_WIDTH-1:0] active_bank,
   output logic [BANK_ADDR_WIDTH-1:0] shadow_bank,
-  output logic                       ram_enable,
+  output logic [MACROS-1:0]          ram_enable,
   output logic                       ram_write,
   output logic [BANK_ADDR_WIDTH-1:0] ram_address,
   output logic [BANK_WIDTH-1:0]      ram_write_data,
   output logic                       load_start,
   output logic                       swap_start,
-  input  logic                       loader_read,
+  input  logic [MACROS-1:0]          loader_read,
   input  logic                       beat_arrived,
   input  logic                       swap_arrived,
   output logic                       bist_start,
@@ -145,7 +149,8 @@ module cdeq_cmd_engine
   assign bist_clear = !rst_n && !request_synced;
 
   // SRAM. The BIST's own enable steers the address and data, which keeps the engine's decode off these pins.
-  assign ram_enable = (first && run_write) || loader_read || bist_enable;
+  // A write and the BIST take every macro, a load's read only the one that holds its beat.
+  assign ram_enable = {MACROS{(first && run_write) || bist_enable}} | loader_read;
   assign ram_write = (first && run_write) || bist_write;
   assign ram_address = bist_enable ? bist_address : bank;
   assign ram_write_data = bist_enable ? bist_write_data : word;

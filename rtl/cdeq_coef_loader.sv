@@ -1,18 +1,21 @@
 // Coefficient loader.
 // A load reads the engine's bank on four edges in a row and takes one 64-bit beat from each read, so the
-// SRAM word is never held in registers. Beats and the swap strobe leave through the output register and one
-// coefficient register per column, none of them reset, so that a beat or swap once sent always reaches the
-// tiles. Copies of the last beat and of the swap strobe are delayed to the edge at which the tiles' shadow
-// and active registers take them, for the engine's status word and acknowledge.
+// SRAM word is never held in registers. Where each macro holds one beat, each read enables that beat's macro
+// alone. Beats and the swap strobe leave through the output register and one coefficient register per
+// column, none of them reset, so that a beat or swap once sent always reaches the tiles. Copies of the last
+// beat and of the swap strobe are delayed to the edge at which the tiles' shadow and active registers take
+// them, for the engine's status word and acknowledge.
 module cdeq_coef_loader
   import cdeq_pkg::*;
-(
+#(
+  parameter int MACROS = 1
+) (
   input  logic                                   clk,
   input  logic                                   rst_n,
   input  logic                                   scan_en,
   input  logic                                   load_start,
   input  logic                                   swap_start,
-  output logic                                   ram_read,
+  output logic [MACROS-1:0]                      ram_read,
   input  logic [BANK_WIDTH-1:0]                  ram_data,
   output logic [COLUMNS-1:0]                     coef_write,
   output logic [COLUMNS-1:0][$clog2(BEATS)-1:0]  coef_beat,
@@ -42,7 +45,14 @@ module cdeq_coef_loader
     end
   end
 
-  assign ram_read = reading;
+  // Read enables, one for each macro
+  if (MACROS == 1) begin : g_word_read
+    assign ram_read = reading;
+  end else begin : g_beat_read
+    for (genvar k = 0; k < MACROS; k++) begin : g_macro
+      assign ram_read[k] = reading && (read_beat == BEAT_BITS'(k));
+    end
+  end
 
   // Beat in the SRAM's output
   logic                 word_valid;

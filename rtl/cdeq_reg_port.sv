@@ -1,5 +1,6 @@
-// Register port on reg_clk, revision 1: ID reads revision 1, and STATUS bit 5, SWAP_DONE, is set when the
-// completion of an accepted SWAP updates STATUS and cleared by writing 1 to it or by reg_rst_n.
+// Register port on reg_clk, at map revision 1 or 2. ID reads the revision, and STATUS bit 5, SWAP_DONE, is
+// set when the completion of an accepted SWAP updates STATUS and cleared by writing 1 to it or by reg_rst_n.
+// Revision 2 has seven-bit bank fields for 128 banks and shows the failing macro in BIST_FAIL.
 // A transfer is taken on the first edge that samples reg_req high after it was sampled low, and is
 // performed and acknowledged on the next edge, whatever the address. An accepted COMMAND write raises the
 // request of the handshake to the command engine, and the reply's status word is copied into STATUS when
@@ -7,8 +8,14 @@
 // are refused while busy, so they stay still under the engine's capture. After reg_rst_n the port runs a
 // status refresh.
 module cdeq_reg_port
-  import cdeq_pkg::*;
-(
+  import cdeq_pkg::BANK_WIDTH, cdeq_pkg::LANES, cdeq_pkg::TAPS;
+#(
+  parameter int BANKS = cdeq_pkg::BANKS,
+  parameter int MACROS = 1,
+  parameter int REVISION = 1,
+  localparam int BANK_ADDR_WIDTH = $clog2(BANKS),
+  localparam int MACRO_BITS = (MACROS > 1) ? $clog2(MACROS) : 1
+) (
   input  logic                       reg_clk,
   input  logic                       reg_rst_n,
   input  logic                       scan_en,
@@ -30,11 +37,12 @@ module cdeq_reg_port
   input  logic [BANK_ADDR_WIDTH-1:0] shadow_bank,
   input  logic [BANK_ADDR_WIDTH-1:0] fail_word,
   input  logic [2:0]                 fail_element,
-  input  logic                       fail_background
+  input  logic                       fail_background,
+  input  logic [MACRO_BITS-1:0]      fail_macro
 );
 
   localparam int STAGE_REGISTERS = BANK_WIDTH / 32;
-  localparam logic [31:0] ID_VALUE = {12'hCDE, 4'h1, 8'(LANES), 8'(TAPS)};
+  localparam logic [31:0] ID_VALUE = {12'hCDE, 4'(REVISION), 8'(LANES), 8'(TAPS)};
   localparam logic [15:0] ADDRESS_ID = 16'h0000;
   localparam logic [15:0] ADDRESS_STATUS = 16'h0004;
   localparam logic [15:0] ADDRESS_COMMAND = 16'h0008;
@@ -232,6 +240,24 @@ module cdeq_reg_port
     end
   end
 
+  // Failing macro, shown from revision 2
+  logic [1:0] status_fail_macro;
+
+  if (REVISION >= 2) begin : g_fail_macro
+    always_ff @(posedge reg_clk) begin
+      if (!reg_rst_n) begin
+        status_fail_macro <= '0;
+      end else if (reply) begin
+        status_fail_macro <= 2'(fail_macro);
+      end
+    end
+  end else begin : g_no_fail_macro
+    logic [MACRO_BITS-1:0] fail_macro_unused;
+
+    assign fail_macro_unused = fail_macro;
+    assign status_fail_macro = '0;
+  end
+
   // SWAP_DONE: set by the reply to an accepted SWAP, whose code stays in command_code until the reply (the
   // refresh replaces it with code 0 only after reg_rst_n); cleared by writing 1 to it. Setting wins over a
   // clearing write in the same cycle, as for REFUSED.
@@ -252,9 +278,10 @@ module cdeq_reg_port
   logic [31:0] fail_value;
   logic [31:0] read_value;
 
-  assign status_value = {10'd0, status_shadow, 2'd0, status_active, 2'd0, swap_done, status_pass, status_done,
-                         !clk_out_of_reset, refused, busy};
-  assign fail_value = {19'd0, status_fail_background, 1'b0, status_fail_element, 2'd0, status_fail_word};
+  assign status_value = {(16 - BANK_ADDR_WIDTH)'(0), status_shadow, (8 - BANK_ADDR_WIDTH)'(0), status_active,
+                         2'd0, swap_done, status_pass, status_done, !clk_out_of_reset, refused, busy};
+  assign fail_value = {14'd0, status_fail_macro, 3'd0, status_fail_background, 1'b0, status_fail_element,
+                       (8 - BANK_ADDR_WIDTH)'(0), status_fail_word};
 
   always_comb begin
     read_value = '0;

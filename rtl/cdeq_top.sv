@@ -308,6 +308,7 @@ module cdeq_top
   logic [BANK_ADDR_WIDTH-1:0] fail_word;
   logic [2:0]                 fail_element;
   logic                       fail_background;
+  logic                       fail_macro;
 
   cdeq_cmd_engine u_engine (
     .clk             (clk),
@@ -353,7 +354,8 @@ module cdeq_top
     .pass            (bist_pass),
     .fail_word       (fail_word),
     .fail_element    (fail_element),
-    .fail_background (fail_background)
+    .fail_background (fail_background),
+    .fail_macro      (fail_macro)
   );
 
   // Register port
@@ -379,7 +381,8 @@ module cdeq_top
     .shadow_bank     (shadow_bank),
     .fail_word       (fail_word),
     .fail_element    (fail_element),
-    .fail_background (fail_background)
+    .fail_background (fail_background),
+    .fail_macro      (fail_macro)
   );
 
 endmodule
