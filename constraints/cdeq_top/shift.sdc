@@ -17,9 +17,10 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
-# The SRAM's Liberty is a single typical view, so its own arcs get 10% either way
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x256]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
+# The SRAM macros' Liberty is a single typical view, so their own arcs get 10% either way. The pattern takes
+# the 64 by 256 macro of cdeq_top and the 128 by 64 macros of cdeq_top128 alike.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_*]
 
 # Drivers and loads, the clocks included
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
