@@ -8,7 +8,8 @@ carries 12 GS/s. The taps come from a coefficient SRAM of 64 banks, one for each
 are changed through a slow register port without stopping the data.
 
 The block is built in ASAP7 as a top level, ``cdeq_top``, that holds one hardened lane tile, ``cdeq_tile``,
-eight times. The ports, the registers and every rule that software or a testbench sees are in
+eight times. A derivative top, ``cdeq_top128``, holds 128 banks in four smaller macros (Derivative with
+four coefficient macros). The ports, the registers and every rule that software or a testbench sees are in
 Kahoolawe-CDEQ interface. This page gives the function, the structure and the budgets behind them.
 
 Function
@@ -138,7 +139,8 @@ until the first LOAD and SWAP.
 
 The SRAM (``fakeram7_64x256``, behind the wrapper ``cdeq_coef_ram``) runs on ``clk`` and belongs to the
 command engine. Its read is synchronous. A LOAD reads the same word for four cycles and the loader takes one
-beat from each read, so no 256-bit read register is needed.
+beat from each read, so no 256-bit read register is needed. In the derivative four 128 by 64 macros take the
+SRAM's place, one beat of every bank in each (Derivative with four coefficient macros).
 
 Pipeline and latency
 --------------------
@@ -290,7 +292,11 @@ Units
    * - ``cdeq_coef_ram``
      - top
      - clk
-     - SRAM wrapper
+     - the base's coefficient store, the SRAM's wrapper
+   * - ``cdeq_coef_ram_split``
+     - top
+     - clk
+     - the derivative's coefficient store, four macros, each behind its own clock gate
    * - ``cdeq_coef_loader``
      - top
      - clk
@@ -298,11 +304,11 @@ Units
    * - ``cdeq_bist``
      - top
      - clk
-     - March C- over all 64 words with solid and checkerboard data
+     - March C- over every word (64 in the base, 128 in the derivative) with solid and checkerboard data
    * - ``cdeq_cmd_engine``
      - top
      - clk
-     - runs one command at a time, owns the SRAM, holds the status word
+     - runs one command at a time, owns the coefficient store, holds the status word
    * - ``cdeq_reg_port``
      - top
      - reg_clk
@@ -399,7 +405,8 @@ has four chains on ``clk`` and one on ``reg_clk``, 37 in all. No chain ends on a
 Clock gates (the kit's ICG, behind ``cdeq_clock_gate``) gate each tile's shadow registers (one for each
 beat), its active registers (swap) and each datapath stage (by its valid bit), and at the top the window
 and column registers, the column output and output port registers, the staging word (one for each STAGE
-register) and the engine's capture of it. ``scan_en`` drives every scan enable and every gate's SE through a
+register) and the engine's capture of it. In the derivative each store macro has a gate of its own (Clock
+gates of the macros). ``scan_en`` drives every scan enable and every gate's SE through a
 buffer tree.
 
 Floorplan
@@ -471,7 +478,8 @@ west side) faces west. The loader, command engine, BIST and register port sit in
 the north-east tile and south of it down to the spine. The keep-out in the south-east corner (x from W - 60
 to W, y from 0 to 60 um) is left for the DSP's process and thermal monitor. It gets a placement blockage,
 routing blockages on M1 to M9, and no grid, bump or pin. Channels and margins narrower than 14 um get no rows
-of cells, because such rows get no taps.
+of cells, because such rows get no taps. In the derivative the four macros take the SRAM's corner as a 2 by 2
+cluster (Floorplan of the store).
 
 The window pins are in sample order on the west edge and the output pins in lane order on the east edge, both
 over the spine. The register port, test pins, clocks and resets are on the south edge. ``clk`` runs up the
@@ -626,6 +634,266 @@ extraction read the window registers' clock 45 ps late against the tree's mean a
 the routed tree has them 29 ps late, and padded the window ports' paths past their setup at 625 ps; hold
 is now repaired once, by the top's ECO on the extracted wires.
 
+Derivative with four coefficient macros
+---------------------------------------
+
+The derivative, ``cdeq_top128``, holds 128 banks, so that its fiber-length step is half the base's, and drops
+into the base's place on the chip. It is the base top with another coefficient store. The tile is the same
+database, and the ports, pin order and positions, outline, keep-out, bumps, grid, spine, modes, constraints,
+latency and throughput are the base's, as are the units and their instance names. Its top module, LEF macro,
+GDS top cell and Liberty cell are all named ``cdeq_top128``, so that both tops can stand in one library.
+Software tells the two apart by register map revision 2 (Kahoolawe-CDEQ interface, Register map revision 2).
+The command engine, loader, BIST, register port and store wrapper take the bank count and the number of
+macros as parameters, and their defaults give the base's logic, so the base is unchanged in function.
+
+Coefficient store
+~~~~~~~~~~~~~~~~~
+
+The store is four ``fakeram7_128x64`` macros behind one wrapper, at ``u_coef_ram.g_macro[k].u_ram`` for
+k = 0 to 3. Macro k holds beat k of every bank at word b for bank b, that is taps 4k to 4k+3 in bank bits
+[64k+63:64k]. A bank thus lies at one address in all four macros, and what macro k reads is exactly the beat
+that the loader sends as beat k. Each macro reads synchronously, like the base's SRAM, and the loader still
+needs no read register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 34 26
+
+   * - command
+     - base, one 64 by 256 SRAM
+     - derivative, four 128 by 64 macros
+     - macros clocked
+   * - WRITE
+     - one 256-bit write at word BANK
+     - all four macros written at word BANK on one edge, each with its 64 bits of the staging word
+     - all four, once
+   * - LOAD
+     - four reads of word BANK, beat k taken from read k
+     - read k goes to macro k alone, and beat k is its 64 bits
+     - each macro once
+   * - BIST
+     - March C- over 64 words
+     - March C- over 128 words, the four macros tested in parallel as one 256-bit word
+     - all four, every cycle of the test
+
+A BIST makes one store operation a cycle. Elements 0 and 5 take one operation a word and elements 1 to 4 two,
+so each background takes 10 a word and the test 20 a word: 1,280 cycles over the base's 64 words and 2,560 over
+the derivative's 128. The bounds on its duration and on BUSY after it, at each grade, are in Kahoolawe-CDEQ
+interface, Register map revision 2. The
+checkerboard is laid over the 256-bit word, and since 64k is even, every macro sees the same pattern at the
+same word. When a read differs, BIST_FAIL names the lowest-numbered macro whose 64 bits differ.
+
+Clock gates of the macros
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fakeram7 clock pin draws 1.345 pJ on each edge in the kit's Liberty, enabled or not. That is 2.69 pJ a cycle,
+4.0 mW at 1.5 GHz, and 4.2 mW with the macro's leakage of 0.13 mW, which the base's SRAM draws at the virus
+although the virus reads it only on its LOADs. Four ungated macros would draw three such pins more than the
+base, 12.1 mW, and would take the block over its 170.7 mW goal (Power of the derivative).
+
+Each macro therefore has its own clock gate, a ``cdeq_clock_gate`` at ``u_coef_ram.g_macro[k].u_gate_ram``
+with SE on ``scan_en``, enabled by exactly that macro's ``ce_in``. Its clock pin toggles only in the cycles in
+which the macro is accessed, so a LOAD clocks each macro once (see the table above). The gates stand in the
+rows nearest their macros' clock pins. Release 1.2 tried such a gate ahead of the base's SRAM, and the tree
+then reached the SRAM 164 ps late, so here every gated branch is balanced with the registers that launch the
+macro's inputs and capture its outputs, and each macro is held to the bounds of Clocks of the coefficient
+store. The base's SRAM keeps its ungated leaf.
+
+Floorplan of the store
+~~~~~~~~~~~~~~~~~~~~~~
+
+The four macros form a 2 by 2 cluster in the north-east corner of the east strip, above the spine, where the
+base's SRAM stands. Macros 0 and 1 (south and north) make the west column and macros 2 and 3 the east column,
+all placed R0. A macro has its 137 signal pins and its clock pin on the M4 edge of its west side, the clock
+pin at the north end. So the west column's pins face west into the control pocket and the east column's face
+a channel between the columns.
+
+.. code-block:: text
+
+             pocket column      west column     channel      east column
+   tile 6 |  17.4 um of rows  | [macro 1] |  14 um, no rows  | [macro 3] | core's east edge
+          |                   | [macro 0] |                  | [macro 2] |
+          |  band between the cluster and the spine, 14.9 um of rows          |
+   ===================================== spine =====================================
+
+Rows stand back 2.16 um from every macro and from the tiles, and only pieces of rows at least 14 um wide are
+kept (Floorplan). The figures follow from the kit's LEF, the east strip and that halo:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 40 24
+
+   * - figure
+     - derivation
+     - value
+   * - one macro
+     - the kit's LEF
+     - 16.72 by 21.6 um
+   * - four macros
+     - against the base's 33.25 by 46.8 um (1,556 um2)
+     - 1,445 um2
+   * - cluster
+     - 16.72 + 14 + 16.72 across, 21.6 + 2.16 + 21.6 high
+     - 47.4 by 45.4 um
+   * - channel between the columns
+     - 14 um less a halo on each side
+     - 9.7 um clear, no rows
+   * - east strip, north-east tile to the core's east edge
+     - the base's floorplan
+     - 69.2 um
+   * - pocket column of rows
+     - 69.2 - 2.16 (the tile's halo) - 2.16 - 47.4
+     - 17.4 um
+   * - cluster's south edge
+     - north macros on the macros' 2.16 um grid below the core's north edge (y = 170.64 um), south ones
+       2.16 um below them
+     - y = 146.88 um
+   * - band of rows between the spine and the cluster
+     - 146.88 - 2.16 - 129.87
+     - 14.9 um
+   * - rows of 14 um on both sides of the west column
+     - 2.16 + 14 + 2.16 + 16.72 + 2.16 + 14 + 2.16 + 16.72
+     - 70.1 um, over the strip's 69.2
+
+A channel with rows of its own does not fit, so the channel carries wires alone, and the cells that serve
+the macros, their clock gates among them, stand in the pocket column and the band. The gates of macros 0 and 1
+stand beside their clock pins in the pocket column. Those of macros 2 and 3, whose pins face the channel,
+stand 23 to 47 um from them in the nearest rows of the band or the pocket column, and the macro clock
+report covers the longer gated nets. A smaller halo on the macros' pin sides is allowed only where the
+router's pin access is shown clean, and then these figures are derived again. No macro reaches the spine's
+rows or the keep-out, so the east pins over the spine keep their layers and positions.
+
+We chose R0 for both columns over MY and R0. With MY and R0 both pin edges would face the channel, and all of
+the store's signal pins (292 inputs, 256 outputs and four clock pins) would have to be reached through
+9.7 um of clear space that is closed at the north by the core's edge. With R0 and R0 half of them face the
+pocket, where the engine, loader and BIST stand, and the west column's clock gates sit at their pins.
+
+Clocks of the coefficient store
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's clocks check counts registers alone, so the macros' clock arrivals are held by the project's clock
+report. It takes each macro's clock-pin arrival against the mean arrival at the registers that launch its
+inputs and capture its outputs, and calls the difference d (positive when the macro is late). The bounds on d
+come from the kit's figures at the 1.6 GHz grade (clk at 625 ps), with 20 ps of setup and 8 ps of hold
+uncertainty. The macro's access of 218 ps and its setup and hold of 50 ps each are taken with 10% either way,
+as the constraints derate the macro's single typical view (access 240 ps late and 196 ps early, setup and
+hold 55 ps). For the registers (SDFHx1) we take 80 ps of
+clock-to-output and 30 ps of setup at SS, and 26 ps of clock-to-output and 5 ps of hold at FF with the early
+derate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - path
+     - check
+     - what the path gets
+   * - read, macro to register
+     - setup, SS
+     - 625 - 20 - 240 - 30 - d = 335 - d ps of wire and logic
+   * - read, macro to register
+     - hold, FF
+     - 196 + d - 8 - 5 = 183 + d ps of margin without any delay cell
+   * - write, register to macro
+     - hold, FF
+     - needs 55 + 8 + d - 26 = 37 + d ps of wire, logic or delay cells
+   * - write, register to macro
+     - setup, SS
+     - 625 - 20 - 55 - 80 + d = 470 + d ps of wire, logic and delay cells
+
+Every ps of lateness therefore adds a ps of hold to each of the 73 inputs of a macro (292 in the store), and
+it must come from delay cells, since the inputs are driven almost straight from registers. A delay cell is
+about twice as slow at SS as at FF (HB4xp67: 28 ps at FF with the early derate, 55 ps at SS with the late one),
+so the write path keeps 470 + d - 2 (37 + d) = 396 - d ps of wire and logic when the macro is later than
+-37 ps, and 470 + d when it is earlier. Lateness also takes setup from the read path ps for ps. Earliness costs
+the read path's hold and the write path's setup.
+
+The write path is the one that binds. Its logic is mostly the select between the BIST and the engine,
+fanning out to the store's 292 inputs, and the base's worst top path at 625 ps is of this kind (from
+``u_bist.issue_enable`` to an SRAM data pin, 13 cells). We keep at least 355 ps of wire and logic for it, some
+70% of a register-to-register stage's 500 ps (Speed grades), which holds from d = -115 to +41 ps. The read
+path, a select or a compare of a few cells behind the macro, keeps 295 ps at d = +40 ps, and its hold needs
+no delay cell down to d = -183 ps. The bounds are therefore -100 ps (early, with 15 ps in hand) and +40 ps
+(late), in both modes at SS and FF. At the bounds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - d = -100 ps
+     - d = +40 ps
+   * - write path, wire and logic at SS
+     - 370 ps
+     - 356 ps
+   * - write path, delay at FF on each input
+     - none
+     - 77 ps, about 2.7 HB4xp67
+   * - read path, wire and logic at SS
+     - 435 ps
+     - 295 ps
+   * - read path, hold margin at FF
+     - 83 ps
+     - 223 ps
+
+At +40 ps the store's inputs would carry up to some 800 delay cells (292 times 77 ps over 28 ps), twice as
+many as on time. That is why the late
+bound is the tight one, and why a macro on time or somewhat early is best. The shift mode's hold checks are
+those of the functional mode, and its 10 ns period leaves setup free, so the same bounds apply in it. The
+1.5 GHz grade gives every setup figure 42 ps more.
+
+Power of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The base's 64 by 256 SRAM (16 kbit) is counted at 3 mW. Shared by bits, each 128 by 64 macro
+(8 kbit) counts 1.5 mW, 6 mW for the four, which is on the safe side for the drop in the corner. The virus
+reads the store on each LOAD, at most one every 60 ns (about 90 clk cycles at 1.5 GHz), and each LOAD
+clocks each macro once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - at the virus
+     - 1.5 GHz
+     - 1.6 GHz
+   * - release 1.4's block
+     - 165.1 mW
+     - 175.9 mW
+   * - less its SRAM (3.0 mW counted, its clock pin and leakage)
+     - -7.2 mW
+     - -7.4 mW
+   * - four macros counted by bits
+     - +6.0 mW
+     - +6.0 mW
+   * - their leakage, 0.13 mW each
+     - +0.5 mW
+     - +0.5 mW
+   * - their gated clock pins, 4 x 2.69 pJ every 60 ns
+     - +0.2 mW
+     - +0.2 mW
+   * - derivative, estimate
+     - 164.6 mW
+     - 175.2 mW
+   * - goal, unchanged
+     - at most 170.7 mW
+     - at most 182.0 mW
+   * - derivative with four ungated clock pins
+     - 180.6 mW
+     - 192.2 mW
+
+The top's drop limit is the locked 1.8%, and the IR budget of the two levels counts the derivative's top with
+the tile's run of the same grade.
+
+Speed grades and sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative is implemented at 625 ps like the base and signed off at both grades on one layout, each with
+the tile's run of the same grade: ``signoff/cdeq_top128-eco.toml`` at 1.5 GHz and
+``signoff/cdeq_top128-1600.toml`` at 1.6 GHz. Their limits are the top's, with the four macros at 1.5 mW each
+and the same outline goal, and their power goals are the base's. Each grade's design file passes its period
+to every bench run, as for the base.
+
 Spare cells
 -----------
 
@@ -699,7 +967,7 @@ The clusters stand on a regular grid over the core, with large ones at the logic
      - coefficient control (the bank's write, swap, beat and data registers), output stage (rounding and
        ``out_valid`` registers)
    * - top
-     - 7, on a 60 um grid where rows are free of tiles and the SRAM (the spine and the pocket)
+     - 7, on a 60 um grid where rows are free of tiles and the coefficient store (the spine and the pocket)
      - register port (flops on ``reg_clk``), command engine, loader, BIST (flops on ``clk``)
 
 Each large cluster is centred on its unit's registers. The tile holds 271 spares (11 clusters, 26 flops)
