@@ -8,10 +8,14 @@ first review, S1 to S4 from the second, C1 to C5 from a read of the signed-off r
 E1 to E3 from the IR ECO, V1 to V10 from release 1.1: cases worked through the change request for register
 port revision 1 and through the spare cells, and faults that the runs on the spared base showed, P1 to
 P9 from release 1.2's power recovery, D1 to D5 from one review of release 1.3's derivative outline against
-the budgets and limits that the smaller outline sets, and G1 to G4 from one review of release 1.4's 1.6 GHz
-speed grade against the budgets and at the mode changes. The metal-only ECO that rows V5, V6 and V9 name (``make rev1`` and its
+the budgets and limits that the smaller outline sets, G1 to G4 from one review of release 1.4's 1.6 GHz
+speed grade against the budgets and at the mode changes, and M1 and M2 from one review of release 1.5's plan
+for the derivative ``cdeq_top128`` in operation, at resets, scan shift, BIST and bank 127, and against the
+budgets. The metal-only ECO that rows V5, V6 and V9 name (``make rev1`` and its
 files) is in release 1.1, commit 44568a0; release 1.2 has revision 1 in its base RTL. Every bench run named below passes on the RTL, the sign-off checks
-named pass at both levels, and the project's scripts named pass on the last sign-off runs.
+named pass at both levels, and the project's scripts named pass on the last sign-off runs, except in rows M1
+and M2: the derivative's layout and sign-off runs that cover them are still to come, so those rows name the
+checks and give no figure from them.
 
 .. list-table::
    :header-rows: 1
@@ -373,3 +377,28 @@ named pass at both levels, and the project's scripts named pass on the last sign
      - low
      - The tile's goal is 18.55 mW.
      - sign-off power of ``cdeq_tile-1600`` and ``cdeq_top-1600``
+   * - M1
+     - The plan asked for a channel of rows at least 14 um wide between the derivative's macro columns, with
+       the clock gates beside each clock pin. Rows stand back 2.16 um from every macro and pieces under 14 um
+       go, so a 14 um channel keeps 9.7 um and no rows, and rows of 14 um on both sides of the west column
+       need 70.1 um against the strip's 69.2 um. The east macros' gates and logic would then stand 23 to
+       47 um from their pins with no rows planned for them.
+     - medium
+     - The channel carries wires alone. The cells that serve the macros, their clock gates among them, stand
+       in the pocket column (17.4 um of rows) and the band above the spine (14.9 um), and each macro's clock
+       arrival is held within -100 and +40 ps of its registers' mean (specification, Clocks of the
+       coefficient store). A smaller halo on the pin sides is allowed only where pin access is shown clean.
+     - ``make floorplan-check-cdeq_top128``; the derivative's placement record with its congestion map
+       around the cluster; the macro clock report at SS and FF in both modes and the route check's
+       ``store_clock_over``; sign-off timing into and out of the macros on ``cdeq_top128-eco`` and
+       ``cdeq_top128-1600``
+   * - M2
+     - The plan quoted 2.8 pJ a cycle on a fakeram7 clock pin and no store access during the virus. The
+       kit gives 1.345 pJ an edge (2.69 pJ a cycle, 4.0 mW at 1.5 GHz, 4.2 mW with leakage), and the virus
+       reads the store on each LOAD, at most one every 60 ns.
+     - low
+     - The figures are corrected (specification, Clock gates of the macros and Power of the derivative).
+       Each macro is clocked only in the cycles that access it, at the virus only on LOADs, and the
+       conclusion holds: about 164.6 mW with the gates and 180.6 mW without, against 170.7 mW.
+     - sign-off power of ``cdeq_top128-eco`` and ``cdeq_top128-1600`` (goals 170.7 and 182.0 mW), with the
+       macros' clock-pin power in the record
