@@ -81,8 +81,8 @@ proc port_register_names {inputs outputs} {
 
 # The store's macros must see clk within these bounds of the mean arrival at the registers that launch
 # their inputs and capture their outputs, in ps (Kahoolawe-CDEQ specification, Clocks of the coefficient
-# store). Later reads eat into the read path's setup, and the store's inputs need up to 50 ps of hold more
-# for each ps that the macro is late.
+# store). A late macro takes setup from the read path, and each of its inputs needs a ps of hold more for
+# each ps that it is late.
 set store_clock_early_ps 100.0
 set store_clock_late_ps 40.0
 

@@ -46,7 +46,7 @@ set spare_flops [spare_clock_detach]
 # port budgets count from.
 set gated_nets {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] && [llength [[[$inst findITerm GCLK] getNet] getITerms]] > 1} {
     lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }

@@ -190,7 +190,7 @@ scan_replace_flops
 tapcell -distance 20 -tapcell_master TAPCELL$main_suffix -endcap_master TAPCELL$main_suffix
 
 # Power grid
-source $::env(FLOW_DIR)/$::env(LEVEL)/pdn.tcl
+source $::env(FLOW_DIR)/cdeq_top/pdn.tcl
 
 # Pins
 # Each group is spread evenly over its stretch of edge, in order, on free tracks: those with no supply
