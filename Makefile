@@ -88,7 +88,7 @@ define layout_stage
   || { tail -n 30 $(@D)/logs/$(notdir $(basename $@)).log; exit 1; }
 endef
 
-.PHONY: synth floorplan place cts route final views pictures clean FORCE
+.PHONY: synth floorplan place cts route final views pictures store-pictures clean FORCE
 
 synth: $(BUILD_DIR)/$(LEVEL)/1_synth.v
 floorplan: $(BUILD_DIR)/$(LEVEL)/2_floorplan.odb
@@ -275,6 +275,21 @@ picture-%:
 	    break; \
 	  fi; \
 	done
+
+# Each top's coefficient store at placement, in the north-east corner, with the placer's estimate of routing
+# demand (RUDY) and the store's clock gates picked out; the heat map's values stay in the build folder
+STORE_PICTURE_AREA := 270 110 350.352 194.670
+store-pictures: $(addprefix store-picture-,$(TOPS))
+
+store-picture-%:
+	@mkdir -p $(BUILD_DIR)/$*/logs
+	@echo "$(BUILD_DIR)/$*/3_place.def -> runs/$*_store_rudy.png"
+	@QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$$(mktemp -d) PICTURE_DEF=$(BUILD_DIR)/$*/3_place.def \
+	  PICTURE_PNG=runs/$*_store_rudy.png PICTURE_AREA="$(STORE_PICTURE_AREA)" PICTURE_HEATMAP=RUDY \
+	  PICTURE_CELLS="u_coef_ram*" MACRO_LEFS="$(MACRO_LEFS_$*)" \
+	  $(VIEWER) $(VIEWER_FLAGS) flow/common/picture.tcl > $(BUILD_DIR)/$*/logs/store_picture.log 2>&1 \
+	  || { tail -n 20 $(BUILD_DIR)/$*/logs/store_picture.log; exit 1; }
+	@mv runs/$*_store_rudy.csv $(BUILD_DIR)/$*/reports/store_rudy.csv
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD_DIR)/$(level))

@@ -247,8 +247,36 @@ improve_placement
 store_gates_to_pins
 check_placement
 
-# Reports and database
+# Reports and database, with the placed utilization of the control pocket and band: the cells that stand in
+# the control region's boxes against the rows there
 estimate_parasitics -placement
 stage_report 3_place
+set pocket_rows 0.0
+set pocket_cells 0.0
+foreach box [[$block findRegion control] getBoundaries] {
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    set width [expr {min([$row_box xMax], [$box xMax]) - max([$row_box xMin], [$box xMin])}]
+    set height [expr {min([$row_box yMax], [$box yMax]) - max([$row_box yMin], [$box yMin])}]
+    if {$width > 0 && $height > 0} {
+      set pocket_rows [expr {$pocket_rows + double($width) * $height}]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set cell [$inst getBBox]
+    set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+    set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      set pocket_cells [expr {$pocket_cells + double([$cell dx]) * [$cell dy]}]
+    }
+  }
+}
+set summary [open $report_dir/3_place.summary a]
+puts $summary [format "pocket_utilization_pct %.1f" [expr {100.0 * $pocket_cells / $pocket_rows}]]
+puts $summary [format "pocket_rows_um2 %.1f" [expr {$pocket_rows / ($dbu * $dbu)}]]
+close $summary
+puts [format "place: control pocket and band %.1f%% placed, %.1f um2 of rows" \
+  [expr {100.0 * $pocket_cells / $pocket_rows}] [expr {$pocket_rows / ($dbu * $dbu)}]]
 write_db $::env(STAGE_OUTPUT)
 write_def [file rootname $::env(STAGE_OUTPUT)].def
