@@ -13,6 +13,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--rtl", nargs="+", required=True, help="the package first")
     parser.add_argument("--models", nargs="+", required=True)
+    parser.add_argument("--define", action="append", default=[], metavar="NAME=VALUE",
+                        help="a define of the bench, such as CDEQ_TOP=cdeq_top128; repeat for more")
     parser.add_argument("--out", required=True)
     parser.add_argument("--sim", required=True, help="simulator command; the file list and top are appended")
     parser.add_argument("--timeout", type=int, default=1800)
@@ -25,8 +27,10 @@ def main():
     file_list = os.path.join(options.out, "files.f")
     with open(file_list, "w") as handle:
         handle.write(f"-I{os.path.dirname(os.path.abspath(options.rtl[0]))}\n")
+        handle.writelines(f"+define+{define}\n" for define in options.define)
         handle.write("\n".join(sources) + "\n")
-    print(f"reset-x-check: {len(options.rtl)} RTL files from {os.path.dirname(options.rtl[0]) or '.'}")
+    print(f"reset-x-check: {len(options.rtl)} RTL files from {os.path.dirname(options.rtl[0]) or '.'}"
+          + "".join(f", {define}" for define in options.define))
     log_path = os.path.join(options.out, "sim.log")
     return run_bench("reset-x-check", options.sim, file_list, "reset_x_tb", log_path, options.timeout)
 

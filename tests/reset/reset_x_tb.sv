@@ -1,6 +1,17 @@
 // Power-up reset of the top's RTL from an unknown state, with the control outputs known from its effect on
 `timescale 1ns/1ps
 
+// Top under test, its bank count and its register map revision; the base's without defines
+`ifndef CDEQ_TOP
+`define CDEQ_TOP cdeq_top
+`endif
+`ifndef CDEQ_BANKS
+`define CDEQ_BANKS 64
+`endif
+`ifndef CDEQ_REVISION
+`define CDEQ_REVISION 1
+`endif
+
 module reset_x_tb;
 
   import cdeq_pkg::*;
@@ -14,7 +25,10 @@ module reset_x_tb;
   localparam logic [15:0] ADDRESS_ID = 16'h0000;
   localparam logic [15:0] ADDRESS_STATUS = 16'h0004;
   localparam logic [15:0] ADDRESS_BIST_FAIL = 16'h0010;
-  localparam logic [31:0] STATUS_BANKS = 32'h003F_3F00;
+  localparam int REVISION = `CDEQ_REVISION;
+  localparam int BANK_BITS = $clog2(`CDEQ_BANKS);
+  localparam logic [31:0] STATUS_BANKS = {8'h00, 8'((1 << BANK_BITS) - 1), 8'((1 << BANK_BITS) - 1), 8'h00};
+  localparam logic [31:0] ID_VALUE = {12'hCDE, 4'(REVISION), 16'h0810};
 
   logic clk = 1'b0;
   logic reg_clk = 1'b0;
@@ -35,7 +49,7 @@ module reset_x_tb;
   logic [SCAN_CHAINS-1:0] scan_in = '0;
   logic [SCAN_CHAINS-1:0] scan_out;
 
-  cdeq_top dut (
+  `CDEQ_TOP dut (
     .clk       (clk),
     .rst_n     (rst_n),
     .reg_clk   (reg_clk),
@@ -132,6 +146,41 @@ module reset_x_tb;
       end
     end
 
+`ifdef CDEQ_STORE_MACROS
+  // Enables and clock pins of the store's macros, each behind its own clock gate, read a quarter period after
+  // every edge of clk, so that both phases of the gated clocks are seen. A gate's latch takes the enable while
+  // clk is low, so the high phase at the effect edge still carries the enable from before it; the reads start
+  // at the falling edge after the effect edge, as those of out_valid do.
+  localparam int STORE_MACROS = `CDEQ_STORE_MACROS;
+  int store_reads [STORE_MACROS];
+  int store_unknown [STORE_MACROS];
+  realtime store_first_unknown [STORE_MACROS];
+  string store_first_pins [STORE_MACROS];
+
+  for (genvar k = 0; k < STORE_MACROS; k++) begin : g_store
+    initial begin
+      store_reads[k] = 0;
+      store_unknown[k] = 0;
+    end
+
+    always @(clk) begin
+      #(CLK_PERIOD / 4);
+      if (clk_edges > EFFECT_EDGE || (clk_edges == EFFECT_EDGE && !clk)) begin
+        automatic logic [2:0] pins = {dut.u_coef_ram.g_macro[k].u_ram.ce_in, dut.u_coef_ram.g_macro[k].u_ram.we_in,
+                                      dut.u_coef_ram.g_macro[k].u_ram.clk};
+        store_reads[k]++;
+        if ($isunknown(pins)) begin
+          if (store_unknown[k] == 0) begin
+            store_first_unknown[k] = $realtime;
+            store_first_pins[k] = $sformatf("ce_in %b, we_in %b, clk %b", pins[2], pins[1], pins[0]);
+          end
+          store_unknown[k]++;
+        end
+      end
+    end
+  end
+`endif
+
   // Cycles with out_valid high, and the clk edge that raised the last
   localparam int LATENCY = 10;
   int window_edge = 0;
@@ -175,6 +224,7 @@ module reset_x_tb;
   bit settled;
   realtime rst_release;
   realtime reg_rst_release;
+  string id_text;
 
   initial begin
     // Both resets together, each for its minimum length in edges of its clocks. They fall from unknown just
@@ -223,12 +273,14 @@ module reset_x_tb;
     verdict(status[4:3] === 2'b00, $sformatf("BIST_DONE and BIST_PASS read 0 after the refresh (%b)",
                                              status[4:3]));
     $display("note: ACTIVE_BANK %b and SHADOW_BANK %b, undefined until the first LOAD and SWAP",
-             status[13:8], status[21:16]);
+             status[8 +: BANK_BITS], status[16 +: BANK_BITS]);
 
     read_register(ADDRESS_BIST_FAIL, value, acked);
     verdict(acked && value === 32'd0, $sformatf("BIST_FAIL reads 0 after reset (%h)", value));
     read_register(ADDRESS_ID, value, acked);
-    verdict(acked && value === 32'hCDE1_0810, $sformatf("ID reads CDE10810, register map revision 1 (%h)", value));
+    id_text = $sformatf("%h", ID_VALUE);
+    verdict(acked && value === ID_VALUE, $sformatf("ID reads %s, register map revision %0d (%h)", id_text.toupper(),
+                                                   REVISION, value));
 
     // One window after the reset comes out of the tenth register behind the window port, alone
     @(negedge clk);
@@ -253,6 +305,14 @@ module reset_x_tb;
             $sformatf("reg_rdata known at all %0d acknowledges, STATUS banks aside%s", reg_rdata_reads,
             reg_rdata_unknown ? $sformatf(", %0d unknown from %0.3f ns", reg_rdata_unknown,
                                           reg_rdata_first_unknown) : ""));
+`ifdef CDEQ_STORE_MACROS
+    for (int k = 0; k < STORE_MACROS; k++)
+      verdict(store_reads[k] > 0 && store_unknown[k] == 0,
+              $sformatf("u_coef_ram.g_macro[%0d].u_ram ce_in, we_in and clk known at %0d reads from clk edge %0d's fall on%s",
+                        k, store_reads[k], EFFECT_EDGE,
+                        store_unknown[k] ? $sformatf(", %0d unknown from %0.3f ns (%s)", store_unknown[k],
+                                                     store_first_unknown[k], store_first_pins[k]) : ""));
+`endif
     $display("note: STATUS bank fields unknown at %0d of the reads", bank_fields_unknown);
     $display("note: with no coefficients loaded, the first window has %0d bits of out_i and %0d of out_q unknown",
              count_unknown(first_i), count_unknown(first_q));

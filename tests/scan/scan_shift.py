@@ -11,6 +11,7 @@ sys.path.insert(0, os.path.dirname(HERE))
 from bench_run import fail as stop, require_files, run_bench  # noqa: E402
 
 TILES = 8
+TOPS = ("cdeq_top", "cdeq_top128")
 DRIVEN = {"clk", "reg_clk", "rst_n", "reg_rst_n", "scan_en", "test_mode", "scan_in"}
 
 
@@ -76,7 +77,7 @@ def write_bench_tables(options, out_dir):
     chains = {}
     flops = scan_flops(options.netlist)
     own = read_chains(options.chains)
-    if options.level == "cdeq_top":
+    if options.level in TOPS:
         tile = read_chains(options.tile_chains)
         flops += TILES * scan_flops(options.tile_netlist)
         with open(options.netlist) as handle:
@@ -124,7 +125,7 @@ def write_bench_tables(options, out_dir):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--level", required=True, choices=["cdeq_tile", "cdeq_top"])
+    parser.add_argument("--level", required=True, choices=["cdeq_tile", *TOPS])
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--tile-netlist")
@@ -136,7 +137,7 @@ def main():
     options = parser.parse_args()
 
     needed = [options.netlist, options.chains, *options.models]
-    if options.level == "cdeq_top":
+    if options.level in TOPS:
         needed += [options.tile_netlist or "(tile netlist)", options.tile_chains or "(tile chains)"]
     require_files("scan-shift", needed)
 
@@ -145,7 +146,7 @@ def main():
     print(f"scan-shift {options.level}: {chain_count} chains, {flop_count} flops, netlist {options.netlist}")
 
     sources = [*options.models]
-    if options.level == "cdeq_top":
+    if options.level in TOPS:
         sources.append(options.tile_netlist)
     sources += [options.netlist, os.path.join(HERE, "scan_shift_tb.sv")]
     file_list = os.path.join(options.out, "files.f")
