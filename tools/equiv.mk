@@ -20,47 +20,73 @@ EQUIV_LIB_LIST = $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(EQUIV
 # two clocks the handshake's glitches and crossings are left to the crossings check, so the control rule is off.
 EQUIV_BOXES_cdeq_tile :=
 EQUIV_BOXES_cdeq_top := fakeram7_64x256 cdeq_tile
+EQUIV_BOXES_cdeq_top128 := fakeram7_128x64 cdeq_tile
 EQUIV_CLOCKS_cdeq_tile := 'clk'
 EQUIV_CLOCKS_cdeq_top := 'clk', 'reg_clk'
+EQUIV_CLOCKS_cdeq_top128 := $(EQUIV_CLOCKS_cdeq_top)
 EQUIV_CONSTANTS_cdeq_tile := scan_en: 0
 EQUIV_CONSTANTS_cdeq_top := scan_en: 0, test_mode: 0
+EQUIV_CONSTANTS_cdeq_top128 := $(EQUIV_CONSTANTS_cdeq_top)
 EQUIV_EXTRA_cdeq_top := control_rule: off
+EQUIV_EXTRA_cdeq_top128 := $(EQUIV_EXTRA_cdeq_top)
 
 # The register port's case statements leave some selects without a value, which the reference writes as x.
 # Synthesis was free to choose there, so the top's check lets such an x take any value; any other finding
 # that needs this stops the check.
 EQUIV_X_cdeq_tile := free
 EQUIV_X_cdeq_top := dont_care
+EQUIV_X_cdeq_top128 := $(EQUIV_X_cdeq_top)
 EQUIV_X_ALLOWED_free :=
 EQUIV_X_ALLOWED_dont_care := x
 
+# One check of the netlist $< of level $* against the RTL files $(1), in the folder $(2)
+define equiv_check
+@rm -rf $(2)
+@mkdir -p $(2)/in
+@echo "$* equivalence: $< against $(1)"
+@$(SYNTH) ref --top $(or $(DESIGN_$*),$*) $(addprefix --lib ,$(EQUIV_LIBS) $(MACRO_SLOW_LIBS_$*)) $(addprefix --blackbox ,$(EQUIV_BOXES_$*)) --remove-port scan_out \
+  -o $(2)/in/ref.v --findings $(2)/in/ref.findings $(1) \
+  > $(2)/ref.log 2>&1 || { tail -n 20 $(2)/ref.log; exit 1; }
+@! grep -E '^(z|undriven|full_case|parallel_case|latch|stop$(if $(EQUIV_X_ALLOWED_$(EQUIV_X_$*)),,|x)) ' $(2)/in/ref.findings
+@perl -0pe 's/^\s*scan_out,\n//m; s/,\s*scan_out\);/);/; s/^\s*output (\[\d+:0\]) scan_out;/ wire $$1 scan_out;/m' $< \
+  > $(2)/in/net.v
+@grep -q '^ wire \[[0-9]*:0\] scan_out;' $(2)/in/net.v
+@{ echo "input_paths:"; \
+  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+  echo "verilog_design1_top: '$(or $(DESIGN_$*),$*)'"; \
+  echo "verilog_design2_top: '$(or $(DESIGN_$*),$*)'"; \
+  echo "liberty_files: [$(EQUIV_LIB_LIST)]"; \
+  echo "mode: replace"; \
+  echo "golden_x: $(EQUIV_X_$*)"; \
+  echo "coarse_cells: true"; \
+  echo "clock: [$(EQUIV_CLOCKS_$*)]"; \
+  echo "constants: {$(EQUIV_CONSTANTS_$*)}"; \
+  $(if $(EQUIV_EXTRA_$*),echo "$(EQUIV_EXTRA_$*)";) \
+  echo "budget_wall_s: 1800"; \
+  echo "threads: $(PNR_THREADS)"; \
+  echo "report_json: 'report.json'"; \
+  echo "log_file: 'eqcheck.log'"; \
+} > $(2)/job.yaml
+@cd $$(realpath $(2)) && { $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
+  grep 'Verdict' run.log || tail -n 5 run.log; exit $$status; }
+endef
+
 %-equiv: $(BUILD_DIR)/%/final.v
-	@rm -rf $(BUILD_DIR)/$*/equiv
-	@mkdir -p $(BUILD_DIR)/$*/equiv/in
-	@echo "$* equivalence: $< against $(RTL_$*)"
-	@$(SYNTH) ref --top $(or $(DESIGN_$*),$*) $(addprefix --lib ,$(EQUIV_LIBS) $(MACRO_SLOW_LIBS_$*)) $(addprefix --blackbox ,$(EQUIV_BOXES_$*)) --remove-port scan_out \
-	  -o $(BUILD_DIR)/$*/equiv/in/ref.v --findings $(BUILD_DIR)/$*/equiv/in/ref.findings $(RTL_$*) \
-	  > $(BUILD_DIR)/$*/equiv/ref.log 2>&1 || { tail -n 20 $(BUILD_DIR)/$*/equiv/ref.log; exit 1; }
-	@! grep -E '^(z|undriven|full_case|parallel_case|latch|stop$(if $(EQUIV_X_ALLOWED_$(EQUIV_X_$*)),,|x)) ' $(BUILD_DIR)/$*/equiv/in/ref.findings
-	@perl -0pe 's/^\s*scan_out,\n//m; s/,\s*scan_out\);/);/; s/^\s*output (\[\d+:0\]) scan_out;/ wire $$1 scan_out;/m' $< \
-	  > $(BUILD_DIR)/$*/equiv/in/net.v
-	@grep -q '^ wire \[[0-9]*:0\] scan_out;' $(BUILD_DIR)/$*/equiv/in/net.v
-	@{ echo "input_paths:"; \
-	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
-	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
-	  echo "verilog_design1_top: '$(or $(DESIGN_$*),$*)'"; \
-	  echo "verilog_design2_top: '$(or $(DESIGN_$*),$*)'"; \
-	  echo "liberty_files: [$(EQUIV_LIB_LIST)]"; \
-	  echo "mode: replace"; \
-	  echo "golden_x: $(EQUIV_X_$*)"; \
-	  echo "coarse_cells: true"; \
-	  echo "clock: [$(EQUIV_CLOCKS_$*)]"; \
-	  echo "constants: {$(EQUIV_CONSTANTS_$*)}"; \
-	  $(if $(EQUIV_EXTRA_$*),echo "$(EQUIV_EXTRA_$*)";) \
-	  echo "budget_wall_s: 1800"; \
-	  echo "threads: $(PNR_THREADS)"; \
-	  echo "report_json: 'report.json'"; \
-	  echo "log_file: 'eqcheck.log'"; \
-	} > $(BUILD_DIR)/$*/equiv/job.yaml
-	@cd $$(realpath $(BUILD_DIR)/$*/equiv) && { $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
-	  grep 'Verdict' run.log || tail -n 5 run.log; exit $$status; }
+	$(call equiv_check,$(RTL_$*),$(BUILD_DIR)/$*/equiv)
+
+# The base's netlist against release 1.4's RTL, taken from the release's commit into the build folder. It shows
+# that the shared units at their default parameters still give the released logic.
+RELEASE_1_4_COMMIT := 19018da
+RELEASE_1_4_DIR := $(BUILD_DIR)/release-1.4
+RELEASE_1_4_RTL := $(addprefix $(RELEASE_1_4_DIR)/rtl/,cdeq_pkg.sv cdeq_bist.sv cdeq_clock_gate.sv \
+  cdeq_cmd_engine.sv cdeq_coef_loader.sv cdeq_coef_ram.sv cdeq_out_spine.sv cdeq_reg_port.sv cdeq_reset_sync.sv \
+  cdeq_sync.sv cdeq_top.sv cdeq_window_spine.sv)
+
+$(RELEASE_1_4_DIR)/rtl/%.sv:
+	@mkdir -p $(@D)
+	@git show $(RELEASE_1_4_COMMIT):rtl/$*.sv > $@.new && mv $@.new $@
+
+.PHONY: cdeq_top-equiv-release14
+cdeq_top-equiv-release14: %-equiv-release14: $(BUILD_DIR)/%/final.v $(RELEASE_1_4_RTL)
+	$(call equiv_check,$(RELEASE_1_4_RTL),$(BUILD_DIR)/$*/equiv-release14)
