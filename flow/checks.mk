@@ -1,5 +1,5 @@
 # Checks across both levels on the last sign-off runs' output: flat timing, the drop budget, the power
-# of other workloads against the virus and the IR-drop maps
+# of other workloads against the virus and the IR-drop maps, for each top
 
 .PHONY: flat-timing ir-budget power-compare ir-maps
 
@@ -16,41 +16,57 @@ GRADE_PERIOD_NS_1600 := 0.625
 GRADE_RUN_1500 :=
 GRADE_RUN_1600 := -1600
 
+# A check of the base at a grade is CHECK-GRADE, of the derivative CHECK-cdeq_top128-GRADE, each on its own
+# top's sign-off runs with the tile's run of the same grade
+check_targets = $(addprefix $(1)-,$(GRADES)) $(addprefix $(1)-cdeq_top128-,$(GRADES))
+check_top = $(if $(filter cdeq_top128-%,$*),cdeq_top128,cdeq_top)
+check_grade = $(lastword $(subst -, ,$*))
+
 # The top with all eight tiles' netlists and parasitics, both modes at both corners, one session of one
 # thread each
-flat-timing: $(addprefix flat-timing-,$(GRADES))
+flat-timing: $(call check_targets,flat-timing)
 
-flat-timing-%:
-	CDEQ_CLK_PERIOD_PS=$(GRADE_PERIOD_PS_$*) FLAT_SIGNOFF_DIR=$(CHECK_SIGNOFF_DIR) FLAT_RUN_SUFFIX=$(GRADE_RUN_$*) \
-	  FLAT_OUT_DIR=$(CHECK_OUT_DIR)/flat-timing-$* FLAT_RAM_LIB=$(RAM_LIB) \
-	  sta -no_init -no_splash -threads 1 -exit flow/checks/flat_timing.tcl
+$(call check_targets,flat-timing): flat-timing-%:
+	CDEQ_CLK_PERIOD_PS=$(GRADE_PERIOD_PS_$(check_grade)) FLAT_SIGNOFF_DIR=$(CHECK_SIGNOFF_DIR) \
+	  FLAT_RUN_SUFFIX=$(GRADE_RUN_$(check_grade)) FLAT_TOP=$(check_top) FLAT_OUT_DIR=$(CHECK_OUT_DIR)/flat-timing-$* \
+	  FLAT_RAM_LIB=$(RAM_LIB_$(check_top)) sta -no_init -no_splash -threads 1 -exit flow/checks/flat_timing.tcl
 
 # Both levels' worst rail and the tile's M6 term against 2.4% at the virus power
-ir-budget: $(addprefix ir-budget-,$(GRADES))
+ir-budget: $(call check_targets,ir-budget)
 
-ir-budget-%:
-	python3 flow/checks/ir_budget.py $(CHECK_SIGNOFF_DIR) $(GRADE_RUN_$*)
+$(call check_targets,ir-budget): ir-budget-%:
+	python3 flow/checks/ir_budget.py $(CHECK_SIGNOFF_DIR) $(GRADE_RUN_$(check_grade)) --top $(check_top)
 
 # Static IR-drop maps of the last 1.5 GHz sign-off runs, one picture per level and rail in runs/ir. Each level and
 # rail has a fixed top of scale in mV, so that maps of other runs drawn with it compare directly;
 # runs/ir/README.rst gives the command lines of the maps before the ECOs and at 1.6 GHz.
-IR_MAP_LEVELS ?= cdeq_tile cdeq_top
+IR_MAP_LEVELS ?= cdeq_tile cdeq_top cdeq_top128
 IR_MAP_DIR ?= runs/ir
 IR_MAP_RUN_cdeq_tile ?= $(CHECK_SIGNOFF_DIR)/cdeq_tile
 IR_MAP_RUN_cdeq_top ?= $(CHECK_SIGNOFF_DIR)/cdeq_top
+IR_MAP_RUN_cdeq_top128 ?= $(CHECK_SIGNOFF_DIR)/cdeq_top128
 IR_MAP_LABEL_cdeq_tile ?= after ECO, 1.5 GHz
 IR_MAP_LABEL_cdeq_top ?= after ECO, 1.5 GHz
+IR_MAP_LABEL_cdeq_top128 ?= after ECO, 1.5 GHz
 IR_MAP_NAME_cdeq_tile ?= 1500_after
 IR_MAP_NAME_cdeq_top ?= 1500_after
+IR_MAP_NAME_cdeq_top128 ?= 1500_after
 IR_MAP_MAX_MV_cdeq_tile_VDD ?= 3.5
 IR_MAP_MAX_MV_cdeq_tile_VSS ?= 2.5
 IR_MAP_MAX_MV_cdeq_top_VDD ?= 17
 IR_MAP_MAX_MV_cdeq_top_VSS ?= 16
 
-# Die, tiles, SRAM and keep-out, read from the run's own DEF and the macros' LEFs
+# The derivative's maps take the base's scale, so that the two tops compare directly
+IR_MAP_MAX_MV_cdeq_top128_VDD ?= $(IR_MAP_MAX_MV_cdeq_top_VDD)
+IR_MAP_MAX_MV_cdeq_top128_VSS ?= $(IR_MAP_MAX_MV_cdeq_top_VSS)
+
+# Die, tiles, store macros and keep-out, read from the run's own DEF and the macros' LEFs
 IR_MAP_ARGS_cdeq_tile = --def $(IR_MAP_RUN_cdeq_tile)/layout/final.def --pixel 0.5
 IR_MAP_ARGS_cdeq_top = --def $(IR_MAP_RUN_cdeq_top)/layout/final.def \
   --lef $(TILE_VIEW_DIR)/cdeq_tile.lef --lef $(RAM_LEF) --label fakeram7_64x256=SRAM
+IR_MAP_ARGS_cdeq_top128 = --def $(IR_MAP_RUN_cdeq_top128)/layout/final.def \
+  --lef $(TILE_VIEW_DIR)/cdeq_tile.lef --lef $(RAM_LEF_cdeq_top128) \
+  $(foreach k,0 1 2 3,--label 'u_coef_ram.g_macro[$(k)].u_ram=SRAM $(k)')
 
 IR_MAPS := $(foreach level,$(IR_MAP_LEVELS),ir-map-$(level)-VDD ir-map-$(level)-VSS)
 map_level = $(word 1,$(subst -, ,$*))
@@ -65,19 +81,26 @@ ir-map-%:
 	  $(IR_MAP_DIR)/$(map_level)_$(map_rail)_$(IR_MAP_NAME_$(map_level)).png
 
 # Power under traffic and under the +119/-119 bank against the virus, from the bench on the routed tile
-# (in the top's RTL) and on the routed top with its tiles. The register map is revision 1.
+# (in the top's RTL) and on the routed top with its tiles. The base's bench runs at register map revision 1,
+# the derivative's at revision 2 with its own defines. The tile is the same netlist under both tops, so the
+# derivative's check runs the top alone.
 POWER_LEVELS ?= tile top
+POWER_LEVELS_cdeq_top = $(POWER_LEVELS)
+POWER_LEVELS_cdeq_top128 ?= top
+POWER_BENCH_cdeq_top := --plusargs +revision=1
+POWER_BENCH_cdeq_top128 := $(addprefix --define ,$(BENCH_DEFINES_cdeq_top128))
 
-power-compare: $(addprefix power-compare-,$(GRADES))
+power-compare: $(call check_targets,power-compare)
 
-power-compare-%: $(SIM_CELLS)
-	CDEQ_CLK_PERIOD_PS=$(GRADE_PERIOD_PS_$*) python3 flow/checks/power_compare.py --levels $(POWER_LEVELS) \
-	  --period-ns $(GRADE_PERIOD_NS_$*) \
-	  --tile-netlist $(CHECK_SIGNOFF_DIR)/cdeq_tile$(GRADE_RUN_$*)/layout/final.v \
-	  --tile-spef $(CHECK_SIGNOFF_DIR)/cdeq_tile$(GRADE_RUN_$*)/parasitics/TT.spef --tile-sdc $(SDC_cdeq_tile) \
-	  --top-netlist $(CHECK_SIGNOFF_DIR)/cdeq_top$(GRADE_RUN_$*)/layout/final.v \
-	  --top-spef $(CHECK_SIGNOFF_DIR)/cdeq_top$(GRADE_RUN_$*)/parasitics/TT.spef --top-sdc $(SDC_cdeq_top) \
-	  --ram-lib $(RAM_LIB) --rtl $(RTL_cdeq_top) --plusargs +revision=1 --models $(SIM_CELLS) tb/fakeram7_64x256.v \
+$(call check_targets,power-compare): power-compare-%: $(SIM_CELLS)
+	CDEQ_CLK_PERIOD_PS=$(GRADE_PERIOD_PS_$(check_grade)) python3 flow/checks/power_compare.py \
+	  --levels $(POWER_LEVELS_$(check_top)) --period-ns $(GRADE_PERIOD_NS_$(check_grade)) \
+	  --tile-netlist $(CHECK_SIGNOFF_DIR)/cdeq_tile$(GRADE_RUN_$(check_grade))/layout/final.v \
+	  --tile-spef $(CHECK_SIGNOFF_DIR)/cdeq_tile$(GRADE_RUN_$(check_grade))/parasitics/TT.spef --tile-sdc $(SDC_cdeq_tile) \
+	  --top $(check_top) --top-netlist $(CHECK_SIGNOFF_DIR)/$(check_top)$(GRADE_RUN_$(check_grade))/layout/final.v \
+	  --top-spef $(CHECK_SIGNOFF_DIR)/$(check_top)$(GRADE_RUN_$(check_grade))/parasitics/TT.spef \
+	  --top-sdc $(SDC_$(check_top)) --ram-lib $(RAM_LIB_$(check_top)) --rtl $(RTL_$(check_top)) \
+	  $(POWER_BENCH_$(check_top)) --models $(SIM_CELLS) $(STORE_MODEL_$(check_top)) \
 	  --bench tb/cdeq_tb.sv --sim "$(SIM_GATE)" --out $(CHECK_OUT_DIR)/power-compare-$*
 
 # The worst setup paths of each level at SS in the functional mode, timed at STAGE_GRADE's period on the
@@ -87,7 +110,10 @@ STAGE_GRADE ?= 1600
 STAGE_PATH_COUNT ?= 200
 STAGE_RUN_cdeq_tile ?= $(CHECK_SIGNOFF_DIR)/cdeq_tile$(GRADE_RUN_$(STAGE_GRADE))
 STAGE_RUN_cdeq_top ?= $(CHECK_SIGNOFF_DIR)/cdeq_top$(GRADE_RUN_$(STAGE_GRADE))
+STAGE_RUN_cdeq_top128 ?= $(CHECK_SIGNOFF_DIR)/cdeq_top128$(GRADE_RUN_$(STAGE_GRADE))
 STAGE_MACRO_LIBS_cdeq_top := $(RAM_LIB) $(TILE_VIEW_DIR)/cdeq_tile_slow.lib
+STAGE_MACRO_LIBS_cdeq_top128 := $(RAM_LIB_cdeq_top128) $(TILE_VIEW_DIR)/cdeq_tile_slow.lib
+STAGE_SDC_DIR_cdeq_top128 := constraints/cdeq_top
 
 .PHONY: stage-paths
 stage-paths: $(addprefix stage-paths-,$(LEVELS))
@@ -96,6 +122,7 @@ stage-paths-%:
 	@mkdir -p $(CHECK_OUT_DIR)/stage-paths
 	CDEQ_CLK_PERIOD_PS=$(GRADE_PERIOD_PS_$(STAGE_GRADE)) STAGE_LEVEL=$* STAGE_SIGNOFF_DIR=$(STAGE_RUN_$*) \
 	  STAGE_MACRO_LIBS="$(STAGE_MACRO_LIBS_$*)" STAGE_PATHS=$(STAGE_PATH_COUNT) \
+	  $(if $(STAGE_SDC_DIR_$*),STAGE_SDC_DIR=$(STAGE_SDC_DIR_$*)) \
 	  STAGE_OUT=$(CHECK_OUT_DIR)/stage-paths/$*_$(STAGE_GRADE).tsv \
 	  sta -no_init -no_splash -threads 1 -exit flow/checks/stage_paths.tcl > $(CHECK_OUT_DIR)/stage-paths/$*.log 2>&1 \
 	  || { tail -n 20 $(CHECK_OUT_DIR)/stage-paths/$*.log; exit 1; }

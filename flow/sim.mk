@@ -31,9 +31,10 @@ SCAN_CHAINS_cdeq_top ?= $(BUILD_DIR)/cdeq_top/reports/scan_chains.txt
 SCAN_NETLIST_cdeq_top128 ?= $(BUILD_DIR)/cdeq_top128/final.v
 SCAN_CHAINS_cdeq_top128 ?= $(BUILD_DIR)/cdeq_top128/reports/scan_chains.txt
 
-# Model of each top's store macro
+# Model of each top's store macro, and the defines that set a bench to the derivative
 STORE_MODEL_cdeq_top := tb/fakeram7_64x256.v
 STORE_MODEL_cdeq_top128 := tb/fakeram7_128x64.v
+BENCH_DEFINES_cdeq_top128 := CDEQ_TOP=cdeq_top128 CDEQ_BANKS=128 CDEQ_REVISION=2
 $(foreach top,$(TOPS),$(eval SCAN_MACROS_$(top) := $(STORE_MODEL_$(top))))
 $(foreach top,$(TOPS),$(eval SCAN_TILE_$(top) := --tile-netlist $(SCAN_NETLIST_cdeq_tile) --tile-chains $(SCAN_CHAINS_cdeq_tile)))
 
@@ -49,7 +50,7 @@ RESET_RTL_cdeq_top128 ?= $(RTL_cdeq_top128) $(TILE_OWN_RTL)
 RESET_MODEL_cdeq_top ?= $(STORE_MODEL_cdeq_top)
 RESET_MODEL_cdeq_top128 ?= $(STORE_MODEL_cdeq_top128)
 RESET_DEFINES_cdeq_top :=
-RESET_DEFINES_cdeq_top128 := CDEQ_TOP=cdeq_top128 CDEQ_BANKS=128 CDEQ_REVISION=2 CDEQ_STORE_MACROS=4
+RESET_DEFINES_cdeq_top128 := $(BENCH_DEFINES_cdeq_top128) CDEQ_STORE_MACROS=4
 
 reset-x-check: $(addprefix reset-x-check-,$(TOPS))
 

@@ -1,4 +1,4 @@
-# Flat timing of the top with all eight tiles, from the sign-off's routed netlists and parasitics.
+# Flat timing of a top with all eight tiles, from the sign-off's routed netlists and parasitics.
 # Run in sta. Without FLAT_MODE and FLAT_CORNER set, it times every mode and corner, one child session
 # each, and sums up.
 
@@ -6,6 +6,8 @@ set modes {func shift}
 set corners {SS FF}
 set tiles 8
 set signoff_dir $::env(FLAT_SIGNOFF_DIR)
+# Top of the tiles, cdeq_top or cdeq_top128
+set top [expr {[info exists ::env(FLAT_TOP)] ? $::env(FLAT_TOP) : "cdeq_top"}]
 # The grade's runs are LEVEL and LEVEL-1600; the SDCs read the grade's clk period from CDEQ_CLK_PERIOD_PS
 set run_suffix [expr {[info exists ::env(FLAT_RUN_SUFFIX)] ? $::env(FLAT_RUN_SUFFIX) : ""}]
 set out_dir $::env(FLAT_OUT_DIR)
@@ -65,25 +67,25 @@ proc drives_a_load {pin} {
 
 # One session: one mode at one corner
 proc time_one {mode corner} {
-  global signoff_dir out_dir tiles run_suffix
+  global signoff_dir out_dir tiles run_suffix top
   set report [open $out_dir/$mode.$corner.rpt w]
   set path_report $out_dir/$mode.$corner.paths.rpt
   file delete $path_report
 
-  # Cells and the SRAM at this corner; the tile comes as its netlist, not as its view
+  # Cells and the store's macro at this corner; the tile comes as its netlist, not as its view
   foreach lib [cell_libs $corner] {
     read_liberty $lib
   }
   read_liberty $::env(FLAT_RAM_LIB)
 
-  foreach level {cdeq_tile cdeq_top} {
+  foreach level [list cdeq_tile $top] {
     set netlist $signoff_dir/$level$run_suffix/layout/final.v
     if {![file readable $netlist]} {
       error "cannot read $netlist"
     }
     read_verilog $netlist
   }
-  link_design cdeq_top
+  link_design $top
 
   # Parasitics of each tile copy without its port nets, then the top's, joined across every tile pin
   set joined $out_dir/spef/$corner
@@ -128,7 +130,7 @@ proc time_one {mode corner} {
     error "read $listed unannotated drivers of [expr {$unannotated + $partial}]"
   }
 
-  # Port budgets follow the built tree, as at sign-off
+  # Port budgets follow the built tree, as at sign-off. Both tops have the base's constraints.
   set ::clock_tree_built 1
   foreach sdc [dict get {func {func.sdc func_mode.sdc} shift {shift.sdc}} $mode] {
     read_sdc constraints/cdeq_top/$sdc
@@ -256,7 +258,7 @@ proc report_session {mode corner figures seconds} {
 foreach corner $corners {
   set joined $out_dir/spef/$corner
   file mkdir $joined
-  if {[catch {exec python3 flow/checks/join_spef.py $signoff_dir/cdeq_top$run_suffix/parasitics/$corner.spef \
+  if {[catch {exec python3 flow/checks/join_spef.py $signoff_dir/$top$run_suffix/parasitics/$corner.spef \
       $signoff_dir/cdeq_tile$run_suffix/parasitics/$corner.spef {u_tile[0-7]} $joined 2>@1} message]} {
     puts "FAIL flat/$corner/join: $message"
     exit 1

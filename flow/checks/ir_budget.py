@@ -1,14 +1,15 @@
-# Static drop of the tile and the top together, with the tile's M6 term, against the two levels' budget.
-# Run as: python3 flow/checks/ir_budget.py SIGNOFF_DIR [RUN_SUFFIX], where the runs of a speed grade are
-# cdeq_tile and cdeq_top at 1.5 GHz and cdeq_tile-1600 and cdeq_top-1600 at 1.6 GHz.
+# Static drop of the tile and a top together, with the tile's M6 term, against the two levels' budget.
+# Run as: python3 flow/checks/ir_budget.py SIGNOFF_DIR [RUN_SUFFIX] [--top TOP], where the runs of a speed
+# grade are cdeq_tile and TOP at 1.5 GHz and cdeq_tile-1600 and TOP-1600 at 1.6 GHz, and TOP is cdeq_top
+# unless given.
 
+import argparse
 import csv
 import json
 import re
 import sys
 from pathlib import Path
 
-LEVELS = ("cdeq_tile", "cdeq_top")
 RAILS = ("VDD", "VSS")
 
 # Drop along a tile's M6 straps between the top's M7 vias, which neither level's analysis sees. This is
@@ -26,12 +27,14 @@ VIRUS_SCALE = 1.25
 # The rail figures of report.json and of the voltage tables must agree to this
 AGREEMENT_PCT = 0.01
 
-if len(sys.argv) not in (2, 3):
-    print("FAIL usage: ir_budget.py SIGNOFF_DIR [RUN_SUFFIX]")
-    print("ir budget: 0 passed, 1 failed")
-    sys.exit(1)
-signoff_dir = Path(sys.argv[1])
-run_suffix = sys.argv[2] if len(sys.argv) == 3 else ""
+parser = argparse.ArgumentParser()
+parser.add_argument("signoff_dir", type=Path)
+parser.add_argument("run_suffix", nargs="?", default="")
+parser.add_argument("--top", default="cdeq_top", choices=["cdeq_top", "cdeq_top128"])
+arguments = parser.parse_args()
+signoff_dir = arguments.signoff_dir
+run_suffix = arguments.run_suffix
+LEVELS = ("cdeq_tile", arguments.top)
 passed = 0
 failed = 0
 

@@ -73,7 +73,8 @@ def outline(path, sizes, labels):
                 width, height = sizes[words[2]]
                 if found.group(3) in ("E", "W", "FE", "FW"):
                     width, height = height, width
-                boxes.append((labels.get(words[2], words[1]), x, y, x + width, y + height))
+                instance = words[1].replace("\\", "")
+                boxes.append((labels.get(instance, labels.get(words[2], instance)), x, y, x + width, y + height))
             elif section == "BLOCKAGES" and words[:2] == ["-", "PLACEMENT"]:
                 corners = re.findall(point, line)
                 if len(corners) != 2:
@@ -93,8 +94,8 @@ parser.add_argument("--def", dest="def_file", required=True,
                     help="the level's DEF, for its die, macros and placement blockages")
 parser.add_argument("--lef", action="append", default=[],
                     help="a macro's LEF, for its size: its instances are outlined; repeat for more")
-parser.add_argument("--label", action="append", default=[], metavar="MACRO=LABEL",
-                    help="label of a macro's outlines in place of the instance name")
+parser.add_argument("--label", action="append", default=[], metavar="NAME=LABEL",
+                    help="label of a macro's or an instance's outlines in place of the instance name")
 parser.add_argument("--map", action="append", nargs=3, metavar=("CSV", "LABEL", "PNG"), required=True,
                     help="a voltage table, its label in the title and the picture to write; repeat for more")
 parser.add_argument("--max-mv", type=float, help="top of the colour scale in mV, else the worst of all maps")

@@ -155,6 +155,7 @@ def compare(options, level, sources, settings):
     os.makedirs(out_dir, exist_ok=True)
     with open(os.path.join(out_dir, "files.f"), "w") as handle:
         handle.write(f"-I{os.path.dirname(os.path.abspath(options.rtl[0]))}\n")
+        handle.writelines(f"+define+{define}\n" for define in options.define)
         handle.write("\n".join(os.path.abspath(path) for path in sources) + "\n")
 
     # The bench runs one after the other, each with the simulator's own threads
@@ -218,6 +219,7 @@ def main():
     parser.add_argument("--tile-netlist", required=True)
     parser.add_argument("--tile-spef", required=True, help="typical corner")
     parser.add_argument("--tile-sdc", required=True, help="functional mode")
+    parser.add_argument("--top", default="cdeq_top", help="the top's module, which the bench's defines name too")
     parser.add_argument("--top-netlist", required=True)
     parser.add_argument("--top-spef", required=True, help="typical corner")
     parser.add_argument("--top-sdc", required=True, help="functional mode")
@@ -227,6 +229,8 @@ def main():
     parser.add_argument("--bench", required=True)
     parser.add_argument("--sim", required=True, help="simulator command; file list, tops and plusargs follow")
     parser.add_argument("--plusargs", nargs="*", default=[], help="more plusargs of every bench run")
+    parser.add_argument("--define", action="append", default=[], metavar="NAME=VALUE",
+                        help="a define of the bench, such as CDEQ_TOP=cdeq_top128; repeat for more")
     parser.add_argument("--out", required=True)
     parser.add_argument("--levels", nargs="+", default=["tile", "top"], choices=["tile", "top"])
     parser.add_argument("--period-ns", default="0.6667")
@@ -247,7 +251,7 @@ def main():
                   "POWER_SPEF": options.tile_spef, "POWER_SDC": options.tile_sdc,
                   "POWER_SCOPE": "cdeq_tb/dut/u_tile0"}),
         "top": ([*options.models, options.rtl[0], options.tile_netlist, options.top_netlist, options.bench, DUMPER],
-                {"POWER_DESIGN": "cdeq_top", "POWER_NETLISTS": f"{options.tile_netlist} {options.top_netlist}",
+                {"POWER_DESIGN": options.top, "POWER_NETLISTS": f"{options.tile_netlist} {options.top_netlist}",
                  "POWER_TILE_SPEF": options.tile_spef, "POWER_SPEF": options.top_spef,
                  "POWER_SDC": options.top_sdc, "POWER_RAM_LIB": options.ram_lib, "POWER_SCOPE": "cdeq_tb/dut"}),
     }

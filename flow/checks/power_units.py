@@ -49,6 +49,12 @@ REGISTERS = {
     ],
 }
 
+# The derivative's store is four macros, each behind a clock gate of its own. The gates count with the
+# macros, since they exist only to hold the macros' clock pins still.
+REGISTERS["cdeq_top128"] = REGISTERS["cdeq_top"]
+STORE_GATES = {"cdeq_top128": r"^u_coef_ram\.g_macro\[\d\]\.u_gate_ram\.u_icg$"}
+MACRO_CELLS = ("fakeram7_64x256", "fakeram7_128x64", "cdeq_tile")
+
 # Repair buffers take the name of the source unit with this word
 REPEATER_UNIT = {
     "window spine registers": "window spine repeaters",
@@ -111,11 +117,15 @@ def main():
         return cell.startswith(("SDF", "DFF", "DHL", "DLL", "ASYNC"))
 
     def is_macro(name):
-        return name not in power and name in netlist or netlist[name][0] in ("fakeram7_64x256", "cdeq_tile")
+        return name not in power and name in netlist or netlist[name][0] in MACRO_CELLS
 
     # Named units
     unit = {}
+    store_gates = STORE_GATES.get(args.level)
     for name in power:
+        if store_gates and re.search(store_gates, name):
+            unit[name] = "coefficient SRAM"
+            continue
         for pattern, label in NAMED:
             if re.search(pattern, name):
                 unit[name] = label
@@ -128,7 +138,7 @@ def main():
         if name in unit or name not in netlist:
             continue
         cell = netlist[name][0]
-        if is_register(name) or cell in ("fakeram7_64x256", "cdeq_tile"):
+        if is_register(name) or cell in MACRO_CELLS:
             for pattern, label, logic in rules:
                 if re.search(pattern, name):
                     unit[name] = label

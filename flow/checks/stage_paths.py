@@ -43,6 +43,13 @@ STAGES = {
     ],
 }
 
+# The derivative's stages are the base's; its store adds the macros' clock gates, whose enables end paths
+STAGES["cdeq_top128"] = [
+    (name, start, r"(u_ram|u_gate_ram|u_engine|u_loader|u_bist|^u_tile\d/coef_)") if name == "SRAM and loader"
+    else (name, start, end)
+    for name, start, end in STAGES["cdeq_top"]
+]
+
 
 def stage_of(level, start, end):
     for name, start_pattern, end_pattern in STAGES[level]:

@@ -1,8 +1,9 @@
 # Worst setup paths of one level in the functional mode at SS, one path an endpoint, from a sign-off run's
-# routed netlist and parasitics, with what each path is made of. Run in sta with STAGE_LEVEL (cdeq_tile or
-# cdeq_top), STAGE_SIGNOFF_DIR (the run's folder), STAGE_PATHS (how many), STAGE_OUT (a TSV file) and
-# CDEQ_CLK_PERIOD_PS (the grade to time at) set; the top also needs STAGE_MACRO_LIBS, the SRAM's and the tile's
-# slow Liberty. flow/checks/stage_paths.py sorts the rows by pipeline stage.
+# routed netlist and parasitics, with what each path is made of. Run in sta with STAGE_LEVEL (cdeq_tile,
+# cdeq_top or cdeq_top128), STAGE_SIGNOFF_DIR (the run's folder), STAGE_PATHS (how many), STAGE_OUT (a TSV
+# file) and CDEQ_CLK_PERIOD_PS (the grade to time at) set; a top also needs STAGE_MACRO_LIBS, its store
+# macro's and the tile's slow Liberty, and STAGE_SDC_DIR where its constraints are not under its own name.
+# flow/checks/stage_paths.py sorts the rows by pipeline stage.
 
 set level $::env(STAGE_LEVEL)
 set run $::env(STAGE_SIGNOFF_DIR)
@@ -26,8 +27,9 @@ link_design $level
 read_spef $run/parasitics/SS.spef
 
 set ::clock_tree_built 1
+set sdc_dir [expr {[info exists ::env(STAGE_SDC_DIR)] ? $::env(STAGE_SDC_DIR) : "constraints/$level"}]
 foreach sdc {func.sdc func_mode.sdc} {
-  read_sdc constraints/$level/$sdc
+  read_sdc $sdc_dir/$sdc
 }
 set_propagated_clock [all_clocks]
 
