@@ -1,21 +1,24 @@
-# Hand-off views of both levels for chip integration: GDS, DEF, abstract LEF, Liberty for each corner,
-# netlist, parasitics and stand-alone constraints of each mode and corner, gathered in build/handoff/LEVEL.
+# Hand-off views of the tile and both tops for chip integration: GDS, DEF, abstract LEF, Liberty for each
+# corner, netlist, parasitics and stand-alone constraints of each mode and corner, gathered in
+# build/handoff/LEVEL and named after the level.
 # One layout serves both speed grades; the functional mode's constraints are written for each grade
 # (LEVEL_func_1500_CORNER.sdc, LEVEL_func_1600_CORNER.sdc), the shift mode's once.
 
 HANDOFF_DIR := $(BUILD_DIR)/handoff
-MACRO_TYPICAL_LIBS_cdeq_top := $(RAM_LIB) $(TILE_VIEW_DIR)/cdeq_tile_typical.lib
+$(foreach top,$(TOPS),$(eval MACRO_TYPICAL_LIBS_$(top) := $(RAM_LIB_$(top)) $(TILE_VIEW_DIR)/cdeq_tile_typical.lib))
 HANDOFF_MODES := func shift
-# Constraint sets of the hand-off, as MODE:GRADE; shift mode does not depend on the grade
+# Constraint sets of the hand-off, as MODE:GRADE; shift mode does not depend on the grade. Each level's SDCs
+# stand beside its functional one, so the derivative takes the base's.
 HANDOFF_SDC_VIEWS := func:1500 func:1600 shift:
-MODE_SDCS_func = constraints/$(1)/func.sdc constraints/$(1)/func_mode.sdc
-MODE_SDCS_shift = constraints/$(1)/shift.sdc
+MODE_SDCS_func = $(dir $(SDC_$(1)))func.sdc $(dir $(SDC_$(1)))func_mode.sdc
+MODE_SDCS_shift = $(dir $(SDC_$(1)))shift.sdc
 SDC_TOLERANCE_PS ?= 3
 HANDOFF_BUILD_cdeq_tile := cdeq_tile
 HANDOFF_BUILD_cdeq_top := cdeq_top
+HANDOFF_BUILD_cdeq_top128 := cdeq_top128
 
 .PHONY: handoff handoff-level handoff-view-corner handoff-check keepout-test
-handoff: cdeq_top-final views
+handoff: $(addsuffix -final,$(TOPS)) views
 	@rm -rf $(HANDOFF_DIR)
 	@for level in $(LEVELS); do $(MAKE) --no-print-directory handoff-level HANDOFF_LEVEL=$$level || exit 1; done
 	@ls -R $(HANDOFF_DIR)
@@ -52,23 +55,24 @@ handoff-level:
 	  for corner in $(VIEW_CORNERS); do \
 	    $(MAKE) --no-print-directory handoff-view-corner CORNER=$$corner || exit 1; \
 	  done; \
-	  rm -f $(HANDOFF_DIR)/cdeq_top/*_view.sdc $(HANDOFF_DIR)/cdeq_top/views_*.log; \
-	  python3 flow/handoff/lef_keepout.py cut $(HANDOFF_DIR)/cdeq_top/cdeq_top.lef; \
+	  rm -f $(HANDOFF_DIR)/$(HANDOFF_LEVEL)/*_view.sdc $(HANDOFF_DIR)/$(HANDOFF_LEVEL)/views_*.log; \
+	  python3 flow/handoff/lef_keepout.py cut $(HANDOFF_DIR)/$(HANDOFF_LEVEL)/$(HANDOFF_LEVEL).lef; \
 	fi
 
 handoff_sdc_env = SDC_LEVEL=$(1) SDC_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v \
   SDC_SPEF_SS=$(HANDOFF_DIR)/$(1)/$(1).spef SDC_SPEF_FF=$(HANDOFF_DIR)/$(1)/$(1).spef \
   SDC_MACRO_SLOW_LIBS="$(MACRO_SLOW_LIBS_$(1))" SDC_MACRO_FAST_LIBS="$(MACRO_FAST_LIBS_$(1))"
 
-# The top's timing model of one corner, in a session of its own, from its final layout
+# A top's timing model of one corner, in a session of its own, from its final layout; the model's cell and
+# the LEF's macro take the top's name
 handoff-view-corner:
-	@echo "cdeq_top views, $(CORNER) corner"
-	@$(call level_env,cdeq_top) \
-	  STAGE_INPUT=$(BUILD_DIR)/$(HANDOFF_BUILD_cdeq_top)/$(FINAL_STAGE_$(HANDOFF_BUILD_cdeq_top)).odb \
-	  VIEW_DIR=$(HANDOFF_DIR)/cdeq_top VIEW_CORNER=$(CORNER) PNR_HOOKS=$(PNR_HOOKS) \
-	  MACRO_TYPICAL_LIBS="$(MACRO_TYPICAL_LIBS_cdeq_top)" \
-	  $(PNR) $(PNR_FLAGS) -log $(HANDOFF_DIR)/cdeq_top/views_$(CORNER).log flow/common/views.tcl > /dev/null \
-	  || { tail -n 30 $(HANDOFF_DIR)/cdeq_top/views_$(CORNER).log; exit 1; }
+	@echo "$(HANDOFF_LEVEL) views, $(CORNER) corner"
+	@$(call level_env,$(HANDOFF_LEVEL)) \
+	  STAGE_INPUT=$(BUILD_DIR)/$(HANDOFF_BUILD_$(HANDOFF_LEVEL))/$(FINAL_STAGE_$(HANDOFF_BUILD_$(HANDOFF_LEVEL))).odb \
+	  VIEW_DIR=$(HANDOFF_DIR)/$(HANDOFF_LEVEL) VIEW_CORNER=$(CORNER) PNR_HOOKS=$(PNR_HOOKS) \
+	  MACRO_TYPICAL_LIBS="$(MACRO_TYPICAL_LIBS_$(HANDOFF_LEVEL))" \
+	  $(PNR) $(PNR_FLAGS) -log $(HANDOFF_DIR)/$(HANDOFF_LEVEL)/views_$(CORNER).log flow/common/views.tcl > /dev/null \
+	  || { tail -n 30 $(HANDOFF_DIR)/$(HANDOFF_LEVEL)/views_$(CORNER).log; exit 1; }
 
 # Each hand-off SDC, read alone with the hand-off netlist and parasitics in a fresh session of one corner,
 # against the slack of the sign-off run of its grade in CHECK_SIGNOFF_DIR; the shift mode's against the runs
