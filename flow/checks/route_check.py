@@ -7,16 +7,16 @@ import os
 import re
 import sys
 
+if len(sys.argv) not in (3, 4):
+    raise SystemExit("FAIL usage: route_check.py LEVEL REPORT_DIR [STAGE]")
+level, folder = sys.argv[1], sys.argv[2]
+stage = sys.argv[3] if len(sys.argv) == 4 else "6_eco"
+
 ITEMS = ["unmatched_constraints", "unconstrained_endpoints", "illegal_macros", "unconnected_supplies",
          "unrouted_nets", "router_violations", "negative_slack"]
 # A top's clock report on the routed wires counts the store's macros whose clock is outside its bounds
 if level.startswith("cdeq_top"):
     ITEMS.append("store_clock_over")
-
-if len(sys.argv) not in (3, 4):
-    raise SystemExit("FAIL usage: route_check.py LEVEL REPORT_DIR [STAGE]")
-level, folder = sys.argv[1], sys.argv[2]
-stage = sys.argv[3] if len(sys.argv) == 4 else "6_eco"
 
 
 def read_pairs(path, strict=True):
