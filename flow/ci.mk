@@ -7,8 +7,11 @@ CI_STEPS ?= tools-check model-check cases-check \
   cdeq_tile-final route-check-cdeq_tile floorplan-check-cdeq_tile slvt-check-cdeq_tile early-cdeq_tile \
   cdeq_tile-equiv scan-shift-cdeq_tile \
   cdeq_top-final route-check-cdeq_top sources-check floorplan-check-cdeq_top slvt-check-cdeq_top early-cdeq_top \
-  cdeq_top-equiv scan-shift-cdeq_top reset-x-check reg-port-bench keepout-test \
-  signoff-function-cdeq_tile signoff-function-cdeq_top signoff-function-cdeq_tile-1600 signoff-function-cdeq_top-1600
+  cdeq_top-equiv cdeq_top-equiv-release14 scan-shift-cdeq_top reset-x-check-cdeq_top reg-port-bench keepout-test \
+  cdeq_top128-final route-check-cdeq_top128 floorplan-check-cdeq_top128 slvt-check-cdeq_top128 early-cdeq_top128 \
+  cdeq_top128-equiv scan-shift-cdeq_top128 reset-x-check-cdeq_top128 \
+  signoff-function-cdeq_tile signoff-function-cdeq_top signoff-function-cdeq_top128 \
+  signoff-function-cdeq_tile-1600 signoff-function-cdeq_top-1600 signoff-function-cdeq_top128-1600
 CI_LOG_DIR := $(BUILD_DIR)/ci
 
 ci:
@@ -62,15 +65,15 @@ SIGNOFF_FUNCTION_1600 ?= lock,design,bench
 signoff-function-%-1600:
 	signoff run signoff/$*-1600.toml --only $(SIGNOFF_FUNCTION_1600) --out $(BUILD_DIR)/signoff/$*-1600.function
 
-# Every sign-off run, each grade's tile before its top since the top needs its pass, then the project's own
+# Every sign-off run, each grade's tile before its tops since a top needs its pass, then the project's own
 # scripts, which read the runs' output in build/signoff at both grades. Everything is built to GDS first;
 # the run continues past a failing step so that every result is seen.
-SIGNOFF_RUNS := cdeq_tile cdeq_top cdeq_tile-1600 cdeq_top-1600
+SIGNOFF_RUNS := cdeq_tile cdeq_top cdeq_top128 cdeq_tile-1600 cdeq_top-1600 cdeq_top128-1600
 PROJECT_CHECKS := $(foreach level,$(LEVELS),route-check-$(level) floorplan-check-$(level) slvt-check-$(level) \
-  $(level)-equiv scan-shift-$(level)) sources-check reset-x-check reg-port-bench \
+  $(level)-equiv scan-shift-$(level)) cdeq_top-equiv-release14 sources-check reset-x-check reg-port-bench \
   flat-timing ir-budget power-compare handoff handoff-check
 
-signoff: cdeq_top-final
+signoff: $(addsuffix -final,$(TOPS))
 	@status=0; \
 	for step in $(addprefix signoff-,$(SIGNOFF_RUNS)) $(PROJECT_CHECKS); do \
 	  $(MAKE) --no-print-directory $$step || { status=1; echo "FAIL $$step"; }; \
@@ -81,12 +84,16 @@ signoff: cdeq_top-final
 # configuration and adds the frozen start and the ECO's targets
 SIGNOFF_CONFIG_cdeq_tile ?= cdeq_tile-eco
 SIGNOFF_CONFIG_cdeq_top ?= cdeq_top-eco
+SIGNOFF_CONFIG_cdeq_top128 ?= cdeq_top128-eco
 SIGNOFF_CONFIG_cdeq_tile-1600 ?= cdeq_tile-1600
 SIGNOFF_CONFIG_cdeq_top-1600 ?= cdeq_top-1600
+SIGNOFF_CONFIG_cdeq_top128-1600 ?= cdeq_top128-1600
 SIGNOFF_BUILD_cdeq_tile := cdeq_tile-final
 SIGNOFF_BUILD_cdeq_top := cdeq_top-final
+SIGNOFF_BUILD_cdeq_top128 := cdeq_top128-final
 SIGNOFF_BUILD_cdeq_tile-1600 := cdeq_tile-final
 SIGNOFF_BUILD_cdeq_top-1600 := cdeq_top-final
+SIGNOFF_BUILD_cdeq_top128-1600 := cdeq_top128-final
 SIGNOFF_FLAGS ?=
 
 signoff-%: $$(SIGNOFF_BUILD_$$*)
