@@ -99,9 +99,12 @@ SIGNOFF_FLAGS ?=
 signoff-%: $$(SIGNOFF_BUILD_$$*)
 	signoff run signoff/$(SIGNOFF_CONFIG_$*).toml --out $(BUILD_DIR)/signoff/$* $(SIGNOFF_FLAGS)
 
-# The committed bump sources are the ones the top's floorplan writes
-sources-check: $(BUILD_DIR)/cdeq_top/2_floorplan.odb
-	diff $(BUILD_DIR)/cdeq_top/reports/power_sources.toml signoff/cdeq_top.sources.toml
+# The committed bump sources are the ones each top's floorplan writes; both tops' configurations read them
+sources-check: $(foreach top,$(TOPS),$(BUILD_DIR)/$(top)/2_floorplan.odb)
+	@for top in $(TOPS); do \
+	  diff $(BUILD_DIR)/$$top/reports/power_sources.toml signoff/cdeq_top.sources.toml || exit 1; \
+	  echo "$$top: bump sources as committed"; \
+	done
 
 # SLVT share of each level's placed cells
 slvt-check-%: $(BUILD_DIR)/%/3_place.def
