@@ -98,3 +98,20 @@ cdeq_top-eco,setup_slack_ns,0.083222
 cdeq_top-eco,synth_cells,6652
 cdeq_top-eco,timed_endpoints,17736
 cdeq_top-eco,wire_length_um,405210
+cdeq_top128-eco,bench_latency_cycles,10
+cdeq_top128-eco,bench_samples_per_cycle,8
+cdeq_top128-eco,bench_virus_end_ns,3178
+cdeq_top128-eco,bench_virus_start_ns,1098
+cdeq_top128-eco,cell_area_um2,2319.02
+cdeq_top128-eco,core_area_um2,45689.8
+cdeq_top128-eco,die_area_um2,68203
+cdeq_top128-eco,excepted_endpoints,1298
+cdeq_top128-eco,exceptions,24
+cdeq_top128-eco,hold_slack_ns,0.009626
+cdeq_top128-eco,max_delays_ns,10.6667
+cdeq_top128-eco,period_ns,0.6667
+cdeq_top128-eco,power_mw,165.932
+cdeq_top128-eco,setup_slack_ns,0.072061
+cdeq_top128-eco,synth_cells,6722
+cdeq_top128-eco,timed_endpoints,17868
+cdeq_top128-eco,wire_length_um,469081
