@@ -98,6 +98,23 @@ cdeq_top-eco,setup_slack_ns,0.083222
 cdeq_top-eco,synth_cells,6652
 cdeq_top-eco,timed_endpoints,17736
 cdeq_top-eco,wire_length_um,405210
+cdeq_top128-1600,bench_latency_cycles,10
+cdeq_top128-1600,bench_samples_per_cycle,8
+cdeq_top128-1600,bench_virus_end_ns,3168
+cdeq_top128-1600,bench_virus_start_ns,1096
+cdeq_top128-1600,cell_area_um2,2319.02
+cdeq_top128-1600,core_area_um2,45689.8
+cdeq_top128-1600,die_area_um2,68203
+cdeq_top128-1600,excepted_endpoints,1298
+cdeq_top128-1600,exceptions,24
+cdeq_top128-1600,hold_slack_ns,0.009626
+cdeq_top128-1600,max_delays_ns,10.625
+cdeq_top128-1600,period_ns,0.625
+cdeq_top128-1600,power_mw,176.559
+cdeq_top128-1600,setup_slack_ns,0.030361
+cdeq_top128-1600,synth_cells,6722
+cdeq_top128-1600,timed_endpoints,17868
+cdeq_top128-1600,wire_length_um,469081
 cdeq_top128-eco,bench_latency_cycles,10
 cdeq_top128-eco,bench_samples_per_cycle,8
 cdeq_top128-eco,bench_virus_end_ns,3178
