@@ -13,9 +13,7 @@ speed grade against the budgets and at the mode changes, and M1 and M2 from one 
 for the derivative ``cdeq_top128`` in operation, at resets, scan shift, BIST and bank 127, and against the
 budgets. The metal-only ECO that rows V5, V6 and V9 name (``make rev1`` and its
 files) is in release 1.1, commit 44568a0; release 1.2 has revision 1 in its base RTL. Every bench run named below passes on the RTL, the sign-off checks
-named pass at both levels, and the project's scripts named pass on the last sign-off runs, except in rows M1
-and M2: the derivative's layout and sign-off runs that cover them are still to come, so those rows name the
-checks and give no figure from them.
+named pass at both levels, and the project's scripts named pass on the last sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -389,9 +387,11 @@ checks and give no figure from them.
        arrival is held within -100 and +40 ps of its registers' mean (specification, Clocks of the
        coefficient store). A smaller halo on the pin sides is allowed only where pin access is shown clean.
      - ``make floorplan-check-cdeq_top128``; the derivative's placement record with its congestion map
-       around the cluster; the macro clock report at SS and FF in both modes and the route check's
-       ``store_clock_over``; sign-off timing into and out of the macros on ``cdeq_top128-eco`` and
-       ``cdeq_top128-1600``
+       around the cluster (``runs/cdeq_top128-store.rst``: channel 14.01 um with no rows, pocket and band
+       18.4% placed, no overflow); the macro clock report at SS and FF in both modes and the route check's
+       ``store_clock_over`` (-7.1 to +9.1 ps at SS, -9.3 to +2.2 ps at FF); sign-off timing on
+       ``cdeq_top128-eco`` and ``cdeq_top128-1600`` (SIGNOFF PASS; into the macros +60.0 ps and out of them
+       +80.5 ps at 625 ps, ``runs/derivative-1.5.rst``)
    * - M2
      - The plan quoted 2.8 pJ a cycle on a fakeram7 clock pin and no store access during the virus. The
        kit gives 1.345 pJ an edge (2.69 pJ a cycle, 4.0 mW at 1.5 GHz, 4.2 mW with leakage), and the virus
@@ -400,5 +400,6 @@ checks and give no figure from them.
      - The figures are corrected (specification, Clock gates of the macros and Power of the derivative).
        Each macro is clocked only in the cycles that access it, at the virus only on LOADs, and the
        conclusion holds: about 164.6 mW with the gates and 180.6 mW without, against 170.7 mW.
-     - sign-off power of ``cdeq_top128-eco`` and ``cdeq_top128-1600`` (goals 170.7 and 182.0 mW), with the
-       macros' clock-pin power in the record
+     - sign-off power of ``cdeq_top128-eco`` and ``cdeq_top128-1600`` (165.9 and 176.6 mW against goals of
+       170.7 and 182.0 mW), with the macros' clock pins at 0.07 mW against the base's SRAM's 4.03 mW
+       (``runs/derivative-1.5.rst``)

@@ -648,12 +648,93 @@ A later metal-only change is made and checked as revision 1 was:
    netlist (sign-off gatesim), the scan shift through every chain, and a wire report that stops if any
    other net's pins or the grid changed.
 
+Derivative cdeq_top128
+----------------------
+
+The derivative, ``cdeq_top128``, holds 128 coefficient banks and drops into the base's place on the chip.
+Its footprint, pins, bumps and keep-out are the base's, given in the sections above: the floorplan check
+holds its die and every pin's layer and shape equal to the base's placed layout, and both tops' floorplans
+write the same bump sources (``make floorplan-check-cdeq_top128``, ``make sources-check``). Its ports,
+modes, clocks, constraints, resets, latency and throughput are the base's too. Software tells the two apart
+by ID, which reads register map revision 2 (Kahoolawe-CDEQ interface, Register map revision 2): BANK,
+ACTIVE_BANK and SHADOW_BANK are 7 bits wide and BIST_FAIL names the failing macro. A BIST takes at most
+2,600 ``clk`` cycles, and BUSY stays high for at most 178 ``reg_clk`` cycles after it at 1.5 GHz and 167 at
+1.6 GHz.
+
+Its top module, LEF macro, GDS top cell and Liberty cell are all named ``cdeq_top128``, so both tops can stand
+in one library. The coefficient store is four ``fakeram7_128x64``, each behind its own clock gate, all R0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - instance
+     - lower left corner (um)
+     - holds
+   * - ``u_coef_ram.g_macro[0].u_ram``
+     - (301.806, 146.880)
+     - beat 0 of every bank, taps 0 to 3
+   * - ``u_coef_ram.g_macro[1].u_ram``
+     - (301.806, 170.640)
+     - beat 1, taps 4 to 7
+   * - ``u_coef_ram.g_macro[2].u_ram``
+     - (332.532, 146.880)
+     - beat 2, taps 8 to 11
+   * - ``u_coef_ram.g_macro[3].u_ram``
+     - (332.532, 170.640)
+     - beat 3, taps 12 to 15
+
+As with the base's SRAM, the kit has no layout of these macros: the GDS holds each as an empty
+``fakeram7_128x64`` cell, a black box that the chip team fills with a real macro of the same abstract, and
+the figures that rest on their typical-only timing view and counted power are estimates.
+
+Figures beside the base's, from the record runs of both tops (``runs/derivative-1.5.rst`` has them in
+full):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - figure
+     - base 1.5 GHz
+     - cdeq_top128 1.5 GHz
+     - base 1.6 GHz
+     - cdeq_top128 1.6 GHz
+   * - power at the virus
+     - 165.1 mW
+     - 165.9 mW
+     - 175.9 mW
+     - 176.6 mW
+   * - of it, the store's macros counted
+     - 3.0 mW
+     - 6.0 mW
+     - 3.0 mW
+     - 6.0 mW
+   * - static drop of the top, worst rail
+     - 1.124%
+     - 1.124%
+     - 1.199%
+     - 1.199%
+   * - registers' mean ``clk`` arrival, SS
+     - 287.3 ps
+     - 319.7 ps
+     - the same
+     - the same
+   * - store's clock pins from their registers' mean, SS
+     - +6.7 ps
+     - -7.1 to +9.1 ps
+     - the same
+     - the same
+
+The derivative's clock tree is 32 ps deeper than the base's, so a chip that times both tops against one
+``clk`` should take each top's own timing model, which carries its latency.
+
 Hand-off
 --------
 
-``make handoff`` builds both levels to GDS and
-writes the views of each into ``build/handoff/cdeq_top`` and ``build/handoff/cdeq_tile``. The chip places ``cdeq_top``, whose GDS already holds the tile's layout in all
-eight tiles. The tile's own files serve to time or check a tile alone.
+``make handoff`` builds every level to GDS and writes the views of each into ``build/handoff/cdeq_top``,
+``build/handoff/cdeq_top128`` and ``build/handoff/cdeq_tile``. The chip places ``cdeq_top`` or
+``cdeq_top128``, whose GDS already holds the tile's layout in all eight tiles. The tile's own files serve to time or check a tile alone.
 
 .. list-table::
    :header-rows: 1

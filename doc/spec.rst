@@ -692,7 +692,8 @@ although the virus reads it only on its LOADs. Four ungated macros would draw th
 base, 12.1 mW, and would take the block over its 170.7 mW goal (Power of the derivative).
 
 Each macro therefore has its own clock gate, a ``cdeq_clock_gate`` at ``u_coef_ram.g_macro[k].u_gate_ram``
-with SE on ``scan_en``, enabled by exactly that macro's ``ce_in``. Its clock pin toggles only in the cycles in
+with SE on ``scan_en``, enabled by exactly that macro's ``ce_in``. Layout sizes each of these gates up to an ICGx4, since a macro's
+clock pin loads it with 25 fF, which gave the wrapper's ICGx1 an edge of 143 ps. Its clock pin toggles only in the cycles in
 which the macro is accessed, so a LOAD clocks each macro once (see the table above). The gates stand in the
 rows nearest their macros' clock pins. Release 1.2 tried such a gate ahead of the base's SRAM, and the tree
 then reached the SRAM 164 ps late, so here every gated branch is balanced with the registers that launch the
