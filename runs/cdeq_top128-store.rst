@@ -11,7 +11,9 @@ Placement
 ---------
 
 The floorplan check passes on the placed DEF: cluster 47.45 by 45.36 um, channel 14.01 um without rows, the
-macros 2.16 um apart in each column, every pin where the base has it (``make floorplan-check-cdeq_top128``).
+macros 2.16 um apart in each column, every pin where the base has it (``make floorplan-check-cdeq_top128``). The
+check was seen to fail on a bad input: given the base's placed DEF as the derivative's, it stops with ``FAIL
+store_macros: 0 fakeram7_128x64 placed, 4 planned`` and exit 1.
 The store's corner with the placer's routing demand (RUDY) and the four gates picked out is
 ``runs/cdeq_top128_store_rudy.png`` (the base's is ``runs/cdeq_top_store_rudy.png``). Demand is highest where
 the west column's pin edge meets the band, and at the channel's mouth, where the east column's wires come

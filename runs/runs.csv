@@ -66,3 +66,14 @@ cdeq_tile-1.4,cdeq_tile,eco,075ca87,0.0000,0.0000,0.0096,0,0,16352,2464.2,releas
 cdeq_tile-1.4-1600,cdeq_tile,eco,075ca87,0.0000,0.0000,0.0096,0,0,16352,2464.2,release 1.4 tile at 1.6 GHz: whole sign-off of cdeq_tile-1600 SIGNOFF PASS (28 checks) with --record; 18.05 mW; setup +18.7 ps; hold +9.6 ps; IR 0.265% VDD (0.385% before the ECO)
 cdeq_top-1.4,cdeq_top,eco,075ca87,0.0000,0.0000,0.0104,0,0,17025,2266.3,"release 1.4 top at 1.5 GHz: whole sign-off of cdeq_top-eco SIGNOFF PASS (30 checks) with --record; 165.1 mW; setup +83.2 ps; hold +10.4 ps; IR 1.124% VSS (1.129% before the ECO); clocks spread 26.4 ps; port 7.7 ps (clk), 9.8 ps (reg_clk); edge 24.6 ps; 2119 hold buffers of the ECO"
 cdeq_top-1.4-1600,cdeq_top,eco,075ca87,0.0000,0.0000,0.0104,0,0,17025,2266.3,"release 1.4 top at 1.6 GHz: whole sign-off of cdeq_top-1600 SIGNOFF PASS (30 checks) with --record, counting the tile's 1600 run; 175.9 mW; setup +41.5 ps; hold +10.4 ps; IR 1.199% VSS (1.204% before the ECO)"
+cdeq_top128-store-1,cdeq_top128,eco,8be9728-dirty,0.0000,0.0000,0.0111,0,0,16169,32217.3,"derivative's first layout at 625 ps (flow figures): macros on their gates as tree sinks; macros' clock pins -58.5 to -39.5 ps from their registers' mean at SS; registers' mean 343.5 ps against the base's 287.3 ps; setup -110.9 ps after the tree; led to the macros off the tree while it is built (runs/cdeq_top128-store.rst)"
+cdeq_top128-store-2,cdeq_top128,cts,f1fe2b2-dirty,0.0015,0.0000,-0.0619,,,14243,32091.0,"macros and gates off the tree, each gate then on the input of the nearest ungated leaf, 15 to 69 um away: macros +110.7 to +150.2 ps late at SS, 16 over the bound; led to the gates as tree sinks moved one level up"
+cdeq_top128-store-3,cdeq_top128,cts,21fae29-dirty,-0.0233,-0.0388,-0.0511,,,15157,32133.4,"gates as tree sinks moved one level up, ICGx1: +102.6 to +144.1 ps at SS, 16 over; the ICGx1 drove the macro's 25 fF clock pin with 143 ps of edge and 82 ps of delay at FF; led to ICGx4"
+cdeq_top128-store-4,cdeq_top128,eco,f9110f7,0.0000,0.0000,0.0120,0,0,17184,32273.5,"layout that stands: ICGx4 gates; macros -7.1 to +9.1 ps at SS and -9.3 to +2.2 ps at FF after routing; setup +29.8 ps at 625 ps (flow); pocket and band 18.4% placed; no overflow"
+cdeq_top128-route-1,cdeq_top128,route,f9110f7-dirty,,,,0,,,,"signoff run signoff/cdeq_top128-route.toml --only levels,power,ir: SIGNOFF FAIL on levels alone, since the tile's run predates the shared units' new RTL, which the tile's bench reads; power 165.3 mW, IR 1.129% (VSS) before the ECO; led to the tile's runs renewed"
+cdeq_top128-1600-route-1,cdeq_top128,route,f9110f7-dirty,,,,0,,,,"signoff run signoff/cdeq_top128-1600-route.toml --only power,ir while the tile's 1.6 GHz run was being renewed: ERROR, no build/signoff/cdeq_tile-1600/report.json; run again after it"
+cdeq_top128-1600-route,cdeq_top128,route,cd96a3c,,,,0,,,,"signoff run signoff/cdeq_top128-1600-route.toml --only levels,power,ir: 175.9 mW, IR 1.204% (VSS) before the ECO; the 1.6 GHz ECO bar becomes 1.21"
+cdeq_tile-1.5,cdeq_tile,eco,cd96a3c,0.0000,0.0000,0.0096,0,0,16352,2464.2,release 1.5 tile at 1.5 GHz: whole sign-off of cdeq_tile-eco SIGNOFF PASS (28 checks) with --record on release 1.4's unchanged layout; renewed because the tile's bench reads the top's RTL; 16.92 mW; setup +60.4 ps; IR 0.248%
+cdeq_tile-1.5-1600,cdeq_tile,eco,cd96a3c,0.0000,0.0000,0.0096,0,0,16352,2464.2,release 1.5 tile at 1.6 GHz: whole sign-off of cdeq_tile-1600 SIGNOFF PASS (28 checks) with --record; 18.05 mW; setup +18.7 ps; IR 0.265%
+cdeq_top128-1.5,cdeq_top128,eco,cd96a3c,0.0000,0.0000,0.0096,0,0,17172,2319.0,"release 1.5 derivative at 1.5 GHz: whole sign-off of cdeq_top128-eco SIGNOFF PASS (30 checks) with --record; 165.9 mW; setup +72.1 ps; hold +9.6 ps; IR 1.124% VSS (1.129% before the ECO); clocks spread 27.6 ps; port 5.2 ps (clk), 8.2 ps (reg_clk); edge 27.6 ps"
+cdeq_top128-1.5-1600,cdeq_top128,eco,cd5b672,0.0000,0.0000,0.0096,0,0,17172,2319.0,"release 1.5 derivative at 1.6 GHz: whole sign-off of cdeq_top128-1600 SIGNOFF PASS (30 checks) with --record, counting the tile's 1600 run; 176.6 mW; setup +30.4 ps; hold +9.6 ps; IR 1.199% VSS (1.204% before the ECO)"
