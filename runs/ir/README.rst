@@ -100,6 +100,38 @@ um), from the layouts built at commit 075ca87. Release 1.3's maps are in the his
      - the same
      - 8.39 mV (1.199%)
      - 16 mV
+   * - ``cdeq_top128_VDD_1500_before.png``
+     - 1.5 GHz, derivative before its ECO, ``signoff/cdeq_top128-route.toml``
+     - 7.49 mV (1.07%)
+     - 17 mV
+   * - ``cdeq_top128_VSS_1500_before.png``
+     - the same
+     - 7.90 mV (1.129%)
+     - 16 mV
+   * - ``cdeq_top128_VDD_1500_after.png``
+     - 1.5 GHz, derivative after its ECO, record run ``signoff/cdeq_top128-eco.toml``
+     - 7.45 mV (1.065%)
+     - 17 mV
+   * - ``cdeq_top128_VSS_1500_after.png``
+     - the same
+     - 7.87 mV (1.124%)
+     - 16 mV
+   * - ``cdeq_top128_VDD_1600_before.png``
+     - 1.6 GHz, derivative before its ECO, ``signoff/cdeq_top128-1600-route.toml``
+     - 7.99 mV (1.14%)
+     - 17 mV
+   * - ``cdeq_top128_VSS_1600_before.png``
+     - the same
+     - 8.43 mV (1.204%)
+     - 16 mV
+   * - ``cdeq_top128_VDD_1600_after.png``
+     - 1.6 GHz, derivative after its ECO, record run ``signoff/cdeq_top128-1600.toml``
+     - 7.95 mV (1.136%)
+     - 17 mV
+   * - ``cdeq_top128_VSS_1600_after.png``
+     - the same
+     - 8.39 mV (1.199%)
+     - 16 mV
    * - ``cdeq_top_VDD_wide.png``
      - release 1.0, an earlier grid: 2.0 um M8 and M9 without the M7 centre pair (power and ir checks only)
      - 14.05 mV (2.01%)
@@ -125,3 +157,8 @@ net; the ECO's spine straps take the spine's own drop down a little and leave th
 as they were. The 1.6 GHz maps read about 6.7% more than the 1.5 GHz ones, the frequency's share of the
 power. The voltage tables of release 1.0's first grid were not kept, so its two maps are still the earlier
 drawings, each coloured from green to red up to its own worst drop, with no legend and no axes.
+
+The derivative's maps (release 1.5, layouts of commit cd96a3c) are drawn at the base's scale, with each store
+macro labelled by its index; its runs are ``build/signoff/cdeq_top128`` and ``cdeq_top128-1600`` after the ECO
+and the ``-route`` configurations' runs with ``--only levels,power,ir`` before it. Its worst pins are the
+base's, the feed points of u_tile0 and u_tile1, and the store's corner stays below 6 mV at every macro.
