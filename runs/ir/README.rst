@@ -161,4 +161,4 @@ drawings, each coloured from green to red up to its own worst drop, with no lege
 The derivative's maps (release 1.5, layouts of commit cd96a3c) are drawn at the base's scale, with each store
 macro labelled by its index; its runs are ``build/signoff/cdeq_top128`` and ``cdeq_top128-1600`` after the ECO
 and the ``-route`` configurations' runs with ``--only levels,power,ir`` before it. Its worst pins are the
-base's, the feed points of u_tile0 and u_tile1, and the store's corner stays below 6 mV at every macro.
+base's, the feed points of u_tile0 and u_tile1; the store's macros read 3.8 to 5.6 mV at 1.5 GHz.
