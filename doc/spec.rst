@@ -1037,3 +1037,9 @@ Release 1.4 adds the 1.6 GHz grade (Speed grades). It changes the tile's adder t
 neither tree sum is resolved in its own stage, for the worst paths of release 1.3's tile at 625 ps, with the
 latency unchanged. The RTL was frozen at commit b1136f0, after the equivalence check of the 625 ps netlist
 against it, the locked bench at both periods and the mutant and coverage runs had passed on it.
+
+Release 1.5 adds the derivative ``cdeq_top128`` (Derivative with four coefficient macros). The shared
+top-level units take the bank count, the number of macros and the map revision as parameters (commit
+bb6b9a6), the derivative's top and store wrapper come in commit 8be9728, and the tile's RTL does not change.
+The RTL was frozen at commit 8be9728, after the base's netlist had been proved equal to release 1.4's RTL and
+the derivative's bench (twelve runs at each grade), mutant and coverage runs had passed on it.
