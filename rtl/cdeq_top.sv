@@ -95,6 +95,7 @@ module cdeq_top
 
   cdeq_coef_ram u_coef_ram (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (ram_enable),
     .write      (ram_write),
     .address    (ram_address),
