@@ -180,9 +180,10 @@ $(foreach top,$(TOPS),$(BUILD_DIR)/$(top)/4_cts.inputs.sha): flow/common/spares.
 # A top's floorplan also writes the bump sources
 $(foreach top,$(TOPS),$(BUILD_DIR)/$(top)/2_floorplan.inputs.sha): flow/cdeq_top/bumps.tcl
 
-# Each top's coefficient store: its macros' places, the rows of the cells that serve them, and their clocks
-$(foreach top,$(TOPS),$(foreach stage,2_floorplan 3_place 4_cts,$(eval \
-  $(BUILD_DIR)/$(top)/$(stage).inputs.sha: flow/$(top)/store.tcl)))
+# Each top's coefficient store: its macros' places, their clock gates and the window of their clock pins,
+# which the clock report reads at every later stage
+$(foreach top,$(TOPS),$(foreach stage,2_floorplan 3_place 4_cts 5_route 6_eco,$(eval \
+  $(BUILD_DIR)/$(top)/$(stage).inputs.sha: flow/$(top)/store.tcl flow/cdeq_top/store_gates.tcl)))
 
 # The final files follow the stage's database alone: naming the stage's other files too would have make
 # remake the stage once for each of them

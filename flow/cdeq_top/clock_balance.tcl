@@ -71,6 +71,56 @@ proc clock_sink_groups {scene} {
   return $groups
 }
 
+# Groups of clk's sinks before the balance, latest first, with each driver's depth below the root, its place
+# and region, and where its sinks lie (report 4_cts.clock_groups.rpt)
+proc report_clock_groups {scene} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set rows {}
+  dict for {driver latencies} [clock_sink_groups $scene] {
+    set inst [$block findInst $driver]
+    set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    set depth 0
+    set net [$input getNet]
+    while {$net ne "NULL" && [set upper [clock_net_driver $net]] ne "NULL"} {
+      incr depth
+      set net [[$upper findITerm [expr {[string match ICG* [[$upper getMaster] getName]] ? "CLK" : "A"}]] getNet]
+    }
+    set regions {}
+    set x_low {}
+    set x_high {}
+    set y_low {}
+    set y_high {}
+    foreach iterm [[[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set sink [$iterm getInst]
+      set region [$sink getRegion]
+      dict incr regions [expr {$region eq "NULL" ? "none" : [$region getName]}]
+      lassign [$sink getLocation] x y
+      set x_low [expr {$x_low eq "" ? $x : min($x_low, $x)}]
+      set x_high [expr {$x_high eq "" ? $x : max($x_high, $x)}]
+      set y_low [expr {$y_low eq "" ? $y : min($y_low, $y)}]
+      set y_high [expr {$y_high eq "" ? $y : max($y_high, $y)}]
+    }
+    set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+    lassign [$inst getLocation] x y
+    set driver_region [expr {[$inst getRegion] eq "NULL" ? "none" : [[$inst getRegion] getName]}]
+    lappend rows [list $mean $driver [[$inst getMaster] getName] $depth [llength $latencies] \
+      [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] \
+      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $driver_region $regions \
+      [expr {double($x_high - $x_low) / $dbu}] [expr {double($y_high - $y_low) / $dbu}]]
+  }
+  set report [open $::report_dir/4_cts.clock_groups.rpt w]
+  puts $report "mean_ps\tdriver\tcell\tdepth\tsinks\tmin_ps\tmax_ps\tx_um\ty_um\tregion\tsink_regions\tspan_x_um\tspan_y_um"
+  foreach row [lsort -real -decreasing -index 0 $rows] {
+    lassign $row mean driver cell depth sinks low high x y region regions span_x span_y
+    puts $report [format "%.1f\t%s\t%s\t%d\t%d\t%.1f\t%.1f\t%.1f\t%.1f\t%s\t%s\t%.1f\t%.1f" $mean $driver $cell \
+      $depth $sinks $low $high $x $y $region [join [lmap {name count} $regions { string cat $name=$count }] ,] \
+      $span_x $span_y]
+  }
+  close $report
+}
+
 # Rounds of delay: in each, every group that lies more than TOLERANCE ps before the latest group's mean of
 # the first round gets one buffer ahead of its driving cell, the slowest of CELLS ({cell ps ...}, the delay
 # that each adds, slowest first) that does not pass the target. The inserted buffers and the tree's cells are
@@ -80,6 +130,8 @@ proc balance_clock_tree {scene tolerance max_rounds cells} {
   set dbu [$block getDbUnitsPerMicron]
   set target ""
   set inserted 0
+  estimate_parasitics -placement
+  report_clock_groups $scene
   for {set round 1} {$round <= $max_rounds} {incr round} {
     estimate_parasitics -placement
     set means {}
@@ -137,7 +189,7 @@ proc balance_clock_tree {scene tolerance max_rounds cells} {
   set kept 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[regexp {^(clkbuf_|clock_balance|ram_clock_buffer|spare_clock_buffer)} $name]
+    if {[regexp {^(clkbuf_|clock_balance|spare_clock_buffer)} $name]
         || [string match ICG* [[$inst getMaster] getName]]} {
       $inst setDoNotTouch 1
       if {[$inst getPlacementStatus] eq "PLACED"} {

@@ -79,12 +79,11 @@ proc port_register_names {inputs outputs} {
   dict keys $names
 }
 
-# The store's macros must see clk within these bounds of the mean arrival at the registers that launch
-# their inputs and capture their outputs, in ps (Kahoolawe-CDEQ specification, Clocks of the coefficient
-# store). A late macro takes setup from the read path, and each of its inputs needs a ps of hold more for
-# each ps that it is late.
-set store_clock_early_ps 100.0
-set store_clock_late_ps 40.0
+# The store's macros must see clk within a window around the mean arrival at the registers that launch their
+# inputs and capture their outputs, in ps at each corner (Kahoolawe-CDEQ specification, Clocks of the
+# coefficient store). A late macro takes setup from the read path, and each of its inputs needs a ps of hold
+# more for each ps that it is late. This is the general bound; a top's store script may narrow it.
+set store_clock_window {slow {-100.0 40.0} fast {-100.0 40.0}}
 
 # The coefficient store's macros, any block but the tiles
 proc store_clock_macros {} {
@@ -182,9 +181,10 @@ proc report_clock_tree {stage} {
     foreach scene [list $corner shift_$corner] {
       foreach {name figure} [store_clock_offsets $scene] {
         lassign $figure latency mean offset registers
-        set verdict [expr {$offset < -$::store_clock_early_ps || $offset > $::store_clock_late_ps ? "over" : "within"}]
-        puts $report [format "%s clk: %s clock pin %.1f ps, %+.1f ps from the mean of its %d registers, %s %.0f to %+.0f ps" \
-          $scene $name $latency $offset $registers $verdict -$::store_clock_early_ps $::store_clock_late_ps]
+        lassign [dict get $::store_clock_window $corner] early late
+        set verdict [expr {$offset < $early || $offset > $late ? "over" : "within"}]
+        puts $report [format "%s clk: %s clock pin %.1f ps, %+.1f ps from the mean of its %d registers, %s %+.0f to %+.0f ps" \
+          $scene $name $latency $offset $registers $verdict $early $late]
         if {$verdict eq "over"} {
           incr ::store_clock_over
         }

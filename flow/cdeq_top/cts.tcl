@@ -116,6 +116,8 @@ estimate_parasitics -placement
 # Every group of clk's sinks up to the latest, in buffers of 22 and 17 ps, to within 8 ps
 balance_clock_tree slow 8.0 8 [list BUFx2$main_suffix 22.0 BUFx4f$main_suffix 17.0]
 read_modes
+store_clock_aim
+read_modes
 estimate_parasitics -placement
 
 # Limits, then setup in every mode at both corners. Hold waits for the extracted wires, in the ECO: on

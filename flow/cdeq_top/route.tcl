@@ -3,6 +3,7 @@
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/common/report.tcl
 source $::env(FLOW_DIR)/cdeq_top/clock_report.tcl
+source $::env(FLOW_DIR)/$::env(LEVEL)/store.tcl
 
 # The router's repairs keep to the project's limits alone
 run_hook route_without_noise_cures
