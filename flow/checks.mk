@@ -127,3 +127,36 @@ stage-paths-%:
 	  sta -no_init -no_splash -threads 1 -exit flow/checks/stage_paths.tcl > $(CHECK_OUT_DIR)/stage-paths/$*.log 2>&1 \
 	  || { tail -n 20 $(CHECK_OUT_DIR)/stage-paths/$*.log; exit 1; }
 	python3 flow/checks/stage_paths.py $* $(CHECK_OUT_DIR)/stage-paths/$*_$(STAGE_GRADE).tsv --worst $(STAGE_PATH_COUNT)
+
+# Hold slack at FF by endpoint kind, estimated on placement and on global routes, against the route stage's
+# own extraction of the same routed netlist, and where the ECO's hold cells went. HOLD_BUILD_DIR holds the
+# databases (TOP/5_route.odb, 5_route.spef and 6_eco.odb) and the tile's views (cdeq_tile/views), as this
+# build or a copy of a release's build does. Three sessions run one after the other: the clock nets'
+# extraction, the estimates, and the hold cells of the ECO.
+HOLD_BUILD_DIR ?= $(BUILD_DIR)
+HOLD_THREADS ?= 4
+HOLD_PNR_FLAGS := $(filter-out -threads $(PNR_THREADS),$(PNR_FLAGS)) -threads $(HOLD_THREADS)
+hold_dir = $(CHECK_OUT_DIR)/hold-estimate/$(1)
+hold_views = $(subst $(TILE_VIEW_DIR),$(HOLD_BUILD_DIR)/cdeq_tile/views,$(1))
+
+# A session of flow/checks/hold_estimate.tcl: $(1) top, $(2) part, $(3) database
+define hold_session
+	@$(call level_env,$(1)) REPORT_DIR=$(call hold_dir,$(1)) PNR_HOOKS=$(PNR_HOOKS) \
+	  MACRO_LEFS="$(call hold_views,$(MACRO_LEFS_$(1)))" MACRO_SLOW_LIBS="$(call hold_views,$(MACRO_SLOW_LIBS_$(1)))" \
+	  MACRO_FAST_LIBS="$(call hold_views,$(MACRO_FAST_LIBS_$(1)))" STAGE_INPUT=$(HOLD_BUILD_DIR)/$(1)/$(3) \
+	  HOLD_PART=$(2) HOLD_OUT_DIR=$(call hold_dir,$(1)) HOLD_SPEF=$(HOLD_BUILD_DIR)/$(1)/5_route.spef \
+	  HOLD_ROUTE_CELLS=$(call hold_dir,$(1))/route_cells.txt \
+	  $(PNR) $(HOLD_PNR_FLAGS) -log $(call hold_dir,$(1))/$(2).log flow/checks/hold_estimate.tcl > /dev/null \
+	  || { tail -n 20 $(call hold_dir,$(1))/$(2).log; exit 1; }
+endef
+
+.PHONY: hold-estimate
+hold-estimate: $(addprefix hold-estimate-,$(TOPS))
+
+hold-estimate-%:
+	@rm -rf $(call hold_dir,$*)
+	@mkdir -p $(call hold_dir,$*)
+	$(call hold_session,$*,clock_nets,5_route.odb)
+	$(call hold_session,$*,estimates,5_route.odb)
+	$(call hold_session,$*,hold_cells,6_eco.odb)
+	python3 flow/checks/hold_estimate.py $(call hold_dir,$*) --top $*
