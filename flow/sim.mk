@@ -49,7 +49,7 @@ RESET_RTL_cdeq_top ?= $(RTL_cdeq_top) $(TILE_OWN_RTL)
 RESET_RTL_cdeq_top128 ?= $(RTL_cdeq_top128) $(TILE_OWN_RTL)
 RESET_MODEL_cdeq_top ?= $(STORE_MODEL_cdeq_top)
 RESET_MODEL_cdeq_top128 ?= $(STORE_MODEL_cdeq_top128)
-RESET_DEFINES_cdeq_top :=
+RESET_DEFINES_cdeq_top := CDEQ_STORE_MACROS=1 CDEQ_STORE_SINGLE
 RESET_DEFINES_cdeq_top128 := $(BENCH_DEFINES_cdeq_top128) CDEQ_STORE_MACROS=4
 
 reset-x-check: $(addprefix reset-x-check-,$(TOPS))

@@ -147,6 +147,14 @@ module reset_x_tb;
     end
 
 `ifdef CDEQ_STORE_MACROS
+`ifdef CDEQ_STORE_SINGLE
+`define STORE_MACRO(k) dut.u_coef_ram.u_ram
+`define STORE_MACRO_NAME(k) "u_coef_ram.u_ram"
+`else
+`define STORE_MACRO(k) dut.u_coef_ram.g_macro[k].u_ram
+`define STORE_MACRO_NAME(k) $sformatf("u_coef_ram.g_macro[%0d].u_ram", k)
+`endif
+
   // Enables and clock pins of the store's macros, each behind its own clock gate, read a quarter period after
   // every edge of clk, so that both phases of the gated clocks are seen. A gate's latch takes the enable while
   // clk is low, so the high phase at the effect edge still carries the enable from before it; the reads start
@@ -166,8 +174,7 @@ module reset_x_tb;
     always @(clk) begin
       #(CLK_PERIOD / 4);
       if (clk_edges > EFFECT_EDGE || (clk_edges == EFFECT_EDGE && !clk)) begin
-        automatic logic [2:0] pins = {dut.u_coef_ram.g_macro[k].u_ram.ce_in, dut.u_coef_ram.g_macro[k].u_ram.we_in,
-                                      dut.u_coef_ram.g_macro[k].u_ram.clk};
+        automatic logic [2:0] pins = {`STORE_MACRO(k).ce_in, `STORE_MACRO(k).we_in, `STORE_MACRO(k).clk};
         store_reads[k]++;
         if ($isunknown(pins)) begin
           if (store_unknown[k] == 0) begin
@@ -308,8 +315,8 @@ module reset_x_tb;
 `ifdef CDEQ_STORE_MACROS
     for (int k = 0; k < STORE_MACROS; k++)
       verdict(store_reads[k] > 0 && store_unknown[k] == 0,
-              $sformatf("u_coef_ram.g_macro[%0d].u_ram ce_in, we_in and clk known at %0d reads from clk edge %0d's fall on%s",
-                        k, store_reads[k], EFFECT_EDGE,
+              $sformatf("%s ce_in, we_in and clk known at %0d reads from clk edge %0d's fall on%s",
+                        `STORE_MACRO_NAME(k), store_reads[k], EFFECT_EDGE,
                         store_unknown[k] ? $sformatf(", %0d unknown from %0.3f ns (%s)", store_unknown[k],
                                                      store_first_unknown[k], store_first_pins[k]) : ""));
 `endif
