@@ -28,11 +28,16 @@ proc hook_keep_port_buffers {} {
 # buffers. On the release 1.3 outline an aim of 50 ps left a 30.5 ps edge at TT in sign-off, over release
 # 1.2's 28.1 ps; 42 ps gave 25.2 ps for 0.01 mW more at the virus (44 and 40 ps gave 43.1 and 40.5 ps at the
 # slow corner, against 36.4 ps with 42).
+#
+# At a top the bound is 33 ps, which the tree builder asks for (CTS-0911) once its 26 ps reserve for routing
+# is counted. At 15 ps it met the bound with chains of fanout-one buffers ahead of the registers, four levels
+# in the base's west columns, and the balance then had to bring every group up to them (target 331 ps, mean
+# 308 ps routed). The top's own balance brings the groups within 8 ps afterwards.
 proc hook_cts_options {} {
   if {$::env(LEVEL) eq "cdeq_tile"} {
     return {-max_skew 15 -max_slew 42}
   }
-  return {-max_skew 15}
+  return {-max_skew 33}
 }
 
 # The layout tool's extractor in its timing mode, whose figures sit closest to sign-off's
@@ -45,4 +50,11 @@ proc hook_extract_routed {rules} {
 # Opens, shorts and dangling wires of the routed nets, as a count
 proc hook_check_wiring {} {
   return [check_wiring]
+}
+
+# Wire estimates from the extraction rules instead of the layer values of setRC.tcl. Once read, the rules
+# stay for the rest of the session.
+proc hook_estimate_from_rules {rules} {
+  set_extraction_rules_file $rules
+  return done
 }
