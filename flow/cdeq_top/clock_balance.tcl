@@ -121,10 +121,59 @@ proc report_clock_groups {scene} {
   close $report
 }
 
+# The clock input pin of a tree cell, or "" for a cell that is no buffer, inverter or clock gate
+proc clock_cell_input {inst} {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(BUF|INV)} $master]} { return A }
+  if {[string match ICG* $master]} { return CLK }
+  return ""
+}
+
+# For every tree cell above a group's driver, the groups below it (its own among them), in {cell {driver ...}}.
+# A cell that drives anything but tree cells and its own group's sinks is left out, since delay ahead of it
+# would move that too.
+proc clock_cells_above {drivers} {
+  set block [ord::get_db_block]
+  set below {}
+  foreach driver $drivers {
+    set inst [$block findInst $driver]
+    while {1} {
+      set pin [clock_cell_input $inst]
+      if {$pin eq ""} break
+      set parent [clock_net_driver [[$inst findITerm $pin] getNet]]
+      if {$parent eq "NULL" || [clock_cell_input $parent] eq ""} break
+      dict lappend below [$parent getName] $driver
+      set inst $parent
+    }
+  }
+  foreach name [dict keys $below] {
+    if {$name in $drivers} { dict lappend below $name $name }
+  }
+  set pure {}
+  dict for {name groups} $below {
+    set inst [$block findInst $name]
+    set output [$inst findITerm [expr {[clock_cell_input $inst] eq "CLK" ? "GCLK" : "Y"}]]
+    set clean 1
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set load [$iterm getInst]
+      if {[clock_cell_input $load] ne ""} continue
+      set master [[$load getMaster] getName]
+      if {($master eq "cdeq_tile" || [string match SDFH* $master]) && $name in $drivers} continue
+      set clean 0
+      break
+    }
+    if {$clean} { dict set pure $name [lsort -unique $groups] }
+  }
+  return $pure
+}
+
 # Rounds of delay: in each, every group that lies more than TOLERANCE ps before the latest group's mean of
-# the first round gets one buffer ahead of its driving cell, the slowest of CELLS ({cell ps ...}, the delay
-# that each adds, slowest first) that does not pass the target. The inserted buffers and the tree's cells are
-# then kept from later repairs, which would undo the balance.
+# the first round gets one buffer, the slowest of CELLS ({cell ps ...}, the delay that each adds, slowest
+# first) that does not pass the target. The buffer goes ahead of the highest tree cell whose groups all lie
+# at least that far before the target, so that groups that are early together share it: one buffer per
+# group put in 258 on the base with the tree builder's skew bound at 33 ps. The inserted buffers and the
+# tree's cells are then kept from later repairs, which would undo the balance.
 proc balance_clock_tree {scene tolerance max_rounds cells} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -144,19 +193,15 @@ proc balance_clock_tree {scene tolerance max_rounds cells} {
     if {$target eq ""} {
       set target $high
     }
+    set above [clock_cells_above [dict keys $means]]
+    set done {}
     set added 0
-    dict for {driver mean} $means {
+    dict for {driver mean} [lsort -stride 2 -index 1 -real $means] {
+      if {[dict exists $done $driver]} continue
       set deficit [expr {$target - $mean}]
       if {$deficit <= $tolerance} continue
       set inst [$block findInst $driver]
-      set master [[$inst getMaster] getName]
-      if {[regexp {^(BUF|INV)} $master]} {
-        set pin A
-      } elseif {[string match ICG* $master]} {
-        set pin CLK
-      } else {
-        continue
-      }
+      if {[clock_cell_input $inst] eq ""} continue
       set cell ""
       foreach {candidate delay} $cells {
         if {$delay <= $deficit + $tolerance / 2.0} {
@@ -165,14 +210,38 @@ proc balance_clock_tree {scene tolerance max_rounds cells} {
         }
       }
       if {$cell eq ""} continue
-      lassign [$inst getLocation] x y
-      insert_buffer -buffer_cell $cell -load_pins [get_pins [get_full_name [get_cells $driver]]/$pin] \
+
+      # The highest cell above whose groups all take this delay
+      set groups [list $driver]
+      set current $inst
+      while {1} {
+        set parent [clock_net_driver [[$current findITerm [clock_cell_input $current]] getNet]]
+        if {$parent eq "NULL" || ![dict exists $above [$parent getName]]} break
+        set under [dict get $above [$parent getName]]
+        set fits 1
+        foreach group $under {
+          if {[dict exists $done $group] || $target - [dict get $means $group] < $delay - $tolerance / 2.0} {
+            set fits 0
+            break
+          }
+        }
+        if {!$fits} break
+        set current $parent
+        set groups $under
+      }
+      foreach group $groups {
+        dict set done $group 1
+      }
+
+      set pin [clock_cell_input $current]
+      lassign [$current getLocation] x y
+      insert_buffer -buffer_cell $cell -load_pins [get_pins [get_full_name [get_cells [$current getName]]]/$pin] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name clock_balance -net_name clock_balance
       # The new buffer joins its driving cell's region
-      if {[$inst getRegion] ne "NULL"} {
-        set buffer [clock_net_driver [[$inst findITerm [expr {$pin eq "A" ? "A" : "CLK"}]] getNet]]
-        [$inst getRegion] addInst $buffer
+      if {[$current getRegion] ne "NULL"} {
+        set buffer [clock_net_driver [[$current findITerm $pin] getNet]]
+        [$current getRegion] addInst $buffer
       }
       incr added
     }
