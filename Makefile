@@ -174,6 +174,10 @@ FINAL_STAGE_cdeq_top128 ?= 6_eco
 $(foreach top,$(TOPS),$(BUILD_DIR)/$(top)/4_cts.inputs.sha $(BUILD_DIR)/$(top)/5_route.inputs.sha): \
   flow/cdeq_top/clock_report.tcl
 
+# A top's clock and routing stages repair hold by endpoint kind
+$(foreach top,$(TOPS),$(BUILD_DIR)/$(top)/4_cts.inputs.sha $(BUILD_DIR)/$(top)/5_route.inputs.sha): \
+  flow/cdeq_top/hold_kinds.tcl
+
 # A top's clock tree stage also hangs the spare flops on its leaves
 $(foreach top,$(TOPS),$(BUILD_DIR)/$(top)/4_cts.inputs.sha): flow/common/spares.tcl flow/cdeq_top/clock_balance.tcl
 

@@ -134,6 +134,35 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -recover_power 100
 downsize_buffers
 
+# Hold of the store's inputs
+# The macros' data and address pins are repaired here, on placement estimates from the extraction rules,
+# which came within 10 ps of extraction on 95% of them and never over 5 ps optimistic on both tops. The global
+# routes read them up to 5.3 ps optimistic (runs/hold-estimate-1.6.rst). Every other endpoint waits for the
+# route stage.
+source $::env(FLOW_DIR)/cdeq_top/hold_kinds.tcl
+if {[run_hook estimate_from_rules $platform_dir/rcx_patterns.rules] ne "done"} {
+  error "cts: the layout tool gives no estimates from the extraction rules"
+}
+estimate_parasitics -placement
+set other_ends [concat [register_data_pins] [all_outputs] [ends_of_tiles]]
+set modes [lmap sdc $mode_files { file rootname [file tail $sdc] }]
+foreach mode $modes {
+  set_mode $mode
+  set_false_path -hold -to $other_ends
+}
+set_mode [lindex $modes 0]
+set before [llength [$block getInsts]]
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -setup_margin 55
+set_dont_use $hold_cells
+puts "cts: [expr {[llength [$block getInsts]] - $before}] hold cells on the store's inputs"
+foreach mode $modes {
+  set_mode $mode
+  unset_path_exceptions -hold -to $other_ends
+}
+set_mode [lindex $modes 0]
+read_modes
+
 # Legal placement
 detailed_placement
 check_placement

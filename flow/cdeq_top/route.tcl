@@ -21,10 +21,48 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-# Hold is repaired once, by the ECO on the extracted wires. Repaired here, on the global routes, win_i[91]
-# got three delay cells (237 ps at SS) and missed setup at 625 ps by 0.7 ps, with 70 ps of hold to spare at
-# sign-off.
 repair_design -slew_margin 10
+
+# Hold before detailed routing
+# On the layer values of setRC.tcl the estimates put the clock 17 to 25 ps late at the registers at FF, and
+# by different amounts at launch and capture, so hold repair here padded some paths far past need and left
+# others short (win_i[91] got three delay cells and missed setup at 625 ps by 0.7 ps). With the wires
+# estimated from the extraction rules, the clock error falls to a few ps. On release 1.5's routed tops
+# (runs/hold-estimate-1.5.rst) the estimate on the global routes then came within 10 ps of extraction on
+# 98 to 100% of the window port registers, scan hops and the rest, and these are repaired here. The store's
+# inputs (macro clock and data pins up to 7.3 ps optimistic) and the first flops of the chains behind the
+# scan_in ports (their port wires 6 to 9 ps optimistic) wait for the ECO. Each repaired path keeps 55 ps of
+# setup, one HB4xp67 at SS, so that the ECO can still add a delay cell to it. Aimed 5 ps past the ECO's
+# margin, the repair took 555 cells more in the derivative (2,173 in all against release 1.5's 1,972) to
+# spare the ECO 166, so both repairs aim at the same margin.
+set block [ord::get_db_block]
+source $::env(FLOW_DIR)/cdeq_top/hold_kinds.tcl
+if {[run_hook estimate_from_rules $platform_dir/rcx_patterns.rules] ne "done"} {
+  error "route: the layout tool gives no estimates from the extraction rules"
+}
+estimate_parasitics -global_routing
+set kinds [endpoint_kinds]
+set later_ends [ends_left_to_eco]
+set modes [lmap sdc $mode_files { file rootname [file tail $sdc] }]
+foreach mode $modes {
+  set_mode $mode
+  set_false_path -hold -to $later_ends
+}
+set_mode [lindex $modes 0]
+set early_ends [hold_short_ends $kinds $hold_margin]
+set before [llength [$block getInsts]]
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -setup_margin 55
+set_dont_use $hold_cells
+puts "route: [expr {[llength [$block getInsts]] - $before}] hold cells on the global routes for [dict size $early_ends] endpoints"
+foreach mode $modes {
+  set_mode $mode
+  unset_path_exceptions -hold -to $later_ends
+}
+set_mode [lindex $modes 0]
+read_modes
+estimate_parasitics -global_routing
+set early_ends [hold_end_slacks $early_ends]
 detailed_placement
 check_placement
 global_route -end_incremental
@@ -62,5 +100,6 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef [file rootname $::env(STAGE_OUTPUT)].spef
 read_modes
 read_spef [file rootname $::env(STAGE_OUTPUT)].spef
+hold_estimate_report $early_ends $report_dir/5_route.hold_estimate.tsv
 stage_report 5_route
 report_clock_tree 5_route

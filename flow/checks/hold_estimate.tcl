@@ -7,37 +7,7 @@ file mkdir $out_dir
 set block [ord::get_db_block]
 set scenes {fast func shift_fast shift}
 
-# Endpoint kinds
-proc endpoint_kinds {} {
-  set kinds [dict create]
-  foreach pin [get_fanout -from [get_ports -quiet win_i*] -endpoints_only] {
-    if {[get_property $pin is_port]} continue
-    dict set kinds [get_full_name $pin] window
-  }
-  foreach pin [get_fanout -from [get_ports -quiet scan_in*] -endpoints_only] {
-    if {[get_property $pin is_port] || [get_property $pin lib_pin_name] ne "SI"} continue
-    dict set kinds [get_full_name $pin] scan_in
-  }
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match fakeram7_* [[$inst getMaster] getName]]} continue
-    foreach pin [get_pins -quiet [$inst getName]/*] {
-      if {[get_property $pin direction] eq "input"} {
-        dict set kinds [get_full_name $pin] store
-      }
-    }
-  }
-  return $kinds
-}
-
-proc kind_of {kinds pin} {
-  if {[dict exists $kinds $pin]} {
-    return [dict get $kinds $pin]
-  }
-  if {[string match */SI $pin]} {
-    return scan_hop
-  }
-  return rest
-}
+source $::env(FLOW_DIR)/cdeq_top/hold_kinds.tcl
 
 # Worst hold path of each endpoint in one scene: slack, launch clock, data path and capture clock, in ps.
 # An endpoint can end paths of both clocks, so the worst of its groups is kept.
@@ -197,7 +167,9 @@ write_stage clock_extracted [time_scenes] $extracted $kinds
 # Both estimates again with the extraction rules read. The estimates above take the layer values of
 # setRC.tcl, as the flow's do; with the rules file read they foretell the extraction instead. This must
 # come last, because a session cannot drop the rules once read.
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
+if {[run_hook estimate_from_rules $platform_dir/rcx_patterns.rules] ne "done"} {
+  error "hold estimate: the layout tool gives no estimates from the extraction rules"
+}
 estimate_parasitics -placement
 read_modes
 estimate_parasitics -placement
