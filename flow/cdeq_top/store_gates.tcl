@@ -86,12 +86,14 @@ proc store_clock_attach {detached} {
   }
 }
 
-# Each gate's tap aimed into its window at the slow corner once the tree is balanced. A gate late of its
-# window moves one level up the tree, onto the input of the buffer that drives it, and one early of it gets
-# a balance buffer ahead of its clock pin. Needs clock_report.tcl.
+# Each gate's tap aimed into its window at the slow corner once the tree is balanced, or into the narrower
+# store_clock_aim_window where a top sets one. A gate late of its window moves one level up the tree, onto
+# the input of the buffer that drives it, and one early of it gets a balance buffer ahead of its clock pin.
+# Needs clock_report.tcl.
 proc store_clock_aim {} {
   set block [ord::get_db_block]
-  lassign [dict get $::store_clock_window slow] early late
+  lassign [expr {[info exists ::store_clock_aim_window] ? $::store_clock_aim_window \
+    : [dict get $::store_clock_window slow]}] early late
   for {set round 1} {$round <= 3} {incr round} {
     estimate_parasitics -placement
     set moved 0

@@ -14,7 +14,7 @@ OUTPUT_PINS = {"Y", "Q", "QN", "CON", "SN", "GCLK", "H", "L"}
 # drives them, through other buffers, and synthesized logic the unit of the registers that it feeds.
 NAMED = [
     (r"^spare_", "spare cells"),
-    (r"^(clkbuf_|ram_clock_buffer)", "clock tree buffers"),
+    (r"^(clkbuf_|clock_balance)", "clock tree buffers"),
     (r"(^|\.)u_icg$|^clkload", "clock gates"),
     (r"^hold", "hold buffers"),
     (r"^(FILLER|TAPCELL|DECAP)", "fill and taps"),
@@ -49,10 +49,13 @@ REGISTERS = {
     ],
 }
 
-# The derivative's store is four macros, each behind a clock gate of its own. The gates count with the
-# macros, since they exist only to hold the macros' clock pins still.
+# Each store macro sits behind a clock gate of its own. The gates count with the macros, since they exist
+# only to hold the macros' clock pins still.
 REGISTERS["cdeq_top128"] = REGISTERS["cdeq_top"]
-STORE_GATES = {"cdeq_top128": r"^u_coef_ram\.g_macro\[\d\]\.u_gate_ram\.u_icg$"}
+STORE_GATES = {
+    "cdeq_top": r"^u_coef_ram\.u_gate_ram\.u_icg$",
+    "cdeq_top128": r"^u_coef_ram\.g_macro\[\d\]\.u_gate_ram\.u_icg$",
+}
 MACRO_CELLS = ("fakeram7_64x256", "fakeram7_128x64", "cdeq_tile")
 
 # Repair buffers take the name of the source unit with this word
