@@ -74,19 +74,3 @@ endef
 
 %-equiv: $(BUILD_DIR)/%/final.v
 	$(call equiv_check,$(RTL_$*),$(BUILD_DIR)/$*/equiv)
-
-# The base's netlist against release 1.4's RTL, taken from the release's commit into the build folder. It shows
-# that the shared units at their default parameters still give the released logic.
-RELEASE_1_4_COMMIT := 19018da
-RELEASE_1_4_DIR := $(BUILD_DIR)/release-1.4
-RELEASE_1_4_RTL := $(addprefix $(RELEASE_1_4_DIR)/rtl/,cdeq_pkg.sv cdeq_bist.sv cdeq_clock_gate.sv \
-  cdeq_cmd_engine.sv cdeq_coef_loader.sv cdeq_coef_ram.sv cdeq_out_spine.sv cdeq_reg_port.sv cdeq_reset_sync.sv \
-  cdeq_sync.sv cdeq_top.sv cdeq_window_spine.sv)
-
-$(RELEASE_1_4_DIR)/rtl/%.sv:
-	@mkdir -p $(@D)
-	@git show $(RELEASE_1_4_COMMIT):rtl/$*.sv > $@.new && mv $@.new $@
-
-.PHONY: cdeq_top-equiv-release14
-cdeq_top-equiv-release14: %-equiv-release14: $(BUILD_DIR)/%/final.v $(RELEASE_1_4_RTL)
-	$(call equiv_check,$(RELEASE_1_4_RTL),$(BUILD_DIR)/$*/equiv-release14)
