@@ -1,6 +1,6 @@
-# The base's SRAM behind a clock gate, tried on a routed database without a gate (STAGE_INPUT with its
-# parasitics beside it): timing of the SRAM's paths and its clock pin against its registers, as the database
-# stands and with the SRAM's leaf buffer replaced in place by an ICGx4. The new pins take the buffer's wires.
+# Timing of the base's SRAM paths and its clock pin against its registers on a routed database (STAGE_INPUT
+# with its parasitics beside it). Where the SRAM has no clock gate yet, the SRAM's leaf buffer is then
+# replaced in place by an ICGx4 and the paths are timed again; the new pins take the buffer's wires.
 
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/cdeq_top/clock_report.tcl
@@ -38,6 +38,17 @@ proc store_trial_report {label} {
 }
 
 store_trial_report "as routed"
+
+set ram_driver NULL
+foreach iterm [[[$ram findITerm clk] getNet] getITerms] {
+  if {[$iterm isOutputSignal]} { set ram_driver [$iterm getInst] }
+}
+if {[string match ICG* [[$ram_driver getMaster] getName]]} {
+  set gate_name [get_full_name [get_cells [$ram_driver getName]]]
+  puts "as routed, setup at SS into the gate's enable: [worst_path -scene slow -path_delay max -to [get_pins $gate_name/ENA]]"
+  puts "as routed, hold at FF into the gate's enable: [worst_path -scene fast -path_delay min -to [get_pins $gate_name/ENA]]"
+  exit 0
+}
 
 # The gate in the leaf buffer's place
 set ram_net [[$ram findITerm clk] getNet]
