@@ -137,8 +137,8 @@ shadow registers on the same clock edge. Coefficient registers have no reset and
 through ``rst_n``, so after power-up the coefficients, and the outputs computed with them, are undefined
 until the first LOAD and SWAP.
 
-The SRAM (``fakeram7_64x256``, behind the wrapper ``cdeq_coef_ram``) runs on ``clk`` and belongs to the
-command engine. Its read is synchronous. A LOAD reads the same word for four cycles and the loader takes one
+The SRAM (``fakeram7_64x256``, behind the wrapper ``cdeq_coef_ram``) runs on ``clk`` through its own clock
+gate and belongs to the command engine. Its read is synchronous. A LOAD reads the same word for four cycles and the loader takes one
 beat from each read, so no 256-bit read register is needed. In the derivative four 128 by 64 macros take the
 SRAM's place, one beat of every bank in each (Derivative with four coefficient macros).
 
@@ -698,7 +698,7 @@ which the macro is accessed, so a LOAD clocks each macro once (see the table abo
 rows nearest their macros' clock pins. Release 1.2 tried such a gate ahead of the base's SRAM, and the tree
 then reached the SRAM 164 ps late, so here every gated branch is balanced with the registers that launch the
 macro's inputs and capture its outputs, and each macro is held to the bounds of Clocks of the coefficient
-store. The base's SRAM keeps its ungated leaf.
+store. Since release 1.6 the base's SRAM has such a gate too (The base's store gate).
 
 Floorplan of the store
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -894,6 +894,154 @@ the tile's run of the same grade: ``signoff/cdeq_top128-eco.toml`` at 1.5 GHz an
 ``signoff/cdeq_top128-1600.toml`` at 1.6 GHz. Their limits are the top's, with the four macros at 1.5 mW each
 and the same outline goal, and their power goals are the base's. Each grade's design file passes its period
 to every bench run, as for the base.
+
+Clock and hold recovery
+-----------------------
+
+Release 1.6 takes three costs out of the tops' clocking, on both tops at both grades. The tile, its database
+and its figures, the ports, the outline, the grid, the constraints, the modes, latency, throughput and both
+register maps are those of release 1.5.
+
+The base's store gate
+~~~~~~~~~~~~~~~~~~~~~
+
+The base's SRAM sits behind a ``cdeq_clock_gate`` at ``u_coef_ram.u_gate_ram``, as each of the derivative's
+macros does. Its enable is the SRAM's chip enable, so the SRAM's clock pin toggles only in the cycles that
+read or write it, and ``scan_en`` forces it open. The SRAM holds its read data while it is not clocked, so the
+cycle behaviour, the instance names and register map revision 1 are unchanged. We put the gate in after the
+RTL freeze because of release 1.5's sign-off power: at the virus the base's SRAM clock pin drew 4.03 mW at
+1.5 GHz, against 0.07 mW for the derivative's four gated macros.
+
+The gate's enable is captured at the gate's clock pin, one gate delay ahead of the SRAM's. Timed on release
+1.5's base, it keeps 174.8 ps of setup at 625 ps, so the enable comes straight from the engine's logic, with no
+register of its own. Layout sizes the gate up to an ICGx4 and places it in the rows nearest the SRAM's clock
+pin. The gate and the SRAM stay off the tree while it is built, and the gate then takes the input of the
+nearest ungated clk leaf buffer.
+
+A late SRAM gives its write data setup and takes it from the read path, and an early one does the opposite.
+The base's own window for the SRAM's clock pin against its registers' mean is narrower than the general
+bound of Clocks of the coefficient store, because its write path is longer (about 435 ps of wire and logic at
+SS against the 355 ps that the general bound allows for):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - corner
+     - window
+     - what sets it
+   * - SS
+     - +2 to +25 ps
+     - early: sign-off's worst path, the write data at +41.5 ps with the SRAM at +6.4 ps, keeps +36.5 ps at
+       625 ps; late: the FF bound, at the 0.45 ps at FF that the gate moves for each ps at SS
+   * - FF
+     - -100 to +10 ps
+     - late: the write data's hold, +22.1 ps with the SRAM at +1.1 ps, keeps the flow's 12 ps hold margin
+       without delay cells
+
+The derivation is timed on release 1.5's routed base in ``runs/base-store-gate-1.5.rst``. The clock report
+gives the SRAM's offset at SS and FF in both modes, and the route check fails outside the window. Setup on the
+base's store paths may fall from release 1.5's +41.5 ps to no less than +36.5 ps at 625 ps, and this is the one
+loss of setup that the gate is allowed.
+
+Hold before routing
+~~~~~~~~~~~~~~~~~~~
+
+Each top repairs hold before detailed routing for the kinds of endpoint whose estimate is accurate, and in the
+ECO on the extracted wires for the rest. The clock stage repairs the store's inputs on placement estimates,
+and the route stage repairs the window port registers, the scan hops and the rest of the endpoints on the
+global routes. Both aim at the flow's hold margin of 12 ps and keep 55 ps of setup on every path that they
+pad, one HB4xp67 at SS, so that the ECO can still add a delay cell there. The first flops of the chains
+behind the ``scan_in`` ports wait for the ECO, which also finishes whatever the earlier repairs left short.
+
+The split follows how well each kind's hold slack can be estimated before detailed routing. Timed on release
+1.5's routed tops (``runs/hold-estimate-1.5.rst``), the estimates with the layer values of the platform put
+the clock 17 to 25 ps late at the registers at FF, by different amounts at launch and capture, so they were
+wrong in both directions. With the wires estimated from the extraction rules, the clock error falls to a few
+ps. On the global routes the window port registers, the scan hops and the rest then came within 10 ps of
+extraction on 98 to 100% of their endpoints, while the store's data pins were up to 7.3 ps optimistic and
+the scan-in first flops, behind long port wires, 6 to 9 ps. On the placement's wires the store's inputs came
+within 10 ps on 95% and more and never over 5.4 ps optimistic, and on release 1.6's own layouts within
+5 ps. The route stage writes each endpoint that it
+repaired with its estimated slack after the repair and its extracted slack (``5_route.hold_estimate.tsv``),
+and logs the share within 10 ps and the most optimistic estimate by kind.
+
+Clock trees
+~~~~~~~~~~~
+
+In release 1.5 the derivative's tree reached its registers 32 ps later than the base's, and the balance put in
+281 buffers against 129. The cause was the store's gates, which stood on the register tree as sinks in the
+north-east corner and moved the tree's first branch onto one 144 um wire from the root
+(``runs/clock-tree-groups-1.5.rst``). The base's new gate did the same to the base. Both tops now keep
+their store gates off the tree while it is built, and each gate then takes the input of the ungated leaf
+buffer nearest to it.
+
+Two more changes keep the tree shallow. The tree builder's skew bound at a top is 33 ps, the figure that the
+builder itself asks for once it has kept back its reserve for routing. At 15 ps it met the bound with chains
+of fanout-one buffers ahead of whole columns of registers, and the balance then had to bring every group up to
+them. The balance brings the groups within 8 ps of the latest afterwards, and a buffer goes ahead of the
+highest tree cell whose groups are all early by at least its delay, so that groups that are early together
+share one.
+
+Each store gate is then aimed at the slow corner on the placement's wires: one that is late of its aim moves
+one level up the tree and one that is early gets a balance buffer ahead of it. The base aims at its window.
+The derivative aims at -20 to +10 ps, because every ps that a macro comes late costs a ps of hold on each of
+its 73 inputs, and a macro on time or somewhat early is best (Clocks of the coefficient store).
+
+Targets of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~
+
+These are the release's own targets. The locked limits and goals still bind.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - target, each top at each grade unless named
+     - bound
+     - where it is measured
+   * - base's SRAM clock pin at the virus
+     - at most 0.2 mW
+     - sign-off power, the SRAM's clock pin
+   * - base's SRAM clock pin against its registers
+     - the base's window above
+     - flow clock report, route check
+   * - power at the virus, base
+     - 161.5 mW (1.5 GHz), 172.0 mW (1.6 GHz)
+     - sign-off power
+   * - power at the virus, derivative
+     - 165.7 mW (1.5 GHz), 176.4 mW (1.6 GHz)
+     - sign-off power
+   * - setup
+     - at most 5 ps below release 1.5 (base +78.2 and +36.5 ps, derivative +67.1 and +25.4 ps)
+     - sign-off timing
+   * - hold, both modes
+     - at least +9.6 ps
+     - sign-off timing
+   * - hold cells placed before detailed routing
+     - at least three quarters
+     - flow logs of the route and ECO stages
+   * - hold cells in all
+     - no more than release 1.5 (base 2,119, derivative 1,972)
+     - flow logs
+   * - estimated hold slack, endpoints repaired before routing
+     - within 10 ps of extraction on 95%, never more than 5 ps optimistic
+     - ``make hold-estimate-TOP`` on the routed database
+   * - registers' mean clock arrival at SS
+     - at most 300 ps
+     - flow clock report, route stage
+   * - clock balance buffers
+     - at most 180
+     - clock stage log
+   * - routed SLVT share
+     - at most 4%
+     - route stage summary
+   * - derivative's clock-tree buffer power
+     - no more than the base's
+     - sign-off power by units
+   * - router violations and global-route overflow
+     - none
+     - route stage
 
 Spare cells
 -----------
