@@ -9,9 +9,11 @@ E1 to E3 from the IR ECO, V1 to V10 from release 1.1: cases worked through the c
 port revision 1 and through the spare cells, and faults that the runs on the spared base showed, P1 to
 P9 from release 1.2's power recovery, D1 to D5 from one review of release 1.3's derivative outline against
 the budgets and limits that the smaller outline sets, G1 to G4 from one review of release 1.4's 1.6 GHz
-speed grade against the budgets and at the mode changes, and M1 and M2 from one review of release 1.5's plan
+speed grade against the budgets and at the mode changes, M1 and M2 from one review of release 1.5's plan
 for the derivative ``cdeq_top128`` in operation, at resets, scan shift, BIST and bank 127, and against the
-budgets. The metal-only ECO that rows V5, V6 and V9 name (``make rev1`` and its
+budgets, and H1 to H4 from one review of release 1.6's clock and hold recovery, worked through the gated base
+SRAM in operation, at each reset, in scan shift and capture, and against the power, hold, setup and clock
+tree budgets. The metal-only ECO that rows V5, V6 and V9 name (``make rev1`` and its
 files) is in release 1.1, commit 44568a0; release 1.2 has revision 1 in its base RTL. Every bench run named below passes on the RTL, the sign-off checks
 named pass at both levels, and the project's scripts named pass on the last sign-off runs.
 
@@ -403,3 +405,46 @@ named pass at both levels, and the project's scripts named pass on the last sign
      - sign-off power of ``cdeq_top128-eco`` and ``cdeq_top128-1600`` (165.9 and 176.6 mW against goals of
        170.7 and 182.0 mW), with the macros' clock pins at 0.07 mW against the base's SRAM's 4.03 mW
        (``runs/derivative-1.5.rst``)
+   * - H1
+     - The base's SRAM gate takes setup in two places. The worst path, ``u_bist.issue_enable`` to the
+       SRAM's ``wd_in[165]`` at +41.5 ps at 625 ps, is captured at the SRAM's clock pin, then 6.7 ps late;
+       aimed at the registers' mean it would fall under the floor of +36.5 ps. The gate's enable is
+       captured one gate delay ahead of the SRAM's clock pin.
+     - medium
+     - Both effects were timed on release 1.5's base before the change: an ICGx4 in the leaf buffer's place
+       puts the SRAM 23.8 ps later at SS, the write data gain 22.6 ps and the enable keeps +174.8 ps, so it
+       needs no register of its own. The base has its own window, +2 to +25 ps at SS and at most +10 ps at
+       FF (specification, The base's store gate), held by the clock report and the route check.
+     - ``runs/base-store-gate-1.5.rst``; the store clock report (+12.6 ps at SS, +3.0 ps at FF on the
+       routed base); the store paths after the gate (write data +73.1 ps, enable +171.0 ps at 625 ps) and
+       sign-off timing of both base configurations (``runs/recovery-1.6.rst``)
+   * - H2
+     - Hold repair before routing failed twice: padded window inputs past their setup and left a shift
+       chain's first flop short. An accuracy target on the window registers' clock alone can be met while
+       both recur.
+     - high
+     - Estimated against extracted hold slack was compared endpoint by endpoint and by kind at placement and
+       on the global routes (the router cannot route the clock nets alone). The clock error came from the
+       estimates' wire values and goes with estimates from the extraction rules. The store's inputs are
+       repaired on placement estimates, the window port registers, scan hops and the rest on the global
+       routes, each path keeping 55 ps of setup, and the scan-in first flops in the ECO.
+     - ``runs/hold-estimate-1.5.rst``; the route stage's table of repaired endpoints against extraction
+       and the hold cells before and after routing (``runs/recovery-1.6.rst``); sign-off hold and setup
+   * - H3
+     - The named cause of the derivative's deep tree could not reach the target: with the gates off the
+       tree the registers' mean was still 315.0 ps, so the gates explained about 5 of the 32 ps.
+     - medium
+     - The groups at 330 to 349 ps were listed first: the four latest were tiles, whose pins came 36 ps
+       late because the gates as sinks turned the tree's first branch into one 144 um wire. The gates stay
+       off the tree while it is built in both tops, the tree builder's skew bound at the tops is 33 ps, and
+       early groups share their balance buffers.
+     - ``runs/clock-tree-groups-1.5.rst``; the clock stage's group report and the route stage's clock
+       report of both tops (mean 293.7 and 286.4 ps at SS, 115 and 98 balance buffers, routed SLVT 1.7% and
+       2.2%); sign-off clocks (``runs/recovery-1.6.rst``)
+   * - H4
+     - The derivative's power target was tighter than its tree target allowed (about 165.7 mW against
+       165.6 mW).
+     - low
+     - The derivative's tree power target is the base's, and its power targets are 165.7 and 176.4 mW.
+     - sign-off power of both derivative configurations with the tree's and the store's parts
+       (``runs/recovery-1.6.rst``)
