@@ -77,3 +77,19 @@ cdeq_tile-1.5,cdeq_tile,eco,cd96a3c,0.0000,0.0000,0.0096,0,0,16352,2464.2,releas
 cdeq_tile-1.5-1600,cdeq_tile,eco,cd96a3c,0.0000,0.0000,0.0096,0,0,16352,2464.2,release 1.5 tile at 1.6 GHz: whole sign-off of cdeq_tile-1600 SIGNOFF PASS (28 checks) with --record; 18.05 mW; setup +18.7 ps; IR 0.265%
 cdeq_top128-1.5,cdeq_top128,eco,cd96a3c,0.0000,0.0000,0.0096,0,0,17172,2319.0,"release 1.5 derivative at 1.5 GHz: whole sign-off of cdeq_top128-eco SIGNOFF PASS (30 checks) with --record; 165.9 mW; setup +72.1 ps; hold +9.6 ps; IR 1.124% VSS (1.129% before the ECO); clocks spread 27.6 ps; port 5.2 ps (clk), 8.2 ps (reg_clk); edge 27.6 ps"
 cdeq_top128-1.5-1600,cdeq_top128,eco,cd5b672,0.0000,0.0000,0.0096,0,0,17172,2319.0,"release 1.5 derivative at 1.6 GHz: whole sign-off of cdeq_top128-1600 SIGNOFF PASS (30 checks) with --record, counting the tile's 1600 run; 176.6 mW; setup +30.4 ps; hold +9.6 ps; IR 1.199% VSS (1.204% before the ECO)"
+cdeq_top-1.6-gate-on-tree,cdeq_top,route,be3e42d-dirty,0.0508,0.0000,-0.0325,0,0,14747,32189.5,"base with its SRAM gate as a sink of the register tree while it is built (release 1.5's derivative method): tiles' pins 215.8 ps at CTS, 250 balance buffers, routed mean 327.3 ps; stopped before the ECO"
+cdeq_top-1.6-gates-off,cdeq_top,route,467ab29,0.0498,0.0000,-0.0299,0,0,14571,32179.1,"gate and SRAM off the tree, gate on the nearest leaf's input: 135 balance buffers, routed mean 308.4 ps, SLVT 7.3% (chains of fanout-one buffers ahead of the west columns at the 15 ps skew bound)"
+cdeq_top128-1.6-gates-off,cdeq_top128,route,467ab29,,,,0,0,,,"derivative with the gates off the tree: balance target 318.2 ps (349.2 in release 1.5), 198 balance buffers, routed mean 292.4 ps"
+cdeq_top-1.6-cts-distance60,cdeq_top,cts,467ab29-dirty,,,,,,,,"trial: tree builder with 60 um between tree cells; 257 balance buffers and 395.3 ps at CTS; rejected"
+cdeq_top128-1.6-cts-distance60,cdeq_top128,cts,467ab29-dirty,,,,,,,,"trial: 60 um between tree cells; 166 balance buffers and 355.4 ps at CTS; rejected"
+cdeq_top-1.6-cts-tile-tree,cdeq_top,cts,467ab29-dirty,,,,,,,,"trial: the tiles on a tree of their own built first; balance target 360.4 ps; rejected"
+cdeq_top128-1.6-cts-tile-tree,cdeq_top128,cts,467ab29-dirty,,,,,,,,"trial: the tiles on a tree of their own built first; balance target 330.1 ps; rejected"
+cdeq_top-1.6-cts-skew33,cdeq_top,cts,467ab29-dirty,-0.0169,-0.0679,-0.0282,,,14659,32179.4,"tree builder's skew bound 33 ps with one balance buffer per group: target 319.2 ps, 258 buffers, 315.5 ps at CTS"
+cdeq_top128-1.6-cts-skew33,cdeq_top128,cts,467ab29-dirty,-0.0232,-0.0346,-0.0314,,,14780,32090.6,"skew bound 33 ps, one buffer per group: target 311.8 ps, 133 buffers, 307.0 ps at CTS"
+cdeq_top-1.6-cts-shared,cdeq_top,cts,cc8bf9b,-0.0061,-0.0061,-0.0316,,,14572,32170.4,"skew bound 33 ps and shared balance buffers: 115 buffers, 315.8 ps at CTS; kept"
+cdeq_top128-1.6-cts-shared,cdeq_top128,cts,cc8bf9b,-0.0495,-0.1549,-0.0316,,,14006,32065.7,"skew bound 33 ps and shared balance buffers: 98 buffers, 307.8 ps at CTS; kept"
+cdeq_top-1.6-hold-1,cdeq_top,route,1456f68-dirty,0.0417,0.0000,0.0116,0,0,16157,32281.5,"hold attempt 1: repair on the global routes from the extraction rules, the store's and scan-in exclusions not applied in shift mode; 1,572 cells before routing, 347 in the ECO"
+cdeq_top128-1.6-hold-1,cdeq_top128,eco,1456f68-dirty,,,,0,0,,,"hold attempt 1: 1,632 cells before routing and 436 in the ECO (2,068 against 1,972); store inputs repaired on global routes, up to 7.0 ps optimistic"
+cdeq_top128-1.6-hold-2,cdeq_top128,eco,1456f68-dirty,0.0232,0.0000,0.0119,0,0,16084,32171.9,"hold attempt 2: exclusions in every mode, macros aimed at -20 to +10 ps: 1,084 cells before routing and 534 in the ECO (1,618 in all, 67.0% before routing); most optimistic +5.2 ps"
+cdeq_top-1.6-hold-3,cdeq_top,eco,5cb5a03-dirty,,,,0,0,,,"hold attempt 3: repairs before routing aimed 5 ps past the ECO's margin: 2,010 cells before routing and 284 in the ECO (2,294 against 2,119); rejected"
+cdeq_top128-1.6-hold-3,cdeq_top128,eco,5cb5a03-dirty,0.0375,0.0000,0.0149,0,0,16726,32204.0,"hold attempt 3: aimed 5 ps past the ECO's margin: 1,805 cells before routing and 368 in the ECO (2,173 against 1,972, 83.1% before routing), most optimistic +5.2 ps; rejected"
