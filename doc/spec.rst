@@ -1191,3 +1191,9 @@ top-level units take the bank count, the number of macros and the map revision a
 bb6b9a6), the derivative's top and store wrapper come in commit 8be9728, and the tile's RTL does not change.
 The RTL was frozen at commit 8be9728, after the base's netlist had been proved equal to release 1.4's RTL and
 the derivative's bench (twelve runs at each grade), mutant and coverage runs had passed on it.
+
+Release 1.6 changes the base's store wrapper alone, for release 1.5's sign-off power (The base's store gate):
+the SRAM's clock passes a ``cdeq_clock_gate`` opened by the chip enable (commit be3e42d). The derivative's and
+the tile's RTL do not change. The RTL was frozen at commit be3e42d, after the base's netlist had been proved
+equal to it and its bench (sixteen runs), mutant (30 of 30, 20 of 20) and coverage runs (100% of lines, 99.07%
+of branches) had passed on it.
