@@ -68,19 +68,19 @@ cdeq_top-1600,bench_latency_cycles,10
 cdeq_top-1600,bench_samples_per_cycle,8
 cdeq_top-1600,bench_virus_end_ns,3168
 cdeq_top-1600,bench_virus_start_ns,1096
-cdeq_top-1600,cell_area_um2,2266.29
+cdeq_top-1600,cell_area_um2,2257.41
 cdeq_top-1600,core_area_um2,45689.8
 cdeq_top-1600,die_area_um2,68203
 cdeq_top-1600,excepted_endpoints,1274
 cdeq_top-1600,exceptions,24
-cdeq_top-1600,hold_slack_ns,0.010449
+cdeq_top-1600,hold_slack_ns,0.011455
 cdeq_top-1600,max_delays_ns,10.625
 cdeq_top-1600,period_ns,0.625
-cdeq_top-1600,power_mw,175.89
-cdeq_top-1600,setup_slack_ns,0.041522
-cdeq_top-1600,synth_cells,6652
-cdeq_top-1600,timed_endpoints,17736
-cdeq_top-1600,wire_length_um,405210
+cdeq_top-1600,power_mw,171.289
+cdeq_top-1600,setup_slack_ns,0.045954
+cdeq_top-1600,synth_cells,6653
+cdeq_top-1600,timed_endpoints,17738
+cdeq_top-1600,wire_length_um,413129
 cdeq_top-eco,bench_latency_cycles,10
 cdeq_top-eco,bench_samples_per_cycle,8
 cdeq_top-eco,bench_virus_end_ns,3178
