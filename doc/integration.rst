@@ -224,11 +224,11 @@ specification, Power grid and IR drop.
      - 0.7
      - nominal, 0.63 at the SS corner
    * - power at the virus, whole block, 1.5 GHz (mW)
-     - 165.1
-     - whole sign-off of ``cdeq_top-eco``, with the SRAM at 3 mW and each tile at 16.92 mW (release 1.3: 165.7)
+     - 160.8
+     - whole sign-off of ``cdeq_top-eco``, with the SRAM at 3 mW and each tile at 16.92 mW (release 1.5: 165.1)
    * - power at the virus, whole block, 1.6 GHz (mW)
-     - 175.9
-     - whole sign-off of ``cdeq_top-1600``, with the SRAM at 3 mW and each tile at 18.05 mW
+     - 171.3
+     - whole sign-off of ``cdeq_top-1600``, with the SRAM at 3 mW and each tile at 18.05 mW (release 1.5: 175.9)
 
 IR drop
 -------
@@ -295,15 +295,15 @@ pin. The table gives that arrival, measured from the pin on the routed top by th
      - slow corner, SS (ps)
      - fast corner, FF (ps)
    * - ``clk``
-     - 290.3
-     - 183.3
+     - 296.6
+     - 180.2
    * - ``reg_clk``
-     - 183.6
-     - 114.2
+     - 169.8
+     - 105.4
 
-Release 1.3 read 334.4 and 204.4 ps for ``clk`` and 187.8 and 117.1 ps for ``reg_clk``; release 1.4's tree
-is built on the layout closed at 625 ps, with its hold repaired after extraction, and is 44 ps earlier at
-the slow corner.
+Release 1.5 read 290.3 and 183.3 ps for ``clk`` and 183.6 and 114.2 ps for ``reg_clk``. Release 1.6's tree
+keeps the SRAM's new clock gate off the tree while it is built and bounds the tree builder's skew at 33 ps,
+and its ``reg_clk`` tree is 14 ps earlier at SS.
 
 The chip's clock tree must be balanced to the block's clock pins with these figures as the pins' insertion
 delay, so that the clock reaches the block's registers together with the delay line's and the
@@ -406,26 +406,26 @@ period; what changes is clk's period and the bounds that stand for one of its pe
      - unchanged
      - unchanged
    * - power at the virus, whole block
-     - 165.1 mW (goal 170.7)
-     - 175.9 mW (goal 182.0)
+     - 160.8 mW (goal 170.7)
+     - 171.3 mW (goal 182.0)
    * - static drop at the virus, tile and top
-     - 0.248%, 1.124%
-     - 0.265%, 1.199%
+     - 0.248%, 1.122%
+     - 0.265%, 1.197%
    * - both levels and the M6 term at 1.25 times the virus
      - 1.81%
      - 1.94%
    * - mean ``clk`` arrival at the registers, SS and FF
-     - 290.3, 183.3 ps
-     - 290.3, 183.3 ps
+     - 296.6, 180.2 ps
+     - 296.6, 180.2 ps
    * - setup slack inside, SS, tile and top
-     - +60.4, +83.2 ps
-     - +18.7, +41.5 ps
+     - +60.4, +87.7 ps
+     - +18.7, +46.0 ps
    * - hold slack inside, FF, tile and top
-     - +9.6, +10.4 ps
-     - +9.6, +10.4 ps
+     - +9.6, +11.5 ps
+     - +9.6, +11.5 ps
 
 The figures come from the whole sign-off runs of ``cdeq_tile-eco``, ``cdeq_top-eco``, ``cdeq_tile-1600`` and
-``cdeq_top-1600`` on the release 1.4 layouts. The chip's timing of the faster grade uses the ``_1600`` SDCs of
+``cdeq_top-1600`` on the release 1.6 layouts. The chip's timing of the faster grade uses the ``_1600`` SDCs of
 the hand-off; the Liberty views hold no period and serve both grades.
 
 Resets
@@ -578,6 +578,11 @@ kit has no layout for it. The block's GDS therefore holds it as an empty cell of
 and nothing inside that cell has been through DRC or LVS. The chip team must merge a real macro's layout
 into that cell, matching the kit's abstract in size, pins and M4 supply rails.
 
+Since release 1.6 the SRAM's clock pin is driven by its own clock gate, ``u_coef_ram.u_gate_ram``, an ICGx4
+beside the pin that opens only in the cycles that read or write the SRAM. A real macro must therefore hold
+its read data while it is not clocked, as the kit's model does, and its clock pin load should stay near the
+abstract's 25 fF, for which the gate is sized.
+
 The kit gives a typical timing view only (0.7 V, 25 C), which sign-off uses at both corners with the SRAM's
 own arcs derated by 10% either way. Its power is taken as 3 mW at the virus. The figures that rest on it are
 therefore estimates, namely the slack of the paths to and from the SRAM, the top's power and the top's drop.
@@ -688,8 +693,8 @@ As with the base's SRAM, the kit has no layout of these macros: the GDS holds ea
 ``fakeram7_128x64`` cell, a black box that the chip team fills with a real macro of the same abstract, and
 the figures that rest on their typical-only timing view and counted power are estimates.
 
-Figures beside the base's, from the record runs of both tops (``runs/derivative-1.5.rst`` has them in
-full):
+Figures beside the base's, from the record runs of both tops (``runs/recovery-1.6.rst`` has them in full
+against release 1.5):
 
 .. list-table::
    :header-rows: 1
@@ -701,33 +706,33 @@ full):
      - base 1.6 GHz
      - cdeq_top128 1.6 GHz
    * - power at the virus
-     - 165.1 mW
-     - 165.9 mW
-     - 175.9 mW
-     - 176.6 mW
+     - 160.8 mW
+     - 164.1 mW
+     - 171.3 mW
+     - 174.6 mW
    * - of it, the store's macros counted
      - 3.0 mW
      - 6.0 mW
      - 3.0 mW
      - 6.0 mW
    * - static drop of the top, worst rail
-     - 1.124%
-     - 1.124%
-     - 1.199%
-     - 1.199%
-   * - registers' mean ``clk`` arrival, SS
-     - 287.3 ps
-     - 319.7 ps
+     - 1.122%
+     - 1.121%
+     - 1.197%
+     - 1.196%
+   * - registers' mean ``clk`` arrival, SS (sign-off clocks)
+     - 296.6 ps
+     - 287.7 ps
      - the same
      - the same
-   * - store's clock pins from their registers' mean, SS
-     - +6.7 ps
-     - -7.1 to +9.1 ps
+   * - store's clock pins from their registers' mean, SS (flow, routed)
+     - +12.6 ps
+     - -38.2 to -11.4 ps
      - the same
      - the same
 
-The derivative's clock tree is 32 ps deeper than the base's, so a chip that times both tops against one
-``clk`` should take each top's own timing model, which carries its latency.
+The two tops' trees differ by 9 ps at SS, so a chip that times both tops against one ``clk`` should still
+take each top's own timing model, which carries its latency.
 
 Hand-off
 --------

@@ -23,8 +23,10 @@ it, the output folder of ``signoff run signoff/cdeq_tile-route.toml --only power
 needs the tile's run of the same grade for the tiles' power), each on the ECO's start database, the routed
 layout before the ECO.
 
-All 16 maps are release 1.4's, on release 1.3's outline (tile 59.724 by 59.670 um, top 350.352 by 194.670
-um), from the layouts built at commit 075ca87. Release 1.3's maps are in the history at commit 94e8d20. The
+The tile's eight maps are release 1.4's and still stand, since the tile's layout has not changed; the tops'
+maps are release 1.6's, drawn from its record runs and the ``-route`` runs on the same layouts. All are on
+release 1.3's outline (tile 59.724 by 59.670 um, top 350.352 by 194.670 um); the tile's come from the
+layouts built at commit 075ca87. Release 1.3's maps are in the history at commit 94e8d20. The
 ``wide`` and ``first`` maps of the top are release 1.0's earlier grids, on the outline of releases 1.0 to 1.2
 (360.72 by 200.61 um), kept as the record of how the grid was chosen.
 
@@ -70,7 +72,7 @@ um), from the layouts built at commit 075ca87. Release 1.3's maps are in the his
      - 2.5 mV
    * - ``cdeq_top_VDD_1500_before.png``
      - 1.5 GHz, top before its ECO, ``signoff/cdeq_top-route.toml``
-     - 7.48 mV (1.069%)
+     - 7.49 mV (1.069%)
      - 17 mV
    * - ``cdeq_top_VSS_1500_before.png``
      - the same
@@ -78,15 +80,15 @@ um), from the layouts built at commit 075ca87. Release 1.3's maps are in the his
      - 16 mV
    * - ``cdeq_top_VDD_1500_after.png``
      - 1.5 GHz, top after its ECO, record run of ``signoff/cdeq_top-eco.toml``
-     - 7.45 mV (1.064%)
+     - 7.44 mV (1.063%)
      - 17 mV
    * - ``cdeq_top_VSS_1500_after.png``
      - the same
-     - 7.87 mV (1.124%)
+     - 7.85 mV (1.122%)
      - 16 mV
    * - ``cdeq_top_VDD_1600_before.png``
      - 1.6 GHz, top before its ECO, ``signoff/cdeq_top-1600-route.toml``
-     - 7.98 mV (1.140%)
+     - 7.99 mV (1.141%)
      - 17 mV
    * - ``cdeq_top_VSS_1600_before.png``
      - the same
@@ -94,43 +96,43 @@ um), from the layouts built at commit 075ca87. Release 1.3's maps are in the his
      - 16 mV
    * - ``cdeq_top_VDD_1600_after.png``
      - 1.6 GHz, top after its ECO, record run of ``signoff/cdeq_top-1600.toml``
-     - 7.95 mV (1.135%)
+     - 7.94 mV (1.134%)
      - 17 mV
    * - ``cdeq_top_VSS_1600_after.png``
      - the same
-     - 8.39 mV (1.199%)
+     - 8.38 mV (1.197%)
      - 16 mV
    * - ``cdeq_top128_VDD_1500_before.png``
      - 1.5 GHz, derivative before its ECO, ``signoff/cdeq_top128-route.toml``
-     - 7.49 mV (1.07%)
+     - 7.48 mV (1.068%)
      - 17 mV
    * - ``cdeq_top128_VSS_1500_before.png``
      - the same
-     - 7.90 mV (1.129%)
+     - 7.90 mV (1.128%)
      - 16 mV
    * - ``cdeq_top128_VDD_1500_after.png``
      - 1.5 GHz, derivative after its ECO, record run ``signoff/cdeq_top128-eco.toml``
-     - 7.45 mV (1.065%)
+     - 7.43 mV (1.062%)
      - 17 mV
    * - ``cdeq_top128_VSS_1500_after.png``
      - the same
-     - 7.87 mV (1.124%)
+     - 7.85 mV (1.121%)
      - 16 mV
    * - ``cdeq_top128_VDD_1600_before.png``
      - 1.6 GHz, derivative before its ECO, ``signoff/cdeq_top128-1600-route.toml``
-     - 7.99 mV (1.14%)
+     - 7.98 mV (1.139%)
      - 17 mV
    * - ``cdeq_top128_VSS_1600_before.png``
      - the same
-     - 8.43 mV (1.204%)
+     - 8.42 mV (1.203%)
      - 16 mV
    * - ``cdeq_top128_VDD_1600_after.png``
      - 1.6 GHz, derivative after its ECO, record run ``signoff/cdeq_top128-1600.toml``
-     - 7.95 mV (1.136%)
+     - 7.93 mV (1.133%)
      - 17 mV
    * - ``cdeq_top128_VSS_1600_after.png``
      - the same
-     - 8.39 mV (1.199%)
+     - 8.37 mV (1.196%)
      - 16 mV
    * - ``cdeq_top_VDD_wide.png``
      - release 1.0, an earlier grid: 2.0 um M8 and M9 without the M7 centre pair (power and ir checks only)
@@ -158,7 +160,7 @@ as they were. The 1.6 GHz maps read about 6.7% more than the 1.5 GHz ones, the f
 power. The voltage tables of release 1.0's first grid were not kept, so its two maps are still the earlier
 drawings, each coloured from green to red up to its own worst drop, with no legend and no axes.
 
-The derivative's maps (release 1.5, layouts of commit cd96a3c) are drawn at the base's scale, with each store
+The derivative's maps are drawn at the base's scale, with each store
 macro labelled by its index; its runs are ``build/signoff/cdeq_top128`` and ``cdeq_top128-1600`` after the ECO
 and the ``-route`` configurations' runs with ``--only levels,power,ir`` before it. Its worst pins are the
-base's, the feed points of u_tile0 and u_tile1; the store's macros read 3.8 to 5.6 mV at 1.5 GHz.
+base's, the feed points of u_tile0 and u_tile1.
