@@ -962,9 +962,9 @@ ps. On the global routes the window port registers, the scan hops and the rest t
 extraction on 98 to 100% of their endpoints, while the store's data pins were up to 7.3 ps optimistic and
 the scan-in first flops, behind long port wires, 6 to 9 ps. On the placement's wires the store's inputs came
 within 10 ps on 95% and more and never over 5.4 ps optimistic, and on release 1.6's own layouts, among the
-endpoints under 60 ps of hold, on 98.5% and more and never over 4.9 ps optimistic. The route stage writes each endpoint that it
-repaired with its estimated slack after the repair and its extracted slack (``5_route.hold_estimate.tsv``),
-and logs the share within 10 ps and the most optimistic estimate by kind.
+endpoints under 60 ps of hold, on 98.5% and more and never over 4.9 ps optimistic. The route stage writes
+each endpoint that it repaired with its estimated slack after the repair and its extracted slack
+(``5_route.hold_estimate.tsv``), and logs the share within 10 ps and the most optimistic estimate by kind.
 
 Clock trees
 ~~~~~~~~~~~
