@@ -37,6 +37,20 @@ if {[catch {
   set totals [sta::design_power [sta::cmd_scene]]
   puts "POWER [lrange $totals 0 3]"
 
+  # Each leaf instance's power, in the table that power_units.py reads
+  if {[info exists ::env(POWER_INSTANCES)]} {
+    set table [open $::env(POWER_INSTANCES) w]
+    puts $table "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
+    foreach instance [get_cells -hierarchical *] {
+      if {![$instance is_leaf]} {
+        continue
+      }
+      set figures [sta::instance_power $instance [sta::cmd_scene]]
+      puts $table "[get_full_name $instance]\t[get_property $instance ref_name]\t[join [lrange $figures 0 3] \t]"
+    }
+    close $table
+  }
+
 } message]} {
   puts "ERROR $message"
   exit 1

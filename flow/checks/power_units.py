@@ -94,18 +94,8 @@ def read_netlist(path):
     return instances
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("level", choices=sorted(REGISTERS))
-    parser.add_argument("instances")
-    parser.add_argument("netlist")
-    parser.add_argument("--out")
-    parser.add_argument("--fold", type=float, default=0.0, help="units under this many mW share one row")
-    args = parser.parse_args()
-
-    power = read_table(args.instances)
-    netlist = read_netlist(args.netlist)
-
+def classify(level, power, netlist):
+    """Unit of each instance of the power table, and the nets' drivers and loads."""
     drivers = {}
     loads = collections.defaultdict(list)
     for name, (cell, pins) in netlist.items():
@@ -119,12 +109,9 @@ def main():
         cell = netlist[name][0]
         return cell.startswith(("SDF", "DFF", "DHL", "DLL", "ASYNC"))
 
-    def is_macro(name):
-        return name not in power and name in netlist or netlist[name][0] in MACRO_CELLS
-
     # Named units
     unit = {}
-    store_gates = STORE_GATES.get(args.level)
+    store_gates = STORE_GATES.get(level)
     for name in power:
         if store_gates and re.search(store_gates, name):
             unit[name] = "coefficient SRAM"
@@ -135,7 +122,7 @@ def main():
                 break
 
     # Registers and macros by their names
-    rules = REGISTERS[args.level]
+    rules = REGISTERS[level]
     logic_unit = {}
     for name in power:
         if name in unit or name not in netlist:
@@ -231,6 +218,121 @@ def main():
         if unit.get(name) == "hold buffers" and name in netlist:
             unit[name] = "hold buffers, scan paths" if scan_only(name) else "hold buffers, functional paths"
 
+    return unit, drivers
+
+
+def read_vcd_toggles(path, scope):
+    """Value changes of each net in one scope of a window's dump, bit by bit, and the window's length in ns."""
+    codes = collections.defaultdict(list)
+    path_stack = []
+    ticks_per_ns = None
+    with open(path) as dump:
+        for line in dump:
+            if line.startswith("$timescale"):
+                found = re.search(r"(\d+)\s*(fs|ps|ns)", line)
+                ticks_per_ns = {"fs": 1e6, "ps": 1e3, "ns": 1.0}[found.group(2)] / int(found.group(1))
+            elif line.startswith("$scope"):
+                path_stack.append(line.split()[2])
+            elif line.startswith("$upscope"):
+                path_stack.pop()
+            elif line.startswith("$var"):
+                fields = line.split()
+                if ".".join(path_stack) != scope:
+                    continue
+                width, code, name = int(fields[2]), fields[3], fields[4].lstrip("\\")
+                if width == 1:
+                    codes[code].append((name, None))
+                else:
+                    low, high = sorted(int(value) for value in re.findall(r"\d+", fields[5])) if len(fields) > 6 else (0, width - 1)
+                    codes[code].append((name, (width, low)))
+            elif line.startswith("$enddefinitions"):
+                break
+        if ticks_per_ns is None or not codes:
+            raise ValueError(f"{path}: no timescale or no nets in scope {scope}")
+        last = {}
+        changes = collections.Counter()
+        now = 0
+        started = False
+        for line in dump:
+            head = line[0]
+            if head == "#":
+                now = int(line[1:])
+                started = started or now > 0
+                continue
+            if head == "$":
+                continue
+            if head in "bB":
+                value, code = line[1:].split()
+            else:
+                value, code = line[0], line[1:].strip()
+            if code not in codes:
+                continue
+            before = last.get(code)
+            last[code] = value
+            if not started or before is None:
+                continue
+            if len(value) == 1 and before is not None and len(before) == 1:
+                if value != before:
+                    changes[(code, 0)] += 1
+                continue
+            width = max(len(value), len(before))
+            old = before.rjust(width, "0")
+            new = value.rjust(width, "0")
+            for bit in range(width):
+                if old[width - 1 - bit] != new[width - 1 - bit]:
+                    changes[(code, bit)] += 1
+    toggles = {}
+    for code, names in codes.items():
+        for name, bus in names:
+            if bus is None:
+                toggles[name] = changes.get((code, 0), 0)
+            else:
+                width, low = bus
+                for bit in range(width):
+                    toggles[f"{name}[{low + bit}]"] = changes.get((code, bit), 0)
+    return toggles, now / ticks_per_ns
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("level", choices=sorted(REGISTERS))
+    parser.add_argument("instances")
+    parser.add_argument("netlist")
+    parser.add_argument("--out")
+    parser.add_argument("--fold", type=float, default=0.0, help="units under this many mW share one row")
+    parser.add_argument("--vcd", help="a window's dump, for each unit's toggle rate")
+    parser.add_argument("--scope", help="the level's scope in the dump, such as cdeq_tb.dut.u_tile0")
+    parser.add_argument("--period-ns", type=float, help="clk's period, for the toggle rate a cycle")
+    parser.add_argument("--tsv", help="the table as tab-separated values too")
+    args = parser.parse_args()
+
+    power = read_table(args.instances)
+    netlist = read_netlist(args.netlist)
+    unit, drivers = classify(args.level, power, netlist)
+
+    # Toggle rate: value changes of the nets that a unit's cells drive, per net and clk cycle
+    rates = {}
+    if args.vcd:
+        if not args.scope or not args.period_ns:
+            sys.exit("--vcd needs --scope and --period-ns")
+        toggles, window_ns = read_vcd_toggles(args.vcd, args.scope)
+        cycles = window_ns / args.period_ns
+        counted = collections.defaultdict(lambda: [0, 0])
+        missing = 0
+        for net, (name, _) in drivers.items():
+            if name not in unit and name not in power:
+                continue
+            label = unit.get(name, "other logic")
+            if net not in toggles:
+                missing += 1
+                continue
+            counted[label][0] += 1
+            counted[label][1] += toggles[net]
+        if missing > len(drivers) // 20:
+            sys.exit(f"{missing} of {len(drivers)} driven nets are not in {args.vcd} under {args.scope}")
+        rates = {label: total / (nets * cycles) for label, (nets, total) in counted.items() if nets}
+        print(f"toggle rates over {cycles:.0f} cycles; {missing} driven nets not in the dump", file=sys.stderr)
+
     totals = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
     for name, (cell, internal, switching, leakage, total) in power.items():
         label = unit.get(name, "other logic")
@@ -261,7 +363,8 @@ def main():
         "     - leakage uW",
         "     - total mW",
         "     - share",
-    ]
+    ] + (["     - toggle rate"] if rates else [])
+    rows = []
     for label, entry in sorted(totals.items(), key=lambda item: (item[0].endswith(" mW"), -item[1][4])):
         lines += [
             f"   * - {label}",
@@ -272,6 +375,10 @@ def main():
             f"     - {entry[4] * 1e3:.3f}",
             f"     - {100 * entry[4] / whole:.1f}%",
         ]
+        if rates:
+            lines.append(f"     - {100 * rates[label]:.1f}%" if label in rates else "     - ")
+        rows.append([label, entry[0], entry[1] * 1e3, entry[2] * 1e3, entry[3] * 1e6, entry[4] * 1e3,
+                     rates.get(label, "")])
     lines += [
         f"   * - all cells of {args.level}",
         f"     - {sum(entry[0] for entry in totals.values())}",
@@ -280,8 +387,13 @@ def main():
         f"     - {sum(entry[3] for entry in totals.values()) * 1e6:.1f}",
         f"     - {whole * 1e3:.3f}",
         "     - 100%",
-    ]
+    ] + (["     - "] if rates else [])
     text = "\n".join(lines) + "\n"
+    if args.tsv:
+        with open(args.tsv, "w") as table:
+            table.write("unit\tcells\tinternal_mw\tswitching_mw\tleakage_uw\ttotal_mw\ttoggle_rate\n")
+            for row in rows:
+                table.write("\t".join(str(value) for value in row) + "\n")
     if args.out:
         open(args.out, "w").write(text)
     print(text)
