@@ -28,6 +28,7 @@ OUT_MAX = (1 << (OUT_WIDTH - 1)) - 1
 TRAFFIC_SEED = 7
 TRAFFIC_WINDOWS = 512
 RANDOM_BANK_SEEDS = (11, 12, 13, 14)
+VIRUS_SEED = 31
 
 
 # Two's complement fields
@@ -212,14 +213,22 @@ def random_taps(seed):
     return random_samples(TAPS, seed)
 
 
+def virus_taps():
+    """Taps 0 to 7 random and full range, each tap eight further their negative (-128 taken as 127), so that
+    under the inverting stream the taps eight apart add instead of cancelling."""
+    first = random_samples(TAPS // 2, VIRUS_SEED)
+    return first + [(min(127, -i), min(127, -q)) for i, q in first]
+
+
 def named_banks():
     banks = {
         "dispersion": dispersion_taps(),
-        "virus": alternating_taps(127),
+        "virus": virus_taps(),
         "alt119": alternating_taps(119),
     }
     for n, seed in enumerate(RANDOM_BANK_SEEDS):
         banks[f"random{n}"] = random_taps(seed)
+    banks["virus16"] = alternating_taps(127)
     return banks
 
 

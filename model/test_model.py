@@ -140,7 +140,10 @@ def test_special_banks():
     assert max(max(abs(i), abs(q)) for i, q in dispersion) == 127
     for t in range(1, model.TAPS):
         assert dispersion[t] == dispersion[model.TAPS - t]
-    assert banks["virus"][0] == (127, 127) and banks["virus"][1] == (-127, -127)
+    assert banks["virus16"][0] == (127, 127) and banks["virus16"][1] == (-127, -127)
+    for t in range(model.TAPS // 2):
+        for first, second in zip(banks["virus"][t], banks["virus"][t + 8]):
+            assert first * second < 0 or first == second == 0
     assert banks["alt119"][14] == (119, 119) and banks["alt119"][15] == (-119, -119)
 
 
