@@ -1,10 +1,10 @@
 Top bench of release 1.7: BUSY after a BIST, and BIST_FAIL in background 1
 ==========================================================================
 
-The top bench ``tb/cdeq_tb.sv`` is out of the lock for release 1.7 (architecture, Power virus and glitches).
+The top bench ``tb/cdeq_tb.sv`` is out of the lock for release 1.7 (Kahoolawe-CDEQ specification, Power virus and glitches).
 This record covers its BUSY and BIST parts only. The virus tests are changed separately. The comparison is
 against release 1.6 (commit bdeef45). All runs were made on the RTL of the designs files with
-``poppy sim -f FILE.f --top cdeq_tb +test=... --threads 4 --seed 1`` (four states). Each FILE.f lists the
+the simulator in four states (its command line as ``SIM_RTL`` in tools/sim.mk gives it, four threads, seed 1). Each FILE.f lists the
 kit's cell models (``make sim-models``), the design's ``files`` and defines, the top's store model and the
 bench, and every run takes ``+period_ns`` from its design file.
 
@@ -206,7 +206,7 @@ following BIST_FAIL values:
 Runs
 ----
 
-With release 1.7's bench, all 48 runs passed in poppy (12 runs of each designs file: ``cdeq_top``,
+With release 1.7's bench, all 48 runs passed in the simulator (12 runs of each designs file: ``cdeq_top``,
 ``cdeq_top-1600``, ``cdeq_top128``, ``cdeq_top128-1600``). The bench also builds in Verilator 5.046 for both
 tops (``--binary --timing`` with sign-off's warning options, ``--x-initial unique``), and those builds passed
 the same 48 runs. ``verilator --lint-only`` reports no error on either top.
