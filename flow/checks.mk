@@ -80,7 +80,7 @@ ir-map-%:
 	  --map $(IR_MAP_RUN_$(map_level))/ir/$(map_rail).voltage.csv "$(IR_MAP_LABEL_$(map_level))" \
 	  $(IR_MAP_DIR)/$(map_level)_$(map_rail)_$(IR_MAP_NAME_$(map_level)).png
 
-# Power under traffic and under the +119/-119 bank against the virus, from the bench on the routed tile
+# Power under release 1.6's virus, traffic and the +119/-119 bank against the virus, from the bench on the routed tile
 # (in the top's RTL) and on the routed top with its tiles. The base's bench runs at register map revision 1,
 # the derivative's at revision 2 with its own defines. The tile is the same netlist under both tops, so the
 # derivative's check runs the top alone.
@@ -89,6 +89,14 @@ POWER_LEVELS_cdeq_top = $(POWER_LEVELS)
 POWER_LEVELS_cdeq_top128 ?= top
 POWER_BENCH_cdeq_top := --plusargs +revision=1
 POWER_BENCH_cdeq_top128 := $(addprefix --define ,$(BENCH_DEFINES_cdeq_top128))
+
+# The store macros at the power that sign-off counts for them, and release 1.6's goals by level and grade,
+# which release 1.6's virus must still meet. POWER_UNITS=1 adds each window's power and toggle rate by unit.
+POWER_MACRO_cdeq_top := fakeram7_64x256=3.0
+POWER_MACRO_cdeq_top128 := fakeram7_128x64=1.5
+POWER_GOALS_1500 := tile=17.4 top=170.7
+POWER_GOALS_1600 := tile=18.55 top=182.0
+POWER_UNITS ?=
 
 power-compare: $(call check_targets,power-compare)
 
@@ -101,7 +109,8 @@ $(call check_targets,power-compare): power-compare-%: $(SIM_CELLS)
 	  --top-spef $(CHECK_SIGNOFF_DIR)/$(check_top)$(GRADE_RUN_$(check_grade))/parasitics/TT.spef \
 	  --top-sdc $(SDC_$(check_top)) --ram-lib $(RAM_LIB_$(check_top)) --rtl $(RTL_$(check_top)) \
 	  $(POWER_BENCH_$(check_top)) --models $(SIM_CELLS) $(STORE_MODEL_$(check_top)) \
-	  --bench tb/cdeq_tb.sv --sim "$(SIM_GATE)" --out $(CHECK_OUT_DIR)/power-compare-$*
+	  --macro-mw $(POWER_MACRO_$(check_top)) $(addprefix --virus16-goal ,$(POWER_GOALS_$(check_grade))) \
+	  $(if $(POWER_UNITS),--units) --bench tb/cdeq_tb.sv --sim "$(SIM_GATE)" --out $(CHECK_OUT_DIR)/power-compare-$*
 
 # The worst setup paths of each level at SS in the functional mode, timed at STAGE_GRADE's period on the
 # sign-off runs' routed netlists and parasitics and sorted by pipeline stage. STAGE_RUN_LEVEL names another
@@ -160,3 +169,24 @@ hold-estimate-%:
 	$(call hold_session,$*,estimates,5_route.odb)
 	$(call hold_session,$*,hold_cells,6_eco.odb)
 	python3 flow/checks/hold_estimate.py $(call hold_dir,$*) --top $*
+
+# Power and toggle rates by unit of the power virus's candidates at 1.5 GHz, from the bench on the routed tile
+# (in the top's RTL) or on a routed top with its tiles; VIRUS_CANDIDATES names some, all when empty
+VIRUS_CANDIDATES ?=
+VIRUS_JOBS ?= 3
+VIRUS_OUT_DIR ?= $(CHECK_OUT_DIR)/virus-candidates
+virus_common = --tile-netlist $(CHECK_SIGNOFF_DIR)/cdeq_tile/layout/final.v \
+  --tile-spef $(CHECK_SIGNOFF_DIR)/cdeq_tile/parasitics/TT.spef --tile-sdc $(SDC_cdeq_tile) \
+  --models $(SIM_CELLS) $(STORE_MODEL_$(1)) --bench tb/cdeq_tb.sv --sim "$(SIM_GATE)" --period-ns 0.6667 \
+  --jobs $(VIRUS_JOBS) $(if $(VIRUS_CANDIDATES),--candidates $(VIRUS_CANDIDATES)) --out $(VIRUS_OUT_DIR)
+
+.PHONY: virus-candidates-tile $(addprefix virus-candidates-,$(TOPS))
+virus-candidates-tile: $(SIM_CELLS)
+	CDEQ_CLK_PERIOD_PS=666.7 python3 flow/checks/virus_candidates.py --level tile $(call virus_common,cdeq_top) \
+	  --rtl $(RTL_cdeq_top) $(POWER_BENCH_cdeq_top)
+
+$(addprefix virus-candidates-,$(TOPS)): virus-candidates-%: $(SIM_CELLS)
+	CDEQ_CLK_PERIOD_PS=666.7 python3 flow/checks/virus_candidates.py --level top --top $* $(call virus_common,$*) \
+	  --top-netlist $(CHECK_SIGNOFF_DIR)/$*/layout/final.v --top-spef $(CHECK_SIGNOFF_DIR)/$*/parasitics/TT.spef \
+	  --top-sdc $(SDC_$*) --ram-lib $(RAM_LIB_$*) --rtl $(RTL_$*) $(POWER_BENCH_$*) \
+	  --out $(VIRUS_OUT_DIR)/$*

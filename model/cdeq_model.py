@@ -28,7 +28,7 @@ OUT_MAX = (1 << (OUT_WIDTH - 1)) - 1
 TRAFFIC_SEED = 7
 TRAFFIC_WINDOWS = 512
 RANDOM_BANK_SEEDS = (11, 12, 13, 14)
-VIRUS_SEED = 31
+VIRUS_TAP = (-7, 24)
 
 
 # Two's complement fields
@@ -214,10 +214,11 @@ def random_taps(seed):
 
 
 def virus_taps():
-    """Taps 0 to 7 random and full range, each tap eight further their negative (-128 taken as 127), so that
-    under the inverting stream the taps eight apart add instead of cancelling."""
-    first = random_samples(TAPS // 2, VIRUS_SEED)
-    return first + [(min(127, -i), min(127, -q)) for i, q in first]
+    """The power virus's bank: -7+j24 on taps 0 to 7 and its negative on taps 8 to 15. Under the inverting
+    stream, with the samples' two low bits 01 and 10, that coefficient toggles the most bits of a tap's Booth
+    rows, 3:2 levels and carry-save registers together with its negative, by flow/checks/virus_taps.py, and
+    taps eight apart of opposite sign keep the outputs moving."""
+    return [VIRUS_TAP] * (TAPS // 2) + [(-VIRUS_TAP[0], -VIRUS_TAP[1])] * (TAPS // 2)
 
 
 def named_banks():

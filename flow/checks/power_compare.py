@@ -1,4 +1,4 @@
-"""Power of the routed tile and top under the virus, under traffic and under the +119/-119 bank, from the bench."""
+"""Power of the routed tile and top under the virus, release 1.6's virus, traffic and the +119/-119 bank, from the bench."""
 
 import argparse
 import os
@@ -127,7 +127,8 @@ def cut_vcd(path, windows):
 
 def power_of(settings, name, out_dir, timeout):
     log_path = os.path.join(out_dir, f"{name}.power.log")
-    environment = dict(os.environ, POWER_VCD=os.path.join(out_dir, f"{name}.window.vcd"), **settings)
+    environment = dict(os.environ, POWER_VCD=os.path.join(out_dir, f"{name}.window.vcd"),
+                       POWER_INSTANCES=os.path.join(out_dir, f"{name}.instances.tsv"), **settings)
     try:
         with open(log_path, "w") as log:
             subprocess.run(["sta", "-no_init", "-no_splash", "-threads", "1", "-exit", POWER_SCRIPT], cwd=REPO,
@@ -149,6 +150,35 @@ def power_of(settings, name, out_dir, timeout):
     return name, [1e3 * float(value) for value in total.groups()], annotated, log_path
 
 
+def with_macro_power(totals, instances, macro_mw):
+    """Totals with each store macro's own power replaced by its fixed figure, as sign-off counts it."""
+    if not macro_mw:
+        return totals, 0
+    count = 0
+    macro_total = 0.0
+    with open(instances) as table:
+        next(table)
+        for line in table:
+            fields = line.rstrip("\n").split("\t")
+            if fields[1] in macro_mw:
+                count += 1
+                macro_total += 1e3 * float(fields[5]) - macro_mw[fields[1]]
+    return [*totals[:3], totals[3] - macro_total], count
+
+
+def units_of(options, level, name, out_dir, settings):
+    """Power and toggle rate by unit of one window, beside its power log."""
+    level_name = {"tile": "cdeq_tile", "top": options.top}[level]
+    netlist = options.tile_netlist if level == "tile" else options.top_netlist
+    command = [sys.executable, os.path.join(HERE, "power_units.py"), level_name,
+               os.path.join(out_dir, f"{name}.instances.tsv"), netlist, "--fold", "0.05",
+               "--vcd", os.path.join(out_dir, f"{name}.window.vcd"), "--scope", settings["POWER_SCOPE"].replace("/", "."),
+               "--period-ns", options.period_ns, "--tsv", os.path.join(out_dir, f"{name}.units.tsv"),
+               "--out", os.path.join(out_dir, f"{name}.units.rst")]
+    done = subprocess.run(command, capture_output=True, text=True)
+    return done.returncode == 0, done.stderr.strip().splitlines()[-1:] if done.stderr.strip() else []
+
+
 def compare(options, level, sources, settings):
     """Bench runs, windows, power and verdicts of one level."""
     out_dir = os.path.join(options.out, level)
@@ -160,24 +190,28 @@ def compare(options, level, sources, settings):
 
     # The bench runs one after the other, each with the simulator's own threads
     logs = {}
-    for test in ("virus", "traffic"):
+    for test in ("virus", "virus16", "traffic"):
         test, text, note = simulate(options, level, test, out_dir)
         if verdict(text is not None, f"power/{level}/bench/{test}: {note}"):
             logs[test] = text
-    if len(logs) != 2:
+    if len(logs) != 3:
         return
 
-    # The virus's measured run, and the traffic test's sustained streams with each bank
+    # Each virus's measured run, and the traffic test's sustained streams with each bank
     virus = windows_of(logs["virus"])
+    virus16 = windows_of(logs["virus16"])
     traffic = [window for window in windows_of(logs["traffic"]) if window[2] in (BANK_DISPERSION, BANK_ALT119)]
     cases = {window[2]: window for window in traffic}
-    found = len(virus) == 1 and sorted(cases) == [BANK_DISPERSION, BANK_ALT119] and len(traffic) == 2
-    if not verdict(found, f"power/{level}/windows: virus {virus}, traffic streams {traffic}"):
+    found = (len(virus) == 1 and len(virus16) == 1 and sorted(cases) == [BANK_DISPERSION, BANK_ALT119]
+             and len(traffic) == 2)
+    if not verdict(found, f"power/{level}/windows: virus {virus}, virus16 {virus16}, traffic streams {traffic}"):
         return
-    windows = {"virus": virus[0][:2], "dispersion": cases[BANK_DISPERSION][:2], "alt119": cases[BANK_ALT119][:2]}
+    windows = {"virus": virus[0][:2], "virus16": virus16[0][:2], "dispersion": cases[BANK_DISPERSION][:2],
+               "alt119": cases[BANK_ALT119][:2]}
     start = time.monotonic()
     try:
         cut_vcd(os.path.join(out_dir, "virus.vcd"), [("virus", *windows["virus"])])
+        cut_vcd(os.path.join(out_dir, "virus16.vcd"), [("virus16", *windows["virus16"])])
         cut_vcd(os.path.join(out_dir, "traffic.vcd"),
                 sorted([("dispersion", *windows["dispersion"]), ("alt119", *windows["alt119"])],
                        key=lambda window: window[1]))
@@ -188,7 +222,7 @@ def compare(options, level, sources, settings):
 
     # Power of each window, at once
     start = time.monotonic()
-    with ThreadPoolExecutor(max_workers=3) as pool:
+    with ThreadPoolExecutor(max_workers=4) as pool:
         results = list(pool.map(lambda name: power_of(settings, name, out_dir, options.timeout), windows))
     print(f"note power/{level}: power of the windows in {time.monotonic() - start:.0f} s")
     power = {}
@@ -197,21 +231,40 @@ def compare(options, level, sources, settings):
         if totals is None:
             verdict(False, f"power/{level}/{name}: {note}")
             continue
-        ok = annotated >= ANNOTATED_MIN_PCT
+        totals, macros = with_macro_power(totals, os.path.join(out_dir, f"{name}.instances.tsv"),
+                                          options.macro_mw if level == "top" else {})
+        ok = annotated >= ANNOTATED_MIN_PCT and (macros > 0 or level == "tile" or not options.macro_mw)
+        macro_note = f", {macros} store macros at their fixed power" if macros else ""
         verdict(ok, f"power/{level}/{name}: {totals[3]:.3f} mW (internal {totals[0]:.3f}, switching "
-                    f"{totals[1]:.3f}, leakage {totals[2]:.4f}) over {begin:.1f} to {end:.1f} ns, {annotated:.1f}% "
-                    f"of pins annotated (at least {ANNOTATED_MIN_PCT:.0f}), log {note}")
+                    f"{totals[1]:.3f}, leakage {totals[2]:.4f}{macro_note}) over {begin:.1f} to {end:.1f} ns, "
+                    f"{annotated:.1f}% of pins annotated (at least {ANNOTATED_MIN_PCT:.0f}), log {note}")
         if ok:
             power[name] = totals[3]
 
-    # Neither traffic nor the +119/-119 bank may draw more than the virus
-    for name in ("dispersion", "alt119"):
+    # Power by unit with toggle rates, for the records
+    if options.units:
+        with ThreadPoolExecutor(max_workers=4) as pool:
+            done = list(pool.map(lambda name: (name, *units_of(options, level, name, out_dir, settings)), windows))
+        for name, ok, note in done:
+            verdict(ok, f"power/{level}/{name}/units: {os.path.join(out_dir, name + '.units.rst')} {' '.join(note)}")
+
+    # Release 1.6's virus, traffic and the +119/-119 bank may not draw more than the virus
+    for name in ("virus16", "dispersion", "alt119"):
         if "virus" in power and name in power:
             verdict(power[name] <= power["virus"],
                     f"power/{level}/{name}-vs-virus: {power[name]:.3f} mW against {power['virus']:.3f} mW "
                     f"({100 * power[name] / power['virus']:.1f}%)")
         else:
             verdict(False, f"power/{level}/{name}-vs-virus: a figure is missing")
+
+    # Release 1.6's virus under release 1.6's power goal, so the design's own power cannot drift behind the
+    # stronger workload
+    goal = options.virus16_goal_mw.get(level)
+    if goal is None or "virus16" not in power:
+        verdict(False, f"power/{level}/virus16-goal: a figure or the goal is missing")
+    else:
+        verdict(power["virus16"] <= goal, f"power/{level}/virus16-goal: {power['virus16']:.3f} mW against "
+                                          f"release 1.6's goal of {goal} mW")
 
 
 def main():
@@ -235,7 +288,14 @@ def main():
     parser.add_argument("--levels", nargs="+", default=["tile", "top"], choices=["tile", "top"])
     parser.add_argument("--period-ns", default="0.6667")
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--macro-mw", action="append", default=[], metavar="CELL=MW",
+                        help="a store macro's fixed power at the top, as sign-off counts it")
+    parser.add_argument("--virus16-goal", action="append", default=[], metavar="LEVEL=MW",
+                        help="release 1.6's power goal of a level (tile, top), for release 1.6's virus")
+    parser.add_argument("--units", action="store_true", help="power and toggle rate by unit of each window")
     options = parser.parse_args()
+    options.macro_mw = {cell: float(mw) for cell, mw in (item.split("=") for item in options.macro_mw)}
+    options.virus16_goal_mw = {level: float(mw) for level, mw in (item.split("=") for item in options.virus16_goal)}
 
     inputs = [*options.models, *options.rtl, options.tile_netlist, options.top_netlist, options.bench, DUMPER,
               options.tile_spef, options.tile_sdc, options.top_spef, options.top_sdc, options.ram_lib]
