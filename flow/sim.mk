@@ -16,6 +16,15 @@ SIM_CELLS := $(SIM_DIR)/cells.v
 
 sim-models: $(SIM_CELLS)
 
+# The same models with a zero-delay path for each Liberty delay arc, for runs with an SDF
+SIM_CELLS_TIMED := $(SIM_DIR)/cells_timed.v
+
+$(SIM_CELLS_TIMED): tests/cells/liberty_models.py $(SIM_LIBERTY)
+	@mkdir -p $(@D)
+	@test $(words $(SIM_LIBERTY)) -eq $(words $(foreach flavour,$(VT_FLAVOURS),$(SIM_CELL_FAMILIES))) \
+	  || { echo "missing Liberty: found $(words $(SIM_LIBERTY)) files"; echo "0 passed, 1 failed"; exit 1; }
+	python3 tests/cells/liberty_models.py --specify --out $@ $(SIM_LIBERTY)
+
 $(SIM_CELLS): tests/cells/liberty_models.py $(SIM_LIBERTY)
 	@mkdir -p $(@D)
 	@test $(words $(SIM_LIBERTY)) -eq $(words $(foreach flavour,$(VT_FLAVOURS),$(SIM_CELL_FAMILIES))) \

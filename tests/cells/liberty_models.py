@@ -80,7 +80,37 @@ def child_groups(group, kind):
     return [child for child in group[3] if child[0] == kind]
 
 
-def cell_model(cell):
+# Liberty timing types that are delays, not constraints
+DELAY_ARCS = {"combinational", "combinational_rise", "combinational_fall", "rising_edge", "falling_edge",
+              "preset", "clear", "three_state_enable", "three_state_disable"}
+
+
+def specify_block(outputs, inputs):
+    """A zero-delay path for each delay arc from an input, conditional where Liberty gives a condition, so
+    that an SDF can annotate it."""
+    paths = []
+    for pin in outputs:
+        for arc in child_groups(pin, "timing"):
+            settings = arc[2]
+            if settings.get("timing_type", "combinational") not in DELAY_ARCS:
+                continue
+            condition = settings.get("sdf_cond") or settings.get("when")
+            condition = verilog_expression(condition) if condition else ""
+            for source in settings.get("related_pin", "").split():
+                path = (condition, source, pin[1][0])
+                if source in inputs and path not in paths:
+                    paths.append(path)
+    if not paths:
+        return []
+    lines = ["  specify"]
+    for condition, source, target in paths:
+        prefix = f"if ({condition}) " if condition else ""
+        lines.append(f"    {prefix}({source} => {target}) = 0;")
+    lines.append("  endspecify")
+    return lines
+
+
+def cell_model(cell, specify=False):
     name = cell[1][0]
     attributes = cell[2]
     pins = child_groups(cell, "pin")
@@ -105,6 +135,8 @@ def cell_model(cell):
         lines.append("    if (!CLK)")
         lines.append(f"      IQ = {' | '.join(enables)};")
         lines.append(f"  assign {gate} = CLK & IQ;")
+        if specify:
+            lines += specify_block(outputs, inputs)
         lines.append("endmodule")
         return "\n".join(lines)
 
@@ -171,6 +203,8 @@ def cell_model(cell):
         if function is None:
             raise ValueError(f"{name}: output {pin[1][0]} has no function")
         lines.append(f"  assign {pin[1][0]} = {verilog_expression(function)};")
+    if specify:
+        lines += specify_block(outputs, inputs)
     lines.append("endmodule")
     return "\n".join(lines)
 
@@ -178,6 +212,8 @@ def cell_model(cell):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
+    parser.add_argument("--specify", action="store_true",
+                        help="a specify block of zero-delay paths, one per Liberty delay arc, for SDF")
     parser.add_argument("liberty", nargs="+")
     options = parser.parse_args()
 
@@ -191,7 +227,7 @@ def main():
                 if name in seen:
                     continue
                 seen.add(name)
-                models.append(cell_model(cell))
+                models.append(cell_model(cell, options.specify))
 
     with open(options.out, "w") as handle:
         handle.write("// Cell models from Liberty, written by tests/cells/liberty_models.py\n")
