@@ -1,6 +1,7 @@
-# Power of a routed level at the typical corner from one window's activity, for power_compare.py.
-# Run in sta with POWER_DESIGN, POWER_NETLISTS, POWER_SPEF, POWER_SDC, POWER_VCD and POWER_SCOPE set; for
-# the top also POWER_TILE_SPEF and POWER_RAM_LIB, and the tiles are read as their netlists.
+# Power of a routed level at the typical corner from one window's activity, for power_compare.py and
+# glitch_estimate.py. Run in sta with POWER_DESIGN, POWER_NETLISTS, POWER_SPEF, POWER_SDC, POWER_VCD and
+# POWER_SCOPE set; for the top also POWER_TILE_SPEF and POWER_RAM_LIB, and the tiles are read as their
+# netlists. POWER_INSTANCES names a table of each instance's power to write beside the totals.
 
 source flow/common/platform.tcl
 if {[catch {
@@ -36,6 +37,17 @@ if {[catch {
   # Totals in watts: internal, switching, leakage, total
   set totals [sta::design_power [sta::cmd_scene]]
   puts "POWER [lrange $totals 0 3]"
+
+  # Per instance, in the columns of sign-off's table that power_units.py reads
+  if {[info exists ::env(POWER_INSTANCES)]} {
+    set table [open $::env(POWER_INSTANCES) w]
+    puts $table "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
+    foreach inst [get_cells *] {
+      set power [sta::instance_power $inst [sta::cmd_scene]]
+      puts $table [join [list [get_full_name $inst] [get_property $inst ref_name] {*}[lrange $power 0 3]] "\t"]
+    }
+    close $table
+  }
 
 } message]} {
   puts "ERROR $message"

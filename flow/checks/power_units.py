@@ -94,18 +94,8 @@ def read_netlist(path):
     return instances
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("level", choices=sorted(REGISTERS))
-    parser.add_argument("instances")
-    parser.add_argument("netlist")
-    parser.add_argument("--out")
-    parser.add_argument("--fold", type=float, default=0.0, help="units under this many mW share one row")
-    args = parser.parse_args()
-
-    power = read_table(args.instances)
-    netlist = read_netlist(args.netlist)
-
+def assign_units(level, power, netlist):
+    """Unit of each instance of the power table, by the rules above; cells without one are left out."""
     drivers = {}
     loads = collections.defaultdict(list)
     for name, (cell, pins) in netlist.items():
@@ -124,7 +114,7 @@ def main():
 
     # Named units
     unit = {}
-    store_gates = STORE_GATES.get(args.level)
+    store_gates = STORE_GATES.get(level)
     for name in power:
         if store_gates and re.search(store_gates, name):
             unit[name] = "coefficient SRAM"
@@ -135,7 +125,7 @@ def main():
                 break
 
     # Registers and macros by their names
-    rules = REGISTERS[args.level]
+    rules = REGISTERS[level]
     logic_unit = {}
     for name in power:
         if name in unit or name not in netlist:
@@ -230,6 +220,22 @@ def main():
     for name in power:
         if unit.get(name) == "hold buffers" and name in netlist:
             unit[name] = "hold buffers, scan paths" if scan_only(name) else "hold buffers, functional paths"
+
+    return unit
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("level", choices=sorted(REGISTERS))
+    parser.add_argument("instances")
+    parser.add_argument("netlist")
+    parser.add_argument("--out")
+    parser.add_argument("--fold", type=float, default=0.0, help="units under this many mW share one row")
+    args = parser.parse_args()
+
+    power = read_table(args.instances)
+    netlist = read_netlist(args.netlist)
+    unit = assign_units(args.level, power, netlist)
 
     totals = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
     for name, (cell, internal, switching, leakage, total) in power.items():
