@@ -1,7 +1,7 @@
 # Checks across both levels on the last sign-off runs' output: flat timing, the drop budget, the power
 # of other workloads against the virus and the IR-drop maps, for each top
 
-.PHONY: flat-timing ir-budget power-compare ir-maps
+.PHONY: flat-timing ir-budget power-compare ir-maps glitch-estimate
 
 CHECK_SIGNOFF_DIR ?= $(BUILD_DIR)/signoff
 CHECK_OUT_DIR ?= $(BUILD_DIR)/checks
@@ -160,3 +160,27 @@ hold-estimate-%:
 	$(call hold_session,$*,estimates,5_route.odb)
 	$(call hold_session,$*,hold_cells,6_eco.odb)
 	python3 flow/checks/hold_estimate.py $(call hold_dir,$*) --top $*
+
+# Glitch power of the routed tile at 1.5 GHz: the top bench with the tile's netlist in every tile, once with
+# the tile's SDF at the typical corner on GLITCH_SCOPE and once without delays, over the same window of
+# GLITCH_TEST, both through the power script. The top's RTL and the other tiles run without delays. The
+# inputs' wires in the SDF take the constraints' minimum input delay after the mean clock arrival, as the
+# top would give them. GLITCH_SDF annotates another SDF in place of the one written from the parasitics.
+GLITCH_TEST ?= virus
+GLITCH_PLUSARGS ?= +revision=1 +virus_ns=200
+GLITCH_NETLIST ?= $(CHECK_SIGNOFF_DIR)/cdeq_tile/layout/final.v
+GLITCH_SPEF ?= $(CHECK_SIGNOFF_DIR)/cdeq_tile/parasitics/TT.spef
+GLITCH_SCOPE ?= cdeq_tb.dut.u_tile0
+GLITCH_INPUT_DELAY_PS ?= 20
+GLITCH_MIN_CYCLES ?= 200
+GLITCH_SDF ?=
+GLITCH_OUT_DIR ?= $(CHECK_OUT_DIR)/glitch-estimate
+
+glitch-estimate: $(SIM_CELLS) $(SIM_CELLS_TIMED)
+	CDEQ_CLK_PERIOD_PS=$(GRADE_PERIOD_PS_1500) python3 flow/checks/glitch_estimate.py \
+	  --netlist $(GLITCH_NETLIST) --spef $(GLITCH_SPEF) --sdc $(SDC_cdeq_tile) $(if $(GLITCH_SDF),--sdf $(GLITCH_SDF)) \
+	  --input-delay-ps $(GLITCH_INPUT_DELAY_PS) --rtl $(RTL_cdeq_top) \
+	  --models $(SIM_CELLS) $(STORE_MODEL_cdeq_top) --timed-models $(SIM_CELLS_TIMED) $(STORE_MODEL_cdeq_top) \
+	  --bench tb/cdeq_tb.sv --sim "$(SIM_GATE)" --sim-timed "$(SIM_GATE_TIMED)" --sdf-option "$(SIM_SDF)" \
+	  --scope $(GLITCH_SCOPE) --test $(GLITCH_TEST) --plusargs $(GLITCH_PLUSARGS) \
+	  --period-ns $(GRADE_PERIOD_NS_1500) --min-cycles $(GLITCH_MIN_CYCLES) --out $(GLITCH_OUT_DIR)
