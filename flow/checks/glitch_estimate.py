@@ -64,7 +64,7 @@ def sdf_counts(path):
     return {
         "cells": len(re.findall(r"^\s*\(CELL\b", text, re.M)),
         "iopath": len(re.findall(r"\(IOPATH ", text)),
-        "cond": len(re.findall(r"\(COND ", text)),
+        "cond": len(re.findall(r"\(COND [^\n]*\n\s*\(IOPATH ", text)),
         "interconnect": len(re.findall(r"\(INTERCONNECT ", text)),
         "from_ports": len(re.findall(r"\(INTERCONNECT [^/\s]+ ", text)),
         "to_ports": len(re.findall(r"\(INTERCONNECT \S+ [^/\s]+ \(", text)),
