@@ -192,8 +192,10 @@ What the simulator annotated
 
 The simulator reported 14,214 of 16,341 instances fully annotated and 2,127 in part. The 2,127 are the
 sequential cells, whose timing checks were left out on purpose. Interconnect delays were applied,
-including the 25 wires to the tile's output ports, which need ``-sdf_port_wires``. Without it the simulator
-left those 25 out. Timing checks are off (``-notimingchecks``), and the cell models have none. The summary
+including the 25 wires to the tile's output ports. Those need the simulator's option for wires to a scope's
+ports, which ``SIM_GATE_TIMED`` in ``tools/sim.mk`` sets, and a first trial without it left them out.
+Timing checks are off by another option of ``SIM_GATE_TIMED``, and the cell models have none. The
+simulator's own lines are in ``tools/logs/glitch-1.7.txt``. The summary
 also counts 22 empty typical values. These are the rise delays of the clock gates' two conditional CLK to
 GCLK arcs, which Liberty does not give. Those paths keep no rise delay from the SDF, while the gates'
 unconditional CLK to GCLK path has both. The check fails unless
@@ -231,8 +233,8 @@ The check failing
 -----------------
 
 With the code of commit 9d2f94a, which differs from 50f5a2d only in a count of the note lines, we gave the check a scope
-that names no instance (``GLITCH_SCOPE=cdeq_tb.dut.u_tile9``). The simulator stopped with "the scope
-cdeq_tb.dut.u_tile9 of -sdf is not in the design"::
+that names no instance (``GLITCH_SCOPE=cdeq_tb.dut.u_tile9``). The simulator stopped at once, since that scope
+is not in the design::
 
    FAIL glitch/timed/bench: test virus, exit 1, no BENCH PASS, 1 s, 461 MB, log .../timed/virus.sim.log
    FAIL glitch/timed/annotation: 0 SDF summaries in the log (one expected)
