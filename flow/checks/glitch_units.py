@@ -1,10 +1,6 @@
 #!/usr/bin/env python3
 """Timed against zero-delay power of a level by unit, from two per-instance power tables of the same netlist,
-with the transitions of each unit's nets in the two windows' dumps where they are given.
-
-Usage: glitch_units.py LEVEL TIMED.tsv ZERO.tsv NETLIST.v [--timed-vcd V --zero-vcd V --scope A.B.C]
-                       [--fold MW] [--out FILE.rst]
-"""
+with the transitions of each unit's nets in the two windows' dumps where they are given."""
 import argparse
 import collections
 import os
