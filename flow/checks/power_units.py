@@ -221,6 +221,11 @@ def classify(level, power, netlist):
     return unit, drivers
 
 
+def assign_units(level, power, netlist):
+    """Unit of each instance of the power table."""
+    return classify(level, power, netlist)[0]
+
+
 def read_vcd_toggles(path, scope):
     """Value changes of each net in one scope of a window's dump, bit by bit, and the window's length in ns."""
     codes = collections.defaultdict(list)
