@@ -128,7 +128,8 @@ def cut_vcd(path, windows):
 def power_of(settings, name, out_dir, timeout):
     log_path = os.path.join(out_dir, f"{name}.power.log")
     environment = dict(os.environ, POWER_VCD=os.path.join(out_dir, f"{name}.window.vcd"),
-                       POWER_INSTANCES=os.path.join(out_dir, f"{name}.instances.tsv"), **settings)
+                       POWER_INSTANCES=os.path.join(out_dir, f"{name}.instances.tsv"))
+    environment.update(settings)
     try:
         with open(log_path, "w") as log:
             subprocess.run(["sta", "-no_init", "-no_splash", "-threads", "1", "-exit", POWER_SCRIPT], cwd=REPO,
