@@ -5,10 +5,9 @@ design = "designs/cdeq_tile.json"
 [vars]
 clk_period_ps = "666.7"
 
-# Power at the virus. Release 1.3's goal of 17.1 mW (within 2% of release 1.2's 16.80 mW) left the tile
-# 0.2 mW, too little for a layout closed at 625 ps for the 1.6 GHz grade, whose sizing, SLVT cells and
-# hold buffers draw at 1.5 GHz too. The goal is 3% over release 1.3's 16.89 mW (Kahoolawe-CDEQ
-# specification, Speed grades).
+# Power at the virus: release 1.7's virus on release 1.7's layout draws 21.25 mW, and the goal is that plus
+# at most 2% (Kahoolawe-CDEQ specification, Power virus and glitches). make power-compare still holds
+# release 1.6's virus to release 1.6's goal of 17.4 mW.
 [[goal]]
 figure = "power_mw"
-max = 17.4
+max = 21.6

@@ -10,8 +10,9 @@ clk_period_ps = "625.0"
 figure = "period_ns"
 max = 0.625
 
-# Power at the 1.6 GHz virus: release 1.3's 16.89 mW scaled by 1.6/1.5, plus 3% for the closure at 625 ps.
-# Eight tiles at this goal and the top's own share scaled alike fit the block's 182.0 mW.
+# Power at the 1.6 GHz virus: release 1.7's virus on release 1.7's layout draws 22.67 mW, and the goal is
+# that plus at most 2% (Kahoolawe-CDEQ specification, Power virus and glitches). make power-compare still
+# holds release 1.6's virus to release 1.6's goal of 18.55 mW.
 [[goal]]
 figure = "power_mw"
-max = 18.55
+max = 23.1

@@ -7,7 +7,7 @@ import os
 import subprocess
 import sys
 import time
-from concurrent.futures import ThreadPoolExecutor
+from concurrent.futures import ProcessPoolExecutor
 from types import SimpleNamespace
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -190,9 +190,11 @@ def main():
         sys.exit(f"missing inputs: {' '.join(missing)}")
 
     start = time.monotonic()
-    with ThreadPoolExecutor(max_workers=options.jobs) as pool:
-        results = list(pool.map(lambda name: run_candidate(options, options.level, name, *table[name], sources,
-                                                           settings), names))
+    # Processes, since cutting and counting the dumps is Python's own work
+    with ProcessPoolExecutor(max_workers=options.jobs) as pool:
+        futures = [pool.submit(run_candidate, options, options.level, name, *table[name], sources, settings)
+                   for name in names]
+        results = [future.result() for future in futures]
     failed = 0
     summary = os.path.join(options.out, options.level, "candidates.tsv")
     with open(summary, "w") as out:
