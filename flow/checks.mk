@@ -31,11 +31,13 @@ $(call check_targets,flat-timing): flat-timing-%:
 	  FLAT_RUN_SUFFIX=$(GRADE_RUN_$(check_grade)) FLAT_TOP=$(check_top) FLAT_OUT_DIR=$(CHECK_OUT_DIR)/flat-timing-$* \
 	  FLAT_RAM_LIB=$(RAM_LIB_$(check_top)) sta -no_init -no_splash -threads 1 -exit flow/checks/flat_timing.tcl
 
-# Both levels' worst rail and the tile's M6 term against 2.4% at the virus power
+# Both levels' worst rail and the tile's M6 term against 2.4% at the virus power, with sign-off's power and
+# with the tiles' current raised by the glitch estimate's ratio (make glitch-estimate first)
 ir-budget: $(call check_targets,ir-budget)
 
 $(call check_targets,ir-budget): ir-budget-%:
-	python3 flow/checks/ir_budget.py $(CHECK_SIGNOFF_DIR) $(GRADE_RUN_$(check_grade)) --top $(check_top)
+	python3 flow/checks/ir_budget.py $(CHECK_SIGNOFF_DIR) $(GRADE_RUN_$(check_grade)) --top $(check_top) \
+	  --glitch $(GLITCH_OUT_DIR)/report.txt
 
 # Static IR-drop maps of the last 1.5 GHz sign-off runs, one picture per level and rail in runs/ir. Each level and
 # rail has a fixed top of scale in mV, so that maps of other runs drawn with it compare directly;

@@ -71,7 +71,7 @@ signoff-function-%-1600:
 SIGNOFF_RUNS := cdeq_tile cdeq_top cdeq_top128 cdeq_tile-1600 cdeq_top-1600 cdeq_top128-1600
 PROJECT_CHECKS := $(foreach level,$(LEVELS),route-check-$(level) floorplan-check-$(level) slvt-check-$(level) \
   $(level)-equiv scan-shift-$(level)) sources-check reset-x-check reg-port-bench \
-  flat-timing ir-budget power-compare handoff handoff-check
+  flat-timing glitch-estimate ir-budget power-compare handoff handoff-check
 
 signoff: $(addsuffix -final,$(TOPS))
 	@status=0; \

@@ -1,5 +1,5 @@
 # Static drop of the tile and a top together, with the tile's M6 term, against the two levels' budget.
-# Run as: python3 flow/checks/ir_budget.py SIGNOFF_DIR [RUN_SUFFIX] [--top TOP], where the runs of a speed
+# Run as: python3 flow/checks/ir_budget.py SIGNOFF_DIR [RUN_SUFFIX] [--top TOP] [--glitch REPORT], where the runs of a speed
 # grade are cdeq_tile and TOP at 1.5 GHz and cdeq_tile-1600 and TOP-1600 at 1.6 GHz, and TOP is cdeq_top
 # unless given.
 
@@ -31,6 +31,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("signoff_dir", type=Path)
 parser.add_argument("run_suffix", nargs="?", default="")
 parser.add_argument("--top", default="cdeq_top", choices=["cdeq_top", "cdeq_top128"])
+parser.add_argument("--glitch", type=Path, help="the glitch estimate's report, for a second budget with its ratio")
 arguments = parser.parse_args()
 signoff_dir = arguments.signoff_dir
 run_suffix = arguments.run_suffix
@@ -64,6 +65,7 @@ def table_drop_pct(level_dir, rail):
 # Worst rail of each level
 worst = {}
 tile_power_mw = None
+top_power_mw = None
 for level in LEVELS:
     level_dir = signoff_dir / f"{level}{run_suffix}"
     try:
@@ -78,6 +80,8 @@ for level in LEVELS:
         figure = float(report["figures"]["ir_drop_pct"])
         if level == "cdeq_tile":
             tile_power_mw = float(report["figures"]["power_mw"])
+        else:
+            top_power_mw = float(report["figures"]["power_mw"])
         tables = {rail: table_drop_pct(level_dir, rail) for rail in RAILS}
     except (OSError, KeyError, ValueError, TypeError, ZeroDivisionError) as error:
         print(f"FAIL ir/{level}: {error}")
@@ -111,6 +115,36 @@ if len(worst) == len(LEVELS) and tile_power_mw is not None:
 else:
     print("FAIL ir/budget: not every level's drop could be read")
     failed += 1
+
+# The same budget with the tiles' current raised by the glitch estimate's ratio of timed to zero-delay power.
+# The tile's drop and its M6 term scale by the ratio, and the top's drop by the share of the block's current
+# that the eight tiles add with it; the top's own cells stay at zero delay.
+if arguments.glitch:
+    found = None
+    try:
+        found = re.search(r"^GLITCH ESTIMATE PASS: .* ratio ([0-9.]+) ", arguments.glitch.read_text(), re.M)
+    except OSError as error:
+        print(f"FAIL ir/budget-glitch: {error}")
+    if found is None or len(worst) != len(LEVELS) or tile_power_mw is None or top_power_mw is None:
+        print(f"FAIL ir/budget-glitch: no passing glitch ratio in {arguments.glitch}, or a level's figures are missing")
+        failed += 1
+    else:
+        ratio = float(found.group(1))
+        top_scale = 1.0 + (ratio - 1.0) * 8 * tile_power_mw / top_power_mw
+        tile_rail, tile_drop = worst["cdeq_tile"]
+        top_rail, top_drop = worst[arguments.top]
+        m6_glitch = M6_TERM_PCT * tile_power_mw * ratio / M6_TERM_POWER_MW
+        total = tile_drop * ratio + top_drop * top_scale + m6_glitch
+        verdict = "pass" if total <= LIMIT_PCT else "FAIL"
+        print(f"{verdict} ir/budget-glitch: ratio {ratio:.3f} from {arguments.glitch}: cdeq_tile{run_suffix} "
+              f"{tile_drop * ratio:.3f}% + {arguments.top}{run_suffix} {top_drop * top_scale:.3f}% (times "
+              f"{top_scale:.3f}, eight tiles of {tile_power_mw:.2f} mW in {top_power_mw:.1f} mW) + tile M6 "
+              f"{m6_glitch:.3f}% = {total:.3f}% against {LIMIT_PCT}% at the virus power ({total * VIRUS_SCALE:.2f}% "
+              f"against 3% at {VIRUS_SCALE} times)")
+        if verdict == "pass":
+            passed += 1
+        else:
+            failed += 1
 
 print(f"ir budget: {passed} passed, {failed} failed")
 sys.exit(1 if failed else 0)
