@@ -17,7 +17,8 @@ cdeq_tile,timed_endpoints,12983
 cdeq_tile,wire_length_um,66518.8
 cdeq_tile-1600,bench_latency_cycles,10
 cdeq_tile-1600,bench_samples_per_cycle,8
-cdeq_tile-1600,bench_virus_end_ns,3168
+cdeq_tile-1600,bench_virus_end_ns,3668
+cdeq_tile-1600,bench_virus_saturated_outputs,0
 cdeq_tile-1600,bench_virus_start_ns,1096
 cdeq_tile-1600,cell_area_um2,2464.15
 cdeq_tile-1600,core_area_um2,3310.51
@@ -26,14 +27,15 @@ cdeq_tile-1600,excepted_endpoints,0
 cdeq_tile-1600,exceptions,2
 cdeq_tile-1600,hold_slack_ns,0.009585
 cdeq_tile-1600,period_ns,0.625
-cdeq_tile-1600,power_mw,18.0455
+cdeq_tile-1600,power_mw,22.6604
 cdeq_tile-1600,setup_slack_ns,0.018665
 cdeq_tile-1600,synth_cells,13970
 cdeq_tile-1600,timed_endpoints,8484
 cdeq_tile-1600,wire_length_um,65414.1
 cdeq_tile-eco,bench_latency_cycles,10
 cdeq_tile-eco,bench_samples_per_cycle,8
-cdeq_tile-eco,bench_virus_end_ns,3178
+cdeq_tile-eco,bench_virus_end_ns,3758
+cdeq_tile-eco,bench_virus_saturated_outputs,0
 cdeq_tile-eco,bench_virus_start_ns,1098
 cdeq_tile-eco,cell_area_um2,2464.15
 cdeq_tile-eco,core_area_um2,3310.51
@@ -42,7 +44,7 @@ cdeq_tile-eco,excepted_endpoints,0
 cdeq_tile-eco,exceptions,2
 cdeq_tile-eco,hold_slack_ns,0.009585
 cdeq_tile-eco,period_ns,0.6667
-cdeq_tile-eco,power_mw,16.9168
+cdeq_tile-eco,power_mw,21.2392
 cdeq_tile-eco,setup_slack_ns,0.060365
 cdeq_tile-eco,synth_cells,13970
 cdeq_tile-eco,timed_endpoints,8484
