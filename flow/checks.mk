@@ -191,7 +191,7 @@ $(addprefix virus-candidates-,$(TOPS)): virus-candidates-%: $(SIM_CELLS)
 	CDEQ_CLK_PERIOD_PS=666.7 python3 flow/checks/virus_candidates.py --level top --top $* $(call virus_common,$*) \
 	  --top-netlist $(CHECK_SIGNOFF_DIR)/$*/layout/final.v --top-spef $(CHECK_SIGNOFF_DIR)/$*/parasitics/TT.spef \
 	  --top-sdc $(SDC_$*) --ram-lib $(RAM_LIB_$*) --rtl $(RTL_$*) $(POWER_BENCH_$*) \
-	  --out $(VIRUS_OUT_DIR)/$*
+	  --macro-mw $(POWER_MACRO_$*) --out $(VIRUS_OUT_DIR)/$*
 
 # Glitch power of the routed tile at 1.5 GHz: the top bench with the tile's netlist in every tile, once with
 # the tile's SDF at the typical corner on GLITCH_SCOPE and once without delays, over the same window of

@@ -121,6 +121,11 @@ def run_candidate(options, level, name, description, test, plusargs, sources, se
     if totals is None or annotated < power_compare.ANNOTATED_MIN_PCT:
         result["error"] = f"power: {note}, annotated {annotated}"
         return result
+    macro_mw = options.macro_mw if level == "top" else {}
+    totals, macros = power_compare.with_macro_power(totals, instances, macro_mw)
+    if macro_mw and not macros:
+        result["error"] = f"no store macro in {instances}"
+        return result
     units = os.path.join(out_dir, "units.tsv")
     scope = settings["POWER_SCOPE"].replace("/", ".")
     command = [sys.executable, os.path.join(HERE, "power_units.py"), settings["POWER_LEVEL"], instances,
@@ -166,9 +171,12 @@ def main():
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--keep-dumps", action="store_true")
+    parser.add_argument("--macro-mw", action="append", default=[], metavar="CELL=MW",
+                        help="a store macro's fixed power at the top, as sign-off counts it")
     parser.add_argument("--out", required=True)
     options = parser.parse_args()
 
+    options.macro_mw = {cell: float(mw) for cell, mw in (item.split("=") for item in options.macro_mw)}
     table = candidates()
     names = options.candidates or list(table)
     unknown = [name for name in names if name not in table]
