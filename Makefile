@@ -189,6 +189,9 @@ $(foreach top,$(TOPS),$(BUILD_DIR)/$(top)/2_floorplan.inputs.sha): flow/cdeq_top
 $(foreach top,$(TOPS),$(foreach stage,2_floorplan 3_place 4_cts 5_route 6_eco,$(eval \
   $(BUILD_DIR)/$(top)/$(stage).inputs.sha: flow/$(top)/store.tcl flow/cdeq_top/store_gates.tcl)))
 
+# The derivative's straps over its store, which its IR ECO adds
+$(foreach top,$(TOPS),$(eval $(BUILD_DIR)/$(top)/6_eco.inputs.sha: $(wildcard flow/$(top)/eco_store.tcl)))
+
 # The final files follow the stage's database alone: naming the stage's other files too would have make
 # remake the stage once for each of them
 $(BUILD_DIR)/%/final.def: $(BUILD_DIR)/%/$$(FINAL_STAGE_$$*).odb

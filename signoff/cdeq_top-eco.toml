@@ -3,14 +3,12 @@
 include = ["signoff/cdeq_top.limits.toml", "signoff/cdeq_top.common.toml", "signoff/cdeq_top.store.toml",
   "signoff/cdeq_top.grade-1500.toml", "signoff/cdeq_top.eco.toml"]
 
-# The ECO's own target: the top's worst drop no higher than before it, the start rounded up to 0.01%. On the
-# release 1.0 layout the spine read up to 6.5 mV at its west end and 5.5 mV over the channels, below the
-# tiles' feed points (up to 8.3 mV VDD and 9.0 mV VSS, 1.285%), which follow from the distance to the nearest
-# bump of the net; the bar was 1.29. On the base with spares the same start (5_route, signoff/cdeq_top-route.toml
-# with --only power,ir) reads 1.306% (VSS, 9.14 mV at u_tile1's feed point; VDD 1.202%), so the bar is 1.31.
-# On release 1.3's outline the start reads 1.128% (VSS, 7.89 mV at u_tile1's feed point; VDD 1.068%) with
-# signoff/cdeq_top-route.toml and --only levels,power,ir, under the same bar. The straps aim to lower the spine
-# and to leave the worst drop no higher.
+# The ECO's own target: the top's worst drop no higher than its routed start, rounded up to 0.01%. At release
+# 1.7's virus the start (5_route, signoff/cdeq_top-route.toml with --only power,ir, 212.7 mW) reads 1.435%
+# (VSS, 10.0 mV at u_tile1's feed point; VDD 1.353%), so the goal is 1.44. Earlier starts: 1.285% on release
+# 1.0's layout, 1.306% on the base with spares, 1.128% on release 1.3's outline at release 1.6's virus. The
+# drop follows from the distance to the nearest bump of the net; the straps lower the spine and leave the
+# worst drop no higher.
 [[goal]]
 figure = "ir_drop_pct"
-max = 1.31
+max = 1.44

@@ -13,10 +13,9 @@ gds = "build/cdeq_tile/final.gds"
 lib = { slow = "build/cdeq_tile/views/cdeq_tile_slow.lib", fast = "build/cdeq_tile/views/cdeq_tile_fast.lib", typical = "build/cdeq_tile/views/cdeq_tile_typical.lib" }
 report = "build/signoff/cdeq_tile/report.json"
 
-# Power of the block at the virus. Release 1.3's goal of 166.0 mW (within 2% of release 1.2's 162.9 mW)
-# left 0.3 mW, too little for a layout closed at 625 ps for the 1.6 GHz grade, whose sizing, SLVT cells
-# and hold buffers draw at 1.5 GHz too. The goal is 3% over release 1.3's 165.7 mW (Kahoolawe-CDEQ
-# specification, Speed grades).
+# Power of the block at the virus: release 1.7's virus on release 1.7's layout draws 212.9 mW, and the goal
+# is that plus at most 2% (Kahoolawe-CDEQ specification, Power virus and glitches). make power-compare still
+# holds release 1.6's virus to release 1.6's goal of 170.7 mW.
 [[goal]]
 figure = "power_mw"
-max = 170.7
+max = 217.1

@@ -18,8 +18,9 @@ report = "build/signoff/cdeq_tile-1600/report.json"
 figure = "period_ns"
 max = 0.625
 
-# Power of the block at the 1.6 GHz virus: release 1.3's 165.7 mW scaled by 1.6/1.5, plus 3% for the
-# closure at 625 ps
+# Power of the block at the 1.6 GHz virus: release 1.7's virus on release 1.7's layout draws 226.8 mW, and
+# the goal is that plus at most 2% (Kahoolawe-CDEQ specification, Power virus and glitches). make
+# power-compare still holds release 1.6's virus to release 1.6's goal of 182.0 mW.
 [[goal]]
 figure = "power_mw"
-max = 182.0
+max = 231.3

@@ -3,9 +3,10 @@
 include = ["signoff/cdeq_top128.limits.toml", "signoff/cdeq_top.common.toml", "signoff/cdeq_top128.store.toml",
   "signoff/cdeq_top128.grade-1500.toml", "signoff/cdeq_top128.eco.toml"]
 
-# The ECO's own target: the top's worst drop no higher than before it, the start rounded up to 0.01%. The
-# routed start (5_route, signoff/cdeq_top128-route.toml with --only levels,power,ir) reads 1.129% (7.90 mV)
-# at 165.3 mW, so the bar is 1.13. The straps aim to lower the spine and to leave the worst drop no higher.
+# The ECO's own target: the top's worst drop no higher than its routed start, rounded up to 0.01%. At release
+# 1.7's virus the start (5_route, signoff/cdeq_top128-route.toml with --only power,ir, 226.3 mW) reads 2.255%
+# (VDD, 15.8 mV at store macro 3's feed point, where its BISTs draw), so the goal is 2.26; the locked limit of
+# 1.8% binds below it. At release 1.6's virus the start read 1.129%. The straps lower the spine and the store.
 [[goal]]
 figure = "ir_drop_pct"
-max = 1.13
+max = 2.26

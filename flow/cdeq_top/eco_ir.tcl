@@ -4,6 +4,7 @@
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/common/report.tcl
 source $::env(FLOW_DIR)/common/eco.tcl
+source $::env(FLOW_DIR)/$::env(LEVEL)/store.tcl
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -103,6 +104,17 @@ foreach strap $added {
   incr vias [eco_strap_vias $block $wire $net $center $width $region]
 }
 puts "eco: $vias via arrays to the M6 and M8 straps"
+
+# Straps over the store where its level has them
+set store_eco $::env(FLOW_DIR)/$::env(LEVEL)/eco_store.tcl
+if {[file exists $store_eco]} {
+  source $store_eco
+  foreach name [store_supply_straps $block] {
+    if {$name ni $touched} {
+      lappend touched $name
+    }
+  }
+}
 foreach name $touched {
   odb::dbWire_destroy [[$block findNet $name] getWire]
 }

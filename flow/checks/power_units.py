@@ -109,10 +109,13 @@ def classify(level, power, netlist):
         cell = netlist[name][0]
         return cell.startswith(("SDF", "DFF", "DHL", "DLL", "ASYNC"))
 
-    # Named units
+    # Named units; at a top the tiles' own cells, read from their netlists, are one unit
     unit = {}
     store_gates = STORE_GATES.get(level)
     for name in power:
+        if level != "cdeq_tile" and re.match(r"u_tile\d+/", name):
+            unit[name] = "tiles"
+            continue
         if store_gates and re.search(store_gates, name):
             unit[name] = "coefficient SRAM"
             continue
