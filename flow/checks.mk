@@ -92,7 +92,7 @@ POWER_LEVELS_cdeq_top128 ?= top
 POWER_BENCH_cdeq_top := --plusargs +revision=1
 POWER_BENCH_cdeq_top128 := $(addprefix --define ,$(BENCH_DEFINES_cdeq_top128))
 
-# The store macros at the power that sign-off counts for them, and release 1.6's goals by level and grade,
+# The fixed power that sign-off adds to each store macro's, and release 1.6's goals by level and grade,
 # which release 1.6's virus must still meet. POWER_UNITS=1 adds each window's power and toggle rate by unit.
 POWER_MACRO_cdeq_top := fakeram7_64x256=3.0
 POWER_MACRO_cdeq_top128 := fakeram7_128x64=1.5

@@ -1,12 +1,60 @@
 # IR ECO over the store. Each macro draws its current, a BIST's above all, at one point, and the macro grid's
 # M5 straps every 2.7 um and the core's M6 straps every 5.4 um left about 8 mV between that point and the grid
 # around the cluster (macro 3: 15.8 mV against 7.7 mV at the cells beside it, at release 1.7's virus). Over
-# each macro a new M5 strap goes midway between each two neighbouring ones and a new M6 strap midway between
-# each two neighbouring M6 straps, each with the net of the one to its west or south, and every crossing of
-# the same net gets the grid's own via: M5 to the macro's M4 pins, M5 to M6, and M6 to M7. M7 straps go
-# midway between the grid's own over the whole cluster. Returns the signal nets whose wires the new straps
-# displace.
+# each macro three new M5 straps go between each two neighbouring ones and three new M6 straps between each
+# two neighbouring M6 straps, a quarter of the gap apart, each with the net of the nearer neighbour, and every
+# crossing of the same net gets the grid's own via: M5 to the macro's M4 pins, M5 to M6, and M6 to M7. M7
+# straps go between the grid's own over the whole cluster alike. Returns the signal nets whose wires the new
+# straps displace.
+set store_strap_split 4
+
+proc store_strap_steps {} {
+  global store_strap_split
+  set steps {}
+  for {set step 1} {$step < $store_strap_split} {incr step} {
+    lappend steps $step
+  }
+  return $steps
+}
+
+# Signal nets with a wire on a box's layer that overlaps the box; BOXES holds {layer x_low y_low x_high y_high}
+proc store_nets_in_boxes {block boxes} {
+  set x_low [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
+  set y_low [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 2}]]
+  set x_high [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
+  set y_high [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 4}]]
+  set found {}
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    $shapes begin $wire
+    set hit 0
+    while {!$hit && [$shapes next $shape]} {
+      if {[$shape xMin] > $x_high || [$shape xMax] < $x_low || [$shape yMin] > $y_high || [$shape yMax] < $y_low} continue
+      set layer [$shape getTechLayer]
+      if {$layer eq "NULL"} continue
+      set name [$layer getName]
+      foreach box $boxes {
+        lassign $box box_layer left bottom right top
+        if {$name ne $box_layer} continue
+        if {[$shape xMin] < $right && [$shape xMax] > $left && [$shape yMin] < $top && [$shape yMax] > $bottom} {
+          set hit 1
+          break
+        }
+      }
+    }
+    if {$hit} {
+      lappend found [$net getName]
+    }
+  }
+  return $found
+}
+
 proc store_supply_straps {block} {
+  global store_strap_split
   set tech [ord::get_db_tech]
   set vias {}
   foreach {name via_name} {m4 VIA45_1_2_58_58 m5 via5_6_120_288_1_2_58_322 m6 via6_7_544_288_4_7_78_78} {
@@ -41,8 +89,11 @@ proc store_supply_straps {block} {
     set straps [lsort -integer -index 0 $straps]
     foreach west [lrange $straps 0 end-1] east [lrange $straps 1 end] {
       lassign $west west_x net width bottom top
-      set center [expr {($west_x + [lindex $east 0]) / 2 / 2 * 2}]
-      lappend new_m5 [list $center $net $width $bottom $top]
+      foreach step [store_strap_steps] {
+        set center [expr {($west_x + ([lindex $east 0] - $west_x) * $step / $store_strap_split) / 2 * 2}]
+        set strap_net [expr {2 * $step <= $store_strap_split ? $net : [lindex $east 1]}]
+        lappend new_m5 [list $center $strap_net $width $bottom $top]
+      }
     }
 
     # Horizontal M6 straps crossing the macro's middle; the new ones span the macro as far as both neighbours do
@@ -58,38 +109,32 @@ proc store_supply_straps {block} {
     set straps [lsort -integer -index 0 $straps]
     foreach south [lrange $straps 0 end-1] north [lrange $straps 1 end] {
       lassign $south south_y net width south_left south_right
-      set center [expr {($south_y + [lindex $north 0]) / 2 / 2 * 2}]
       set left [expr {max($x_low, $south_left, [lindex $north 3])}]
       set right [expr {min($x_high, $south_right, [lindex $north 4])}]
-      lappend new_m6 [list $center $net $width $left $right $inst]
+      foreach step [store_strap_steps] {
+        set center [expr {($south_y + ([lindex $north 0] - $south_y) * $step / $store_strap_split) / 2 * 2}]
+        set strap_net [expr {2 * $step <= $store_strap_split ? $net : [lindex $north 1]}]
+        lappend new_m6 [list $center $strap_net $width $left $right $inst]
+      }
     }
   }
   if {[llength $new_m5] == 0 || [llength $new_m6] == 0} {
     error "store eco: no room for straps over the macros"
   }
 
-  # Signal wires that the new straps would meet
+  # Signal wires that the new straps would meet, found in one pass over the nets
   set clear 160
-  set touched {}
+  set boxes {}
   foreach strap $new_m5 {
     lassign $strap center net width bottom top
-    set half [expr {$width / 2}]
-    foreach name [eco_nets_on_layer $block M5 $bottom $top $clear [expr {$center - $half}] [expr {$center + $half}]] {
-      if {$name ni $touched} {
-        lappend touched $name
-      }
-    }
+    lappend boxes [list M5 [expr {$center - $width / 2 - $clear}] [expr {$bottom - $clear}] \
+      [expr {$center + $width / 2 + $clear}] [expr {$top + $clear}]]
   }
   foreach strap $new_m6 {
     lassign $strap center net width left right
-    set half [expr {$width / 2}]
-    foreach name [eco_nets_on_layer $block M6 [expr {$center - $half}] [expr {$center + $half}] $clear $left $right] {
-      if {$name ni $touched} {
-        lappend touched $name
-      }
-    }
+    lappend boxes [list M6 [expr {$left - $clear}] [expr {$center - $width / 2 - $clear}] \
+      [expr {$right + $clear}] [expr {$center + $width / 2 + $clear}]]
   }
-
   # The straps
   foreach strap $new_m5 {
     lassign $strap center net width bottom top
@@ -196,20 +241,21 @@ proc store_supply_straps {block} {
   set new_m7 {}
   foreach west [lrange $straps 0 end-1] east [lrange $straps 1 end] {
     lassign $west west_x net width west_bottom west_top
-    if {[lindex $east 0] - $west_x < 3 * $width} continue
+    if {[lindex $east 0] - $west_x < $store_strap_split * 1.5 * $width} continue
     set bottom [expr {max([lindex $cluster 1], $west_bottom, [lindex $east 3])}]
     set top [expr {min([lindex $cluster 3], $west_top, [lindex $east 4])}]
-    lappend new_m7 [list [expr {($west_x + [lindex $east 0]) / 2 / 2 * 2}] $net $width $bottom $top]
+    foreach step [store_strap_steps] {
+      set center [expr {($west_x + ([lindex $east 0] - $west_x) * $step / $store_strap_split) / 2 * 2}]
+      set strap_net [expr {2 * $step <= $store_strap_split ? $net : [lindex $east 1]}]
+      lappend new_m7 [list $center $strap_net $width $bottom $top]
+    }
   }
   foreach strap $new_m7 {
     lassign $strap center net width bottom top
-    set half [expr {$width / 2}]
-    foreach name [eco_nets_on_layer $block M7 $bottom $top $clear [expr {$center - $half}] [expr {$center + $half}]] {
-      if {$name ni $touched} {
-        lappend touched $name
-      }
-    }
+    lappend boxes [list M7 [expr {$center - $width / 2 - $clear}] [expr {$bottom - $clear}] \
+      [expr {$center + $width / 2 + $clear}] [expr {$top + $clear}]]
   }
+  set touched [store_nets_in_boxes $block $boxes]
   set m7_vias 0
   foreach strap $new_m7 {
     lassign $strap center net width bottom top

@@ -152,19 +152,19 @@ def power_of(settings, name, out_dir, timeout):
 
 
 def with_macro_power(totals, instances, macro_mw):
-    """Totals with each store macro's own power replaced by its fixed figure, as sign-off counts it."""
+    """Totals with each store macro's fixed figure added to its own power from Liberty, as sign-off counts it."""
     if not macro_mw:
         return totals, 0
     count = 0
-    macro_total = 0.0
+    added = 0.0
     with open(instances) as table:
         next(table)
         for line in table:
             fields = line.rstrip("\n").split("\t")
             if fields[1] in macro_mw:
                 count += 1
-                macro_total += 1e3 * float(fields[5]) - macro_mw[fields[1]]
-    return [*totals[:3], totals[3] - macro_total], count
+                added += macro_mw[fields[1]]
+    return [*totals[:3], totals[3] + added], count
 
 
 def units_of(options, level, name, out_dir, settings):
@@ -235,7 +235,7 @@ def compare(options, level, sources, settings):
         totals, macros = with_macro_power(totals, os.path.join(out_dir, f"{name}.instances.tsv"),
                                           options.macro_mw if level == "top" else {})
         ok = annotated >= ANNOTATED_MIN_PCT and (macros > 0 or level == "tile" or not options.macro_mw)
-        macro_note = f", {macros} store macros at their fixed power" if macros else ""
+        macro_note = f", {macros} store macros with their fixed power added" if macros else ""
         verdict(ok, f"power/{level}/{name}: {totals[3]:.3f} mW (internal {totals[0]:.3f}, switching "
                     f"{totals[1]:.3f}, leakage {totals[2]:.4f}{macro_note}) over {begin:.1f} to {end:.1f} ns, "
                     f"{annotated:.1f}% of pins annotated (at least {ANNOTATED_MIN_PCT:.0f}), log {note}")
@@ -290,7 +290,7 @@ def main():
     parser.add_argument("--period-ns", default="0.6667")
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--macro-mw", action="append", default=[], metavar="CELL=MW",
-                        help="a store macro's fixed power at the top, as sign-off counts it")
+                        help="the fixed power that sign-off adds to a store macro's at the top")
     parser.add_argument("--virus16-goal", action="append", default=[], metavar="LEVEL=MW",
                         help="release 1.6's power goal of a level (tile, top), for release 1.6's virus")
     parser.add_argument("--units", action="store_true", help="power and toggle rate by unit of each window")

@@ -172,7 +172,7 @@ def main():
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--keep-dumps", action="store_true")
     parser.add_argument("--macro-mw", action="append", default=[], metavar="CELL=MW",
-                        help="a store macro's fixed power at the top, as sign-off counts it")
+                        help="the fixed power that sign-off adds to a store macro's at the top")
     parser.add_argument("--out", required=True)
     options = parser.parse_args()
 
