@@ -68,7 +68,8 @@ cdeq_top,timed_endpoints,20539
 cdeq_top,wire_length_um,441383
 cdeq_top-1600,bench_latency_cycles,10
 cdeq_top-1600,bench_samples_per_cycle,8
-cdeq_top-1600,bench_virus_end_ns,3168
+cdeq_top-1600,bench_virus_end_ns,3668
+cdeq_top-1600,bench_virus_saturated_outputs,0
 cdeq_top-1600,bench_virus_start_ns,1096
 cdeq_top-1600,cell_area_um2,2257.41
 cdeq_top-1600,core_area_um2,45689.8
@@ -78,14 +79,15 @@ cdeq_top-1600,exceptions,24
 cdeq_top-1600,hold_slack_ns,0.011455
 cdeq_top-1600,max_delays_ns,10.625
 cdeq_top-1600,period_ns,0.625
-cdeq_top-1600,power_mw,171.289
+cdeq_top-1600,power_mw,226.828
 cdeq_top-1600,setup_slack_ns,0.045954
 cdeq_top-1600,synth_cells,6653
 cdeq_top-1600,timed_endpoints,17738
 cdeq_top-1600,wire_length_um,413129
 cdeq_top-eco,bench_latency_cycles,10
 cdeq_top-eco,bench_samples_per_cycle,8
-cdeq_top-eco,bench_virus_end_ns,3178
+cdeq_top-eco,bench_virus_end_ns,3758
+cdeq_top-eco,bench_virus_saturated_outputs,0
 cdeq_top-eco,bench_virus_start_ns,1098
 cdeq_top-eco,cell_area_um2,2257.41
 cdeq_top-eco,core_area_um2,45689.8
@@ -95,7 +97,7 @@ cdeq_top-eco,exceptions,24
 cdeq_top-eco,hold_slack_ns,0.011455
 cdeq_top-eco,max_delays_ns,10.6667
 cdeq_top-eco,period_ns,0.6667
-cdeq_top-eco,power_mw,160.777
+cdeq_top-eco,power_mw,212.924
 cdeq_top-eco,setup_slack_ns,0.087654
 cdeq_top-eco,synth_cells,6653
 cdeq_top-eco,timed_endpoints,17738
