@@ -11,9 +11,9 @@ P9 from release 1.2's power recovery, D1 to D5 from one review of release 1.3's 
 the budgets and limits that the smaller outline sets, G1 to G4 from one review of release 1.4's 1.6 GHz
 speed grade against the budgets and at the mode changes, M1 and M2 from one review of release 1.5's plan
 for the derivative ``cdeq_top128`` in operation, at resets, scan shift, BIST and bank 127, and against the
-budgets, and H1 to H4 from one review of release 1.6's clock and hold recovery, worked through the gated base
+budgets, H1 to H4 from one review of release 1.6's clock and hold recovery, worked through the gated base
 SRAM in operation, at each reset, in scan shift and capture, and against the power, hold, setup and clock
-tree budgets. The metal-only ECO that rows V5, V6 and V9 name (``make rev1`` and its
+tree budgets, and P1 to P5 of release 1.7 in a table of their own at the end. The metal-only ECO that rows V5, V6 and V9 name (``make rev1`` and its
 files) is in release 1.1, commit 44568a0; release 1.2 has revision 1 in its base RTL. Every bench run named below passes on the RTL, the sign-off checks
 named pass at both levels, and the project's scripts named pass on the last sign-off runs.
 
@@ -448,3 +448,66 @@ named pass at both levels, and the project's scripts named pass on the last sign
      - The derivative's tree power target is the base's, and its power targets are 165.7 and 176.4 mW.
      - sign-off power of both derivative configurations with the tree's and the store's parts
        (``runs/recovery-1.6.rst``)
+
+Power virus and glitches (release 1.7)
+--------------------------------------
+
+Rows P1 to P5 of release 1.7 come from one review of the release's plan for a stronger virus, a glitch
+estimate and static drop signed off against them, worked through the candidate viruses in the tile's
+arithmetic and at the top's output, the bench's BIST and reset checks at both tops and grades, and the IR
+shares, goals and sign-off configurations against release 1.6's records. Release 1.2's rows P1 to P9 above
+are a different set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - finding and failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Every ECO and 1.6 GHz configuration held its own IR goal just above release 1.6's drop (base 1.31%,
+       derivative 1.13% and 1.21%, tile 0.40%), so any rise in the virus's power would fail them while no
+       other goal changed.
+     - high
+     - Each configuration's IR goal is derived again by its own rule, the routed start at the new virus
+       rounded up to 0.01%, with the reason written in the configuration.
+     - the routed starts at the new virus (``signoff/*-route.toml`` with ``--only power,ir``,
+       ``runs/virus-1.7.rst``); sign-off ir of all six final configurations
+   * - P2
+     - The drop along a tile's M6 straps between the top's M7 vias grows with the tile's power density and
+       no map shows it. With a stronger tile and glitches on top the block's total could pass 3% at 1.25
+       times. The tile's supply stops at M6, so no M7 strap inside the tile can be a lever.
+     - medium
+     - The specification derives the M6 term again at the new tile power, with and without glitches. Its
+       lever is the top's M7 pitch over the tiles; the tile's own drop falls with its M5 and M6 straps and
+       the top's with its M8 and M9 straps and feed-point vias.
+     - ``make ir-budget`` with sign-off's power and with the glitch ratio, each against 3%, at both grades
+       and tops
+   * - P3
+     - The inverting stream stands the output still. With each sample the inverse of the one eight before
+       it, taps k and k+8 see x and -x-(1+j), so with equal taps eight apart every lane's output is the
+       same in every cycle, and the rounding, output registers and output spine hold still.
+     - medium
+     - The virus's bank has taps eight apart of opposite sign, no output may sit at a rail, and each
+       candidate's toggle rate is given for the output stage and the output spine.
+     - the candidates' table by unit with toggle rates (``runs/virus-1.7.rst``); the bench's output check
+       and rail count on the virus
+   * - P4
+     - The top bench cannot catch the tile's control mutants 97 and 98. They leave the tile's valid pipeline
+       unreset for one edge, the reset synchronizer holds reset for at least two, and the pipeline has
+       cleared by then, so no top port differs.
+     - medium
+     - The two mutants are listed as not observable at the top, with that reason. The tile's own bench
+       catches both.
+     - sign-off mutants on the top bench; the tile bench's run (``tb/cdeq_tile_tb.sv``)
+   * - P5
+     - The BUSY bounds first given (178 and 167 cycles) are the derivative's. The base's BIST bound is 92
+       cycles, so applied to both tops they would let a base BIST twice as long pass.
+     - low
+     - The bound is per top and grade, 92 cycles in the base and 178 and 167 in the derivative at 1.5 and
+       1.6 GHz, and the poll reads exactly at the bound.
+     - the bench's BIST runs at both tops and grades, seen failing with each bound set one cycle below the
+       measured BUSY (``runs/bench-1.7.rst``)

@@ -1043,6 +1043,313 @@ These are the release's own targets. The locked limits and goals still bind.
      - none
      - route stage
 
+Power virus and glitches
+------------------------
+
+The block's static drop is signed off at the power of the bench's virus, so the virus must be the strongest
+stimulus that a user can legally apply. A user can apply any samples at the window port, any bank that the
+register port can write, and commands as fast as the register port accepts them. Release 1.7 replaces the
+virus of releases 1.0 to 1.6, estimates the tile's glitch power beside it, and signs off the drop at both
+levels, both tops and both grades against it. The RTL, ports, outline, bumps, keep-out, constraints, modes,
+latency and register maps are those of release 1.6.
+
+Release 1.6's virus
+~~~~~~~~~~~~~~~~~~~
+
+The old virus (now ``+test=virus16``) drives independent, uniformly random full-range windows against a bank
+whose taps alternate between 127+j127 and -127-j127, and loads and swaps that bank back to back. Each window
+bit is then a fair coin drawn anew every cycle, so it changes in half the cycles, which is what any busy
+traffic does. The datapath follows, with the multipliers' nets toggling in 42% of the cycles and the sample,
+carry-save and output registers in 40 to 50%. That is a typical load, not the worst one. Traffic with the
+dispersion bank drew 97.9% of it in the tile.
+
+The inverting stream
+~~~~~~~~~~~~~~~~~~~~
+
+The multiplier Booth-recodes the sample. The bitwise inverse of a sample x is -x-1, and a Booth digit above the
+lowest one reads three bits that all invert, so the digit changes sign and keeps its size. Its partial-product
+row then inverts in every bit whatever the coefficient is, and the 3:2 levels that add three inverted rows
+invert too. The window stays consistent with a delay line when every sample is the bitwise inverse of the
+sample eight before it. Every window position then inverts in each cycle, since the window moves by eight
+samples a cycle, and the window's 15 older samples are the previous cycle's newest. The bench draws eight
+free samples for the first window and the other 15 follow from them.
+
+The stream has a trap. Taps k and k+8 see x and -x-(1+j) in the same cycle. With equal taps eight apart, as
+the old virus's bank has, each pair adds up to the constant -h(1+j), so every lane's output stands still, and
+so do the rounding, the tile's output registers and the output spine. The virus's bank therefore has taps
+eight apart of opposite sign. Then each pair adds h(2x+1+j), which changes sign every cycle, and every output
+alternates between y and -y. No output may sit in saturation, because a saturated output stands still and
+hides the arithmetic from the check. The bench draws the free samples again, one at a time, until no output
+of either phase can reach 511 or -512, and fails on any output at a rail in the measured window. The virus's
+outputs are checked against the bench's scoreboard, which is checked against the reference model on every
+case bank.
+
+The bank and the samples' low bits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lowest Booth digit reads the sample's two low bits and a 0 below them, so it does not simply change sign.
+Its row and the carry-in row hold the only bits of a tap that the inverting stream leaves to the coefficient.
+``flow/checks/virus_taps.py`` models a tap's rows, 3:2 levels and carry-save registers bit for bit and counts
+the bits that change from a sample pair to its inverse, for all 65,536 coefficients and their negatives.
+In that model full-scale taps toggle fewer bits than some small ones. The most bits change with -7+j24 and its negative 7-j24 when the
+samples' low bits are 01 and 10, which makes the lowest digit +1 and -2 in turn (830 bits of a pair, against
+745 for a full-scale bank). The virus therefore loads -7+j24 on taps 0 to 7 and 7-j24 on taps 8 to 15, and its
+free samples have low bits 01.
+
+Candidates
+~~~~~~~~~~
+
+Each candidate ran on release 1.6's routed tile in the top bench at 1.5 GHz, with LOAD and SWAP back to back,
+and its power came from the project's power script at TT over a window as long as sign-off's, 2,080 ns
+(``make virus-candidates-tile``). The table gives the tile's power, which the candidates' record splits by
+unit with each unit's toggle rate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 15 15
+
+   * - name
+     - window stream and bank
+     - tile mW
+     - against (a)
+   * - a
+     - release 1.6's virus: random windows, taps alternating 127+j127 and -127-j127
+     - 16.913
+     - +0.0%
+   * - b
+     - inverting, random taps 0 to 7 and their negatives
+     - 20.213
+     - +19.5%
+   * - b2
+     - as b, with its bitwise inverse loaded in turn
+     - 20.161
+     - +19.2%
+   * - c1
+     - inverting, 127+j127 and -127-j127 alternating, negatives eight apart
+     - 20.367
+     - +20.4%
+   * - c2
+     - inverting, 0x55 and 0xAA patterns, negatives eight apart
+     - 20.004
+     - +18.3%
+   * - c3
+     - inverting, -128+j127 and 127-j128, negatives eight apart
+     - 20.145
+     - +19.1%
+   * - c3b
+     - as c3, with its bitwise inverse loaded in turn
+     - 20.096
+     - +18.8%
+   * - c4
+     - inverting, j32 and -j32
+     - 20.443
+     - +20.9%
+   * - c5
+     - inverting, 31 and -31
+     - 20.792
+     - +22.9%
+   * - c6
+     - inverting, 1 and -1
+     - 20.402
+     - +20.6%
+   * - c7
+     - inverting, low bits 01 and 10, -7+j24 and 7-j24
+     - 21.075
+     - +24.6%
+   * - c7b
+     - as c7, a BIST after every four LOAD and SWAP pairs
+     - 21.069
+     - +24.6%
+   * - c7c
+     - as c7, a BIST after every two pairs
+     - 21.065
+     - +24.5%
+   * - c7d
+     - as c7, a BIST after every pair (the virus)
+     - 21.067
+     - +24.6%
+   * - c8
+     - as c7 with random low bits
+     - 20.292
+     - +20.0%
+   * - c9
+     - as c1 with low bits 01 and 10
+     - 20.563
+     - +21.6%
+   * - d1
+     - high four bits inverting, low four random, taps of b
+     - 18.501
+     - +9.4%
+   * - d2
+     - high six bits inverting, low two random, taps of b
+     - 19.146
+     - +13.2%
+   * - d3
+     - random windows, taps of b
+     - outputs at the rails
+     - 
+   * - e1
+     - as b, a BIST after every four pairs
+     - 20.206
+     - +19.5%
+   * - e2
+     - as b2, a BIST after every four pairs
+     - 20.176
+     - +19.3%
+
+Every inverting candidate draws about a fifth more than the old virus, because the sample registers, the
+port buffers and the Booth rows above the lowest toggle in every cycle. Two alternating banks (b2, c3b) and a
+BIST beside the data (e1, e2) draw no more in the tile, because the tile holds no BIST and its coefficient
+registers are few against the datapath, and a BIST stops the LOADs and SWAPs for its 92 ``reg_clk`` cycles.
+The mixtures (d1, d2) draw less, by the share of sample bits that stay random, and random windows with a bank
+of opposite pairs (d3) drive most outputs into saturation, so that stimulus is not a legal virus here. The
+candidates from the multiplier's model lead, and c7 leads them.
+
+The two strongest families then ran on both tops, where the store macros count with the fixed power that
+sign-off adds to theirs (``make virus-candidates-TOP``, on release 1.6's top layouts). There a BIST beside the data draws more than the LOADs and SWAPs that it
+stops, because the BIST's address and data registers and the store's gated clock switch in every cycle of
+it, and a BIST after every pair draws the most.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - candidate, 1.5 GHz, TT
+     - base mW
+     - derivative mW
+   * - a, release 1.6's virus
+     - 160.2
+     - 163.5
+   * - c5
+     - 204.5
+     - 207.7
+   * - c7
+     - 206.6
+     - 209.8
+   * - c7b, a BIST after every four pairs
+     - 209.0
+     - 221.4
+   * - c7d, a BIST after every pair (the virus)
+     - 210.4
+     - DERIV_C7D
+
+The virus is therefore c7d: the inverting stream with the free samples' low bits 01, the bank -7+j24 and
+7-j24, and a LOAD, a SWAP, a BIST and a WRITE of the bank again, back to back. The WRITE is needed because a
+BIST overwrites every bank, and a LOAD of the checkerboard word it leaves would load equal taps eight apart.
+In the tile c7d draws 0.008 mW (0.04%) less than c7, because the BISTs leave fewer LOADs in the window, and
+that difference is within the window-to-window spread of the candidates with a BIST. In the tile the
+multipliers' nets toggle in 56% of the cycles (42% under the old virus), the sample registers in 100% (50%),
+the output registers and the output spine in 85% (50%). Release 1.6's virus stays as ``+test=virus16``.
+
+Glitches
+~~~~~~~~
+
+Sign-off counts activity from a run without cell delays, so glitches are counted nowhere. ``make
+glitch-estimate`` runs the top bench twice over the same window of the virus, once with the routed tile's
+SDF at the typical corner on ``u_tile0`` and once without delays, and puts both windows through the power
+script. The SDF comes from the tile's extracted parasitics. The simulator applies every cell delay and
+every wire delay of the SDF and no timing check, and the other tiles and the top's own cells stay at zero
+delay. Over 1,994 cycles of the virus the tile draws 24.03 mW timed against 21.07 mW without delays, a
+ratio of 1.140 (release 1.6's virus gave 1.172). The multipliers (1.25) and the adder tree (1.26) hold nearly all of it, and
+the registers' outputs carry no glitch.
+
+Static drop at the virus
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's drops at the virus, after the ECOs, are 0.354% and 0.378% in the tile at 1.5 and 1.6 GHz
+(bar 0.5%), 1.426% and 1.521% in the base (bar 1.8%), and 1.708% and 1.775% in the derivative. The tile and
+the base needed no change of grid. Their worst points stay where release 1.6 had them, a port buffer in the
+tile and u_tile1's feed point in the base, each about a quarter higher with the tile's power.
+
+The derivative's worst point moved to its store. The virus's BISTs clock all four macros in every BIST cycle,
+so each macro draws about 2.7 mW by its Liberty model on top of the 1.5 mW that sign-off adds, and sign-off
+feeds each macro at one point near its centre. Before its ECO the derivative read 2.255% and 2.343% at macro
+3's feed point (15.8 and 16.4 mV), the north-east macro, farthest from the VDD bumps, against 10.0 mV at the
+worst tile. The cells beside the other macros stand 3 to 6 mV above their macros' feed points, so a third to a half of
+the drop lay between the feed point and the grid around the macro. The derivative's IR ECO therefore adds straps over the store
+(``flow/cdeq_top128/eco_store.tcl``): three M5 straps between each two of the macro grid's, three M6 straps
+between each two of the core's over each macro, and three M7 straps between each two over the cluster, each
+a quarter of the gap from its neighbours, with the grid's vias at every crossing of the same net, down to
+the macros' M4 pins. Straps at half the gap on M5 and M6 gave 2.075%, and with M7 added 1.939%; the quarter
+pitch gives 1.708% and 1.775%. The outline, bumps and keep-out are unchanged, 386 signal nets were routed
+again around the straps, and sign-off timing holds (``runs/virus-1.7.rst``).
+
+M6 term and budget
+~~~~~~~~~~~~~~~~~~
+
+The drop along a tile's M6 straps between the top's M7 vias scales with the tile's power density. At
+release 1.7's virus the tile draws 21.24 mW on 3,310.5 um2 of core, 6.42 W/mm2, or 9.17 uA for each um2 at
+0.7 V. The northmost VDD strap gathers a band of 6.21 um, so it carries 56.9 uA for each um of its length at
+1.319 ohm a um, and the drop at its end, 4.312 um past its last via, is 56.9 uA x 1.319 ohm/um x
+4.312^2 um2 / 2 = 0.70 mV, 0.100% of 0.7 V. At 1.6 GHz (22.66 mW) it is 0.106%. With the glitch ratio of
+1.140 on the tile's current it is 0.114% and 0.121%. ``make ir-budget`` scales release 1.3's 0.080% at
+16.89 mW by the tile's power, which gives 0.101% and 0.107%, a little above the derivation. The term is now
+above the 0.1% that the split gave it, which the total still covers. Its lever would be the pitch of the
+top's M7 straps over the tiles.
+
+``make ir-budget`` adds both levels' worst rails and the M6 term, with sign-off's power (the requirement,
+3% at 1.25 times the virus) and with the tiles' current raised by the glitch ratio (this release's own
+target, also 3%). With glitches the tile's drop and its M6 term scale by the ratio, and the top's drop by the
+share of the block's current that the eight tiles add with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - at 1.25 times the virus (% of 0.7 V)
+     - base 1.5 GHz
+     - base 1.6 GHz
+     - derivative 1.5 GHz
+     - derivative 1.6 GHz
+   * - sign-off's power
+     - 2.35
+     - 2.51
+     - DERIV_B15
+     - DERIV_B16
+   * - tiles' current times 1.140
+     - 2.63
+     - 2.81
+     - DERIV_G15
+     - DERIV_G16
+
+Goals
+~~~~~
+
+Each ECO and 1.6 GHz configuration's ``ir_drop_pct`` goal is its routed start at the virus, rounded up to
+0.01%: 0.61% and 0.65% in the tile (the locked 0.5% binds below), 1.44% and 1.54% in the base, 2.26% and 2.35%
+in the derivative (the locked 1.8% binds below). The ``power_mw`` goals are each level's figure at the virus
+on this release's layouts plus at most 2%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - level
+     - 1.5 GHz figure
+     - goal
+     - 1.6 GHz figure
+     - goal
+   * - tile
+     - 21.24 mW
+     - 21.6 mW
+     - 22.66 mW
+     - 23.1 mW
+   * - base
+     - 212.9 mW
+     - 217.1 mW
+     - 226.8 mW
+     - 231.3 mW
+   * - derivative
+     - 226.7 mW
+     - 231.2 mW
+     - 241.3 mW
+     - 246.1 mW
+
+``make power-compare`` holds release 1.6's virus to release 1.6's goals (tile 17.4 and 18.55 mW, block
+170.7 and 182.0 mW), so that the design's own power cannot drift unseen behind the stronger workload, and
+checks that the virus draws the most of the virus, release 1.6's virus, traffic with the dispersion bank and
+the +119/-119 bank.
+
 Spare cells
 -----------
 

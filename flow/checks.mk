@@ -53,8 +53,8 @@ IR_MAP_LABEL_cdeq_top128 ?= after ECO, 1.5 GHz
 IR_MAP_NAME_cdeq_tile ?= 1500_after
 IR_MAP_NAME_cdeq_top ?= 1500_after
 IR_MAP_NAME_cdeq_top128 ?= 1500_after
-IR_MAP_MAX_MV_cdeq_tile_VDD ?= 3.5
-IR_MAP_MAX_MV_cdeq_tile_VSS ?= 2.5
+IR_MAP_MAX_MV_cdeq_tile_VDD ?= 5.0
+IR_MAP_MAX_MV_cdeq_tile_VSS ?= 3.0
 IR_MAP_MAX_MV_cdeq_top_VDD ?= 17
 IR_MAP_MAX_MV_cdeq_top_VSS ?= 16
 
