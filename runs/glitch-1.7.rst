@@ -8,8 +8,49 @@ the tile's SDF on ``cdeq_tb.dut.u_tile0`` and then without delays, and puts both
 the project's power script at TT with the tile's TT parasitics. The other seven tiles and the top's RTL run
 without delays in both runs, and the top's own cells are counted at zero delay.
 
-These figures are on release 1.6's virus, since the stronger virus is not in yet. The check takes the test
-by name, and the main run repeats it on the new ``virus`` once that lands.
+The check was first run on release 1.6's virus, which was ``virus`` at the time, and then on release 1.7's
+virus. Both runs are below, the later one first.
+
+Release 1.7's virus
+-------------------
+
+On commit 277499c, with the tile's netlist and TT parasitics from the sign-off run
+``build/signoff/v17-cdeq_tile-eco`` (``--only power,ir`` on the tile's unchanged layout)::
+
+   make glitch-estimate GLITCH_NETLIST=<that run>/layout/final.v GLITCH_SPEF=<that run>/parasitics/TT.spef
+
+With ``+virus_ns=200`` the window runs from 1098.549 to 2428.217 ns, 1,994.4 cycles, since the virus's first
+LOAD and SWAP pair is followed by a BIST and a WRITE before the loop ends. The simulator matched all 16,342
+cells and applied all 216,424 IOPATH and 44,462 INTERCONNECT entries, and no timing check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile at TT, 1.5 GHz, release 1.7's virus
+     - zero delay
+     - timed
+     - timed / zero delay
+   * - internal
+     - 11.678 mW
+     - 13.389 mW
+     - 1.147
+   * - switching
+     - 9.317 mW
+     - 10.566 mW
+     - 1.134
+   * - total
+     - 21.069 mW
+     - 24.029 mW
+     - 1.140
+   * - transitions of the tile's nets in the window
+     - 19,816,886
+     - 24,866,273
+     - 1.255
+
+The multipliers (1.246) and the 16-to-4 adder tree (1.254) hold nearly all of the glitches, 4,398,723 and
+577,027 transitions, and no register output glitches. The ratio is lower than on release 1.6's virus,
+because the inverting stream makes more of the multipliers' transitions real ones. ``make ir-budget`` reads
+this run's ``report.txt`` for its second budget.
 
 How the estimate is made
 ------------------------
@@ -36,8 +77,8 @@ buffers see this shifted edge. Their power is the same in both runs.
 rules. It also counts the transitions of each unit's nets in both windows' dumps, by the unit of the cell
 that drives each net.
 
-The run
--------
+The run on release 1.6's virus
+------------------------------
 
 On commit 50f5a2d, with the tile's latest sign-off run as input. That run is ``cdeq_tile-eco`` (SIGNOFF
 PASS, 2026-12-25 13:21), and its sources hash equal to release 1.6's commit bdeef45. We took its

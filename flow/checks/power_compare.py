@@ -7,7 +7,7 @@ import shlex
 import subprocess
 import sys
 import time
-from concurrent.futures import ThreadPoolExecutor
+from concurrent.futures import ProcessPoolExecutor, ThreadPoolExecutor
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 REPO = os.path.dirname(os.path.dirname(HERE))
@@ -209,13 +209,17 @@ def compare(options, level, sources, settings):
         return
     windows = {"virus": virus[0][:2], "virus16": virus16[0][:2], "dispersion": cases[BANK_DISPERSION][:2],
                "alt119": cases[BANK_ALT119][:2]}
+    # Each dump is cut in a process of its own, since the cutting is Python's own work
     start = time.monotonic()
+    cuts = [(os.path.join(out_dir, "virus.vcd"), [("virus", *windows["virus"])]),
+            (os.path.join(out_dir, "virus16.vcd"), [("virus16", *windows["virus16"])]),
+            (os.path.join(out_dir, "traffic.vcd"),
+             sorted([("dispersion", *windows["dispersion"]), ("alt119", *windows["alt119"])],
+                    key=lambda window: window[1]))]
     try:
-        cut_vcd(os.path.join(out_dir, "virus.vcd"), [("virus", *windows["virus"])])
-        cut_vcd(os.path.join(out_dir, "virus16.vcd"), [("virus16", *windows["virus16"])])
-        cut_vcd(os.path.join(out_dir, "traffic.vcd"),
-                sorted([("dispersion", *windows["dispersion"]), ("alt119", *windows["alt119"])],
-                       key=lambda window: window[1]))
+        with ProcessPoolExecutor(max_workers=len(cuts)) as pool:
+            for future in [pool.submit(cut_vcd, *cut) for cut in cuts]:
+                future.result()
     except (OSError, ValueError, KeyError) as error:
         verdict(False, f"power/{level}/activity: {error}")
         return
