@@ -1304,13 +1304,13 @@ share of the block's current that the eight tiles add with it.
    * - sign-off's power
      - 2.35
      - 2.51
-     - DERIV_B15
-     - DERIV_B16
+     - 2.70
+     - 2.83
    * - tiles' current times 1.140
      - 2.63
      - 2.81
-     - DERIV_G15
-     - DERIV_G16
+     - 3.01
+     - 3.14
 
 Goals
 ~~~~~

@@ -23,12 +23,13 @@ it, the output folder of ``signoff run signoff/cdeq_tile-route.toml --only power
 needs the tile's run of the same grade for the tiles' power), each on the ECO's start database, the routed
 layout before the ECO.
 
-The tile's eight maps are release 1.4's and still stand, since the tile's layout has not changed; the tops'
-maps are release 1.6's, drawn from its record runs and the ``-route`` runs on the same layouts. All are on
-release 1.3's outline (tile 59.724 by 59.670 um, top 350.352 by 194.670 um); the tile's come from the
-layouts built at commit 075ca87. Release 1.3's maps are in the history at commit 94e8d20. The
-``wide`` and ``first`` maps of the top are release 1.0's earlier grids, on the outline of releases 1.0 to 1.2
-(360.72 by 200.61 um), kept as the record of how the grid was chosen.
+The maps are release 1.7's, at its power virus (Kahoolawe-CDEQ specification, Power virus and glitches):
+after each ECO from the record runs at commits 7a69599, 94647cf and e805ba7, and before it from the
+``-route`` runs with ``--only power,ir`` on the same layouts. The tile's scale rose to 5.0 mV (VDD) and
+3.0 mV (VSS) for the higher drop; the tops keep 17 and 16 mV. Release 1.6's maps, at its virus, are in the
+history at commit bdeef45. All are on release 1.3's outline (tile 59.724 by 59.670 um, top 350.352 by
+194.670 um). The ``wide`` and ``first`` maps of the top are release 1.0's earlier grids, on the outline of
+releases 1.0 to 1.2 (360.72 by 200.61 um), kept as the record of how the grid was chosen.
 
 .. list-table::
    :header-rows: 1
@@ -40,99 +41,99 @@ layouts built at commit 075ca87. Release 1.3's maps are in the history at commit
      - scale
    * - ``cdeq_tile_VDD_1500_before.png``
      - 1.5 GHz, tile before its ECO, ``signoff/cdeq_tile-route.toml``
-     - 2.52 mV (0.361%)
-     - 3.5 mV
+     - 4.24 mV (0.606%)
+     - 5.0 mV
    * - ``cdeq_tile_VSS_1500_before.png``
      - the same
-     - 1.67 mV (0.238%)
-     - 2.5 mV
+     - 2.48 mV (0.354%)
+     - 3.0 mV
    * - ``cdeq_tile_VDD_1500_after.png``
      - 1.5 GHz, tile after its ECO, record run of ``signoff/cdeq_tile-eco.toml``
-     - 1.74 mV (0.248%)
-     - 3.5 mV
+     - 1.97 mV (0.281%)
+     - 5.0 mV
    * - ``cdeq_tile_VSS_1500_after.png``
      - the same
-     - 1.67 mV (0.238%)
-     - 2.5 mV
+     - 2.48 mV (0.354%)
+     - 3.0 mV
    * - ``cdeq_tile_VDD_1600_before.png``
      - 1.6 GHz, tile before its ECO, ``signoff/cdeq_tile-1600-route.toml``
-     - 2.69 mV (0.385%)
-     - 3.5 mV
+     - 4.53 mV (0.646%)
+     - 5.0 mV
    * - ``cdeq_tile_VSS_1600_before.png``
      - the same
-     - 1.78 mV (0.254%)
-     - 2.5 mV
+     - 2.64 mV (0.378%)
+     - 3.0 mV
    * - ``cdeq_tile_VDD_1600_after.png``
      - 1.6 GHz, tile after its ECO, record run of ``signoff/cdeq_tile-1600.toml``
-     - 1.85 mV (0.265%)
-     - 3.5 mV
+     - 2.10 mV (0.300%)
+     - 5.0 mV
    * - ``cdeq_tile_VSS_1600_after.png``
      - the same
-     - 1.78 mV (0.254%)
-     - 2.5 mV
+     - 2.65 mV (0.378%)
+     - 3.0 mV
    * - ``cdeq_top_VDD_1500_before.png``
-     - 1.5 GHz, top before its ECO, ``signoff/cdeq_top-route.toml``
-     - 7.49 mV (1.069%)
+     - 1.5 GHz, base before its ECO, ``signoff/cdeq_top-route.toml``
+     - 9.47 mV (1.35%)
      - 17 mV
    * - ``cdeq_top_VSS_1500_before.png``
      - the same
-     - 7.90 mV (1.129%)
+     - 10.04 mV (1.43%)
      - 16 mV
    * - ``cdeq_top_VDD_1500_after.png``
-     - 1.5 GHz, top after its ECO, record run of ``signoff/cdeq_top-eco.toml``
-     - 7.44 mV (1.063%)
+     - 1.5 GHz, base after its ECO, record run of ``signoff/cdeq_top-eco.toml``
+     - 9.41 mV (1.34%)
      - 17 mV
    * - ``cdeq_top_VSS_1500_after.png``
      - the same
-     - 7.85 mV (1.122%)
+     - 9.98 mV (1.43%)
      - 16 mV
    * - ``cdeq_top_VDD_1600_before.png``
-     - 1.6 GHz, top before its ECO, ``signoff/cdeq_top-1600-route.toml``
-     - 7.99 mV (1.141%)
+     - 1.6 GHz, base before its ECO, ``signoff/cdeq_top-1600-route.toml``
+     - 10.10 mV (1.44%)
      - 17 mV
    * - ``cdeq_top_VSS_1600_before.png``
      - the same
-     - 8.43 mV (1.204%)
+     - 10.71 mV (1.53%)
      - 16 mV
    * - ``cdeq_top_VDD_1600_after.png``
-     - 1.6 GHz, top after its ECO, record run of ``signoff/cdeq_top-1600.toml``
-     - 7.94 mV (1.134%)
+     - 1.6 GHz, base after its ECO, record run of ``signoff/cdeq_top-1600.toml``
+     - 10.04 mV (1.43%)
      - 17 mV
    * - ``cdeq_top_VSS_1600_after.png``
      - the same
-     - 8.38 mV (1.197%)
+     - 10.65 mV (1.52%)
      - 16 mV
    * - ``cdeq_top128_VDD_1500_before.png``
      - 1.5 GHz, derivative before its ECO, ``signoff/cdeq_top128-route.toml``
-     - 7.48 mV (1.068%)
+     - 15.79 mV (2.26%) at store macro 3
      - 17 mV
    * - ``cdeq_top128_VSS_1500_before.png``
      - the same
-     - 7.90 mV (1.128%)
+     - 10.03 mV (1.43%)
      - 16 mV
    * - ``cdeq_top128_VDD_1500_after.png``
-     - 1.5 GHz, derivative after its ECO, record run ``signoff/cdeq_top128-eco.toml``
-     - 7.43 mV (1.062%)
+     - 1.5 GHz, derivative after its ECO with the store straps, record run of ``signoff/cdeq_top128-eco.toml``
+     - 11.95 mV (1.71%) at store macro 3
      - 17 mV
    * - ``cdeq_top128_VSS_1500_after.png``
      - the same
-     - 7.85 mV (1.121%)
+     - 9.97 mV (1.42%)
      - 16 mV
    * - ``cdeq_top128_VDD_1600_before.png``
      - 1.6 GHz, derivative before its ECO, ``signoff/cdeq_top128-1600-route.toml``
-     - 7.98 mV (1.139%)
+     - 16.40 mV (2.34%) at store macro 3
      - 17 mV
    * - ``cdeq_top128_VSS_1600_before.png``
      - the same
-     - 8.42 mV (1.203%)
+     - 10.70 mV (1.53%)
      - 16 mV
    * - ``cdeq_top128_VDD_1600_after.png``
-     - 1.6 GHz, derivative after its ECO, record run ``signoff/cdeq_top128-1600.toml``
-     - 7.93 mV (1.133%)
+     - 1.6 GHz, derivative after its ECO with the store straps, record run of ``signoff/cdeq_top128-1600.toml``
+     - 12.43 mV (1.78%) at store macro 3
      - 17 mV
    * - ``cdeq_top128_VSS_1600_after.png``
      - the same
-     - 8.37 mV (1.196%)
+     - 10.64 mV (1.52%)
      - 16 mV
    * - ``cdeq_top_VDD_wide.png``
      - release 1.0, an earlier grid: 2.0 um M8 and M9 without the M7 centre pair (power and ir checks only)
@@ -152,15 +153,11 @@ layouts built at commit 075ca87. Release 1.3's maps are in the history at commit
      - own worst
 
 At both grades the tile's worst VDD pin before its ECO is a port buffer at the south pin edge, (48.2, 1.4)
-um, in the band of port buffers that the ECO's added straps clear, as on releases 1.0 to 1.3; after the ECO
-the worst pin is a clock leaf buffer inside the tile. The top's worst pins before and after its ECO are the
-feed points of u_tile0 (VDD) and u_tile1 (VSS), which follow from their distance to the nearest bump of the
-net; the ECO's spine straps take the spine's own drop down a little and leave the tiles' feed points almost
-as they were. The 1.6 GHz maps read about 6.7% more than the 1.5 GHz ones, the frequency's share of the
-power. The voltage tables of release 1.0's first grid were not kept, so its two maps are still the earlier
-drawings, each coloured from green to red up to its own worst drop, with no legend and no axes.
-
-The derivative's maps are drawn at the base's scale, with each store
-macro labelled by its index; its runs are ``build/signoff/cdeq_top128`` and ``cdeq_top128-1600`` after the ECO
-and the ``-route`` configurations' runs with ``--only levels,power,ir`` before it. Its worst pins are the
-base's, the feed points of u_tile0 and u_tile1.
+um, in the band of port buffers that the ECO's added straps clear; after the ECO the worst pins are a clock
+leaf buffer (VDD) and an output buffer (VSS) inside the tile. The base's worst pins are the feed points of
+u_tile0 (VDD) and u_tile1 (VSS), which follow from their distance to the nearest bump of the net. The
+derivative's worst pin is store macro 3's feed point, the north-east macro, farthest from the VDD bumps,
+which its BISTs drive under the virus; the straps over the store brought it from 15.8 to 12.0 mV at 1.5 GHz.
+The 1.6 GHz maps read about 6.7% more than the 1.5 GHz ones, the frequency's share of the power. The voltage
+tables of release 1.0's first grid were not kept, so its two maps are still the earlier drawings, each
+coloured from green to red up to its own worst drop, with no legend and no axes.
