@@ -211,7 +211,10 @@ supply pins on M6, and the top's M7 straps join those pins at every crossing.
      - core but the keep-out, lined up with the bump columns, the supply pins
 
 Power is judged under the power virus, which draws more than any traffic and is defined in Kahoolawe-CDEQ
-specification, Power grid and IR drop.
+specification, Power virus and glitches. It inverts every window sample in every cycle and runs a BIST
+beside the data, which real traffic does not; traffic with the dispersion bank draws about three quarters of
+it. Sign-off counts no glitch. The glitch estimate on the routed tile adds 14.0% to each tile's power, given
+beside sign-off's figure for chip-level power planning.
 
 .. list-table::
    :header-rows: 1
@@ -224,11 +227,24 @@ specification, Power grid and IR drop.
      - 0.7
      - nominal, 0.63 at the SS corner
    * - power at the virus, whole block, 1.5 GHz (mW)
-     - 160.8
-     - whole sign-off of ``cdeq_top-eco``, with the SRAM at 3 mW and each tile at 16.92 mW (release 1.5: 165.1)
+     - 212.9 (base), 226.7 (derivative)
+     - whole sign-off of ``cdeq_top-eco`` and ``cdeq_top128-eco``, each tile at 21.24 mW, the store at its
+       Liberty power under the virus's BISTs plus 3 mW (base) or 1.5 mW a macro (release 1.6's virus: 160.8,
+       164.1)
+   * - current at 0.7 V, 1.5 GHz (mA)
+     - 304 (base), 324 (derivative)
+     - the power above over 0.7 V
    * - power at the virus, whole block, 1.6 GHz (mW)
-     - 171.3
-     - whole sign-off of ``cdeq_top-1600``, with the SRAM at 3 mW and each tile at 18.05 mW (release 1.5: 175.9)
+     - 226.8 (base), 241.3 (derivative)
+     - whole sign-off of ``cdeq_top-1600`` and ``cdeq_top128-1600``, each tile at 22.66 mW (release 1.6's
+       virus: 171.3, 174.6)
+   * - current at 0.7 V, 1.6 GHz (mA)
+     - 324 (base), 345 (derivative)
+     - the power above over 0.7 V
+   * - with the glitch estimate, 1.5 and 1.6 GHz (mW)
+     - base 236.7 and 252.2, derivative 250.5 and 266.7
+     - each tile's power times 1.140, the ratio of the routed tile's timed to zero-delay power under the virus
+       (``make glitch-estimate``); the top's own cells at zero delay
 
 IR drop
 -------
@@ -238,9 +254,10 @@ drop along a tile's M6 straps between the top's M7 vias, which neither level's a
 is linear in current, so the drop at 1.25 times the virus power is 1.25 times the drop at the virus power.
 Sign-off holds each level to its share at the virus power, given in the limit column, and the M6 term has
 the rest. The tile and top rows are sign-off's static drop at the virus power of each speed grade in the
-whole runs of the tile and of the top of release 1.4, after the ECOs. The M6 term is the specification's
-estimate for release 1.3's grid at the tile's 5.07 W/mm2 under the virus (0.080% at 16.89 mW), scaled by the
-tile's power in the grade's run (Kahoolawe-CDEQ specification, Power grid and IR drop).
+whole runs of the tile and of the base of release 1.7, after the ECOs, at its virus. The M6 term is the
+specification's estimate for release 1.3's grid (0.080% at 16.89 mW), scaled by the tile's power in the
+grade's run (Kahoolawe-CDEQ specification, Power virus and glitches). The derivative's top reads 1.708% and
+1.775% (VDD, at store macro 3), so its totals are 2.70% and 2.83% at 1.25 times.
 
 .. list-table::
    :header-rows: 1
@@ -251,28 +268,28 @@ tile's power in the grade's run (Kahoolawe-CDEQ specification, Power grid and IR
      - 1.6 GHz virus, and 1.25 times (% of 0.7 V)
      - limit, 1 and 1.25 times
    * - tile, VDD
-     - 0.248, 0.310
-     - 0.265, 0.331
+     - 0.281, 0.351
+     - 0.300, 0.375
      - 0.5, 0.625
    * - tile, VSS
-     - 0.238, 0.297
-     - 0.254, 0.317
+     - 0.354, 0.443
+     - 0.378, 0.473
      - 0.5, 0.625
    * - top, VDD
-     - 1.064, 1.330
-     - 1.135, 1.419
+     - 1.345, 1.681
+     - 1.435, 1.794
      - 1.8, 2.25
    * - top, VSS
-     - 1.124, 1.405
-     - 1.199, 1.498
+     - 1.426, 1.782
+     - 1.521, 1.901
      - 1.8, 2.25
    * - tile's M6 straps between the top's M7 vias
-     - 0.080, 0.100
-     - 0.085, 0.107
+     - 0.101, 0.126
+     - 0.107, 0.134
      - 0.1, 0.125
    * - both levels, worst rails
-     - 1.452, 1.81
-     - 1.549, 1.94
+     - 1.881, 2.35
+     - 2.006, 2.51
      - 2.4, 3.0
 
 Clocks
@@ -406,14 +423,14 @@ period; what changes is clk's period and the bounds that stand for one of its pe
      - unchanged
      - unchanged
    * - power at the virus, whole block
-     - 160.8 mW (goal 170.7)
-     - 171.3 mW (goal 182.0)
+     - 212.9 mW (goal 217.1)
+     - 226.8 mW (goal 231.3)
    * - static drop at the virus, tile and top
-     - 0.248%, 1.122%
-     - 0.265%, 1.197%
+     - 0.354%, 1.426%
+     - 0.378%, 1.521%
    * - both levels and the M6 term at 1.25 times the virus
-     - 1.81%
-     - 1.94%
+     - 2.35%
+     - 2.51%
    * - mean ``clk`` arrival at the registers, SS and FF
      - 296.6, 180.2 ps
      - 296.6, 180.2 ps
@@ -693,8 +710,8 @@ As with the base's SRAM, the kit has no layout of these macros: the GDS holds ea
 ``fakeram7_128x64`` cell, a black box that the chip team fills with a real macro of the same abstract, and
 the figures that rest on their typical-only timing view and counted power are estimates.
 
-Figures beside the base's, from the record runs of both tops (``runs/recovery-1.6.rst`` has them in full
-against release 1.5):
+Figures beside the base's, from the record runs of both tops, power and drop at release 1.7's virus
+(``runs/virus-1.7.rst``) and the clock figures of release 1.6's layouts (``runs/recovery-1.6.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -706,20 +723,20 @@ against release 1.5):
      - base 1.6 GHz
      - cdeq_top128 1.6 GHz
    * - power at the virus
-     - 160.8 mW
-     - 164.1 mW
-     - 171.3 mW
-     - 174.6 mW
-   * - of it, the store's macros counted
+     - 212.9 mW
+     - 226.7 mW
+     - 226.8 mW
+     - 241.3 mW
+   * - of it, the store's macros counted on top of their Liberty power
      - 3.0 mW
      - 6.0 mW
      - 3.0 mW
      - 6.0 mW
    * - static drop of the top, worst rail
-     - 1.122%
-     - 1.121%
-     - 1.197%
-     - 1.196%
+     - 1.426%
+     - 1.708%
+     - 1.521%
+     - 1.775%
    * - registers' mean ``clk`` arrival, SS (sign-off clocks)
      - 296.6 ps
      - 287.7 ps
