@@ -93,3 +93,23 @@ cdeq_top128-1.6-hold-1,cdeq_top128,eco,1456f68-dirty,,,,0,0,,,"hold attempt 1: 1
 cdeq_top128-1.6-hold-2,cdeq_top128,eco,1456f68-dirty,0.0232,0.0000,0.0119,0,0,16084,32171.9,"hold attempt 2: exclusions in every mode, macros aimed at -20 to +10 ps: 1,084 cells before routing and 534 in the ECO (1,618 in all, 67.0% before routing); most optimistic +5.2 ps"
 cdeq_top-1.6-hold-3,cdeq_top,eco,5cb5a03-dirty,,,,0,0,,,"hold attempt 3: repairs before routing aimed 5 ps past the ECO's margin: 2,010 cells before routing and 284 in the ECO (2,294 against 2,119); rejected"
 cdeq_top128-1.6-hold-3,cdeq_top128,eco,5cb5a03-dirty,0.0375,0.0000,0.0149,0,0,16726,32204.0,"hold attempt 3: aimed 5 ps past the ECO's margin: 1,805 cells before routing and 368 in the ECO (2,173 against 1,972, 83.1% before routing), most optimistic +5.2 ps; rejected"
+virus-candidates-tile-1.7,cdeq_tile,signoff,277499c,,,,,,,,"make virus-candidates-tile on release 1.6's routed tile, 21 candidates at 1.5 GHz TT: release 1.6's virus 16.913 mW; inverting stream 18.5 to 21.075 mW; c7 (-7+j24, low bits 01) 21.075 mW the most, c7d (c7 with a BIST after each pair) 21.067 mW; d3 (random windows, opposite pairs) failed the bench on 2,820 saturated outputs"
+virus-candidates-tops-1.7,cdeq_top,signoff,94e91de,,,,,,,,"make virus-candidates-cdeq_top on release 1.6's base: a 160.2, c5 204.5, c7 206.6, c7b 209.0, c7d 210.4 mW with the SRAM's fixed 3 mW added; derivative (release 1.6's layout, first run) a 163.5, c5 207.7, c7 209.8, c7b 221.4 mW; c7d chosen as the virus"
+virus-candidates-tops-threads,cdeq_top,signoff,76b8551,,,,,,,,"first candidate runs at both tops cut their dumps in threads of one process; stopped for the slow cut and run again in processes"
+glitch-estimate-1.6-virus,cdeq_tile,signoff,50f5a2d,,,,,,,,"make glitch-estimate on release 1.6's virus: timed 19.823 mW, zero delay 16.916 mW, ratio 1.172 over 479 cycles; failing runs on a scope with no instance and a renamed SDF gave GLITCH ESTIMATE FAIL"
+glitch-estimate-1.7-missing,cdeq_tile,signoff,277499c,,,,,,,,"make glitch-estimate failed on a missing TT.spef: the tile's record run had emptied its folder; run again on the --only power,ir run of the same layout"
+glitch-estimate-1.7,cdeq_tile,signoff,277499c,,,,,,,,"make glitch-estimate on release 1.7's virus: timed 24.029 mW, zero delay 21.069 mW, ratio 1.140 over 1,994 cycles; multipliers 1.246, adder tree 1.254"
+cdeq_tile-route-1.7,cdeq_tile,route,277499c,,,,0,,,,"signoff run signoff/cdeq_tile-route.toml --only power,ir at release 1.7's virus: 21.24 mW, 0.606% (VDD, port buffer input1398); the ECO goal becomes 0.61 (1.6 GHz: 22.66 mW, 0.646%, goal 0.65)"
+cdeq_tile-eco-wrong-out,cdeq_tile,eco,25cfe62,,,,,,,,"signoff run signoff/cdeq_tile-eco.toml without --out went to build/signoff/cdeq_tile-eco, which the tops do not read; stopped and run again into build/signoff/cdeq_tile"
+cdeq_tile-record-1.7,cdeq_tile,eco,7a69599,0.0604,,0.0096,0,0,16352,,"record runs of cdeq_tile-eco and cdeq_tile-1600 at release 1.7's virus: SIGNOFF PASS; 21.24 and 22.66 mW; IR 0.354% and 0.378%"
+cdeq_top-route-1.7,cdeq_top,route,277499c,,,,0,,,,"signoff run signoff/cdeq_top-route.toml and -1600-route --only power,ir: 212.7 mW 1.435% (VSS at u_tile1), 226.5 mW 1.531%; ECO goals 1.44 and 1.54"
+cdeq_top128-route-1.7,cdeq_top128,route,277499c,,,,0,,,,"signoff run signoff/cdeq_top128-route.toml and -1600-route --only power,ir: 226.3 mW 2.255% and 240.9 mW 2.343% (VDD at store macro 3 under the virus's BISTs), over the locked 1.8%; ECO goals 2.26 and 2.35"
+cdeq_top128-eco-c7,cdeq_top128,eco,76b8551,,,,0,,,,"--only power,ir of cdeq_top128-eco at candidate c7 (no BIST): 212.2 mW, 1.425% at u_tile1; the BISTs of c7d moved the worst point to the store"
+cdeq_top128-straps-half,cdeq_top128,eco,94e91de-dirty,0.0232,,0.0119,0,0,16083,,"store straps at half the gap on M5 and M6 over each macro (44 and 26 straps, 1,722 vias): 2.075% and 2.156% at store macro 3; not kept"
+cdeq_top128-straps-m7,cdeq_top128,eco,94e91de-dirty,0.0232,,0.0119,0,0,16084,,"and 11 M7 straps at half the gap over the cluster: 1.939% and 2.015%; not kept"
+cdeq_top128-straps-quarter-oom,cdeq_top128,eco,b3cd434-dirty,,,,,,,,"straps at a quarter of the gap: the layout tool ran out of memory (20 GB) in a search of every net for every strap; the search now runs once"
+cdeq_top128-straps-quarter,cdeq_top128,eco,2c0af8e,0.0232,,0.0122,0,0,16079,,"132 M5, 78 M6 and 33 M7 straps over the store at a quarter of each gap, 386 nets routed again: 1.708% and 1.775%; kept"
+cdeq_top-record-1.7,cdeq_top,eco,94647cf,0.0877,,0.0115,0,0,16613,,"record runs of cdeq_top-eco and cdeq_top-1600 at release 1.7's virus: SIGNOFF PASS; 212.9 and 226.8 mW; IR 1.426% and 1.521%; ECO output the same as release 1.6's"
+cdeq_top128-1600-record-stopped,cdeq_top128,eco,8efb0e5,,,,,,,,"record run of cdeq_top128-1600 stopped at its start: its new power goal was not yet committed"
+cdeq_top128-record-1.7,cdeq_top128,eco,e805ba7,0.0743,,0.0116,0,0,16079,,"record runs of cdeq_top128-eco and cdeq_top128-1600 with the store straps: SIGNOFF PASS; 226.7 and 241.3 mW; IR 1.708% and 1.775%"
+virus-candidates-cdeq_top128-stopped,cdeq_top128,signoff,8efb0e5,,,,,,,,"candidate runs at the derivative stopped twice to leave memory to record runs and once after a record run emptied build/signoff/cdeq_top128"
