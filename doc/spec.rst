@@ -542,9 +542,9 @@ With the same grid and ECOs on the new outline, release 1.3 draws 16.89 mW a til
 at the virus, and its drops are 0.273% in the tile and 1.121% at the top, so the total is 0.273% + 1.121% +
 0.080% = 1.47% at the virus power and 1.84% at 1.25 times it.
 
-The power virus drives uniformly random full-range samples on every lane against a bank whose taps alternate
-between 127+j127 and -127-j127, and loads and swaps that bank back to back. It keeps every datapath and spine
-gate open, and the coefficient gates open as often as the register port allows.
+Up to release 1.6 the power virus drove uniformly random full-range samples on every lane against a bank
+whose taps alternate between 127+j127 and -127-j127, and loaded and swapped that bank back to back. The
+figures above are at that virus. Release 1.7's virus and the drops at it are in Power virus and glitches.
 
 Timing
 ------
