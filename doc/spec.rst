@@ -1206,7 +1206,7 @@ of opposite pairs (d3) drive most outputs into saturation, so that stimulus is n
 candidates from the multiplier's model lead, and c7 leads them.
 
 The two strongest families then ran on both tops, where the store macros count with the fixed power that
-sign-off adds to theirs (``make virus-candidates-TOP``, on release 1.6's top layouts). There a BIST beside the data draws more than the LOADs and SWAPs that it
+sign-off adds to theirs (``make virus-candidates-TOP``, on release 1.6's base and release 1.7's derivative). There a BIST beside the data draws more than the LOADs and SWAPs that it
 stops, because the BIST's address and data registers and the store's gated clock switch in every cycle of
 it, and a BIST after every pair draws the most.
 
@@ -1228,10 +1228,10 @@ it, and a BIST after every pair draws the most.
      - 209.8
    * - c7b, a BIST after every four pairs
      - 209.0
-     - 221.4
+     - 221.5
    * - c7d, a BIST after every pair (the virus)
      - 210.4
-     - DERIV_C7D
+     - 224.0
 
 The virus is therefore c7d: the inverting stream with the free samples' low bits 01, the bank -7+j24 and
 7-j24, and a LOAD, a SWAP, a BIST and a WRITE of the bank again, back to back. The WRITE is needed because a
