@@ -13,8 +13,8 @@ Release 1.6's virus and traffic by unit
 
 Before any change we split release 1.6's virus (now ``+test=virus16``) and traffic with the dispersion bank
 by unit, with each unit's toggle rate, the value changes of the nets that its cells drive per net and clk
-cycle (``make power-compare-1500 POWER_UNITS=1`` on the tile and the base at commit 2c0af8e,
-``power-compare-cdeq_top128-1500`` on the derivative at commit 14b4493, at TT over the bench's measured
+cycle (``make power-compare-1500 POWER_UNITS=1`` on the tile and the base at commit 94647cf,
+``power-compare-cdeq_top128-1500`` on the derivative with the flow of commit 14b4493, at TT over the bench's measured
 windows). The tables also give release 1.7's virus. Clock nets change twice a cycle, so clock units
 read above 100%.
 
