@@ -10,17 +10,17 @@ gives its drop in mV and in % of 0.7 V.
 
 ``flow/checks/ir_map.py`` draws the maps with matplotlib, on the outline that it reads from the run's own
 DEF: the die, the tiles and the SRAM (with the macros' LEFs) and the keep-out (the placement blockage). Each
-level and rail has one fixed scale, so maps of different runs compare directly. The maps of release 1.4 are
-named ``LEVEL_RAIL_GRADE_before.png`` and ``LEVEL_RAIL_GRADE_after.png``, GRADE 1500 for 1.5 GHz and 1600
-for 1.6 GHz; each was drawn with::
+level and rail has one fixed scale, so maps of different runs compare directly. The maps are named
+``LEVEL_RAIL_GRADE_before.png`` and ``LEVEL_RAIL_GRADE_after.png``, GRADE 1500 for 1.5 GHz and 1600 for
+1.6 GHz; each was drawn with::
 
-   make ir-maps IR_MAP_LEVELS=LEVEL IR_MAP_RUN_LEVEL=RUN IR_MAP_LABEL_LEVEL="before ECO, release 1.4, 1.5 GHz" IR_MAP_NAME_LEVEL=1500_before
+   make ir-maps IR_MAP_LEVELS=LEVEL IR_MAP_RUN_LEVEL=RUN IR_MAP_LABEL_LEVEL="before ECO, 1.5 GHz, release 1.7 virus" IR_MAP_NAME_LEVEL=1500_before
 
 where RUN is, after the ECO, the grade's whole sign-off run (``build/signoff/cdeq_tile``,
 ``build/signoff/cdeq_top``, ``build/signoff/cdeq_tile-1600``, ``build/signoff/cdeq_top-1600``) and, before
 it, the output folder of ``signoff run signoff/cdeq_tile-route.toml --only power,ir`` and of
-``signoff run signoff/cdeq_top-route.toml --only levels,power,ir`` (``-1600-route`` for 1.6 GHz; the top
-needs the tile's run of the same grade for the tiles' power), each on the ECO's start database, the routed
+``signoff run signoff/cdeq_top-route.toml --only power,ir`` (``-1600-route`` for 1.6 GHz; the top needs
+the tile's run of the same grade for the tiles' power), each on the ECO's start database, the routed
 layout before the ECO.
 
 The maps are release 1.7's, at its power virus (Kahoolawe-CDEQ specification, Power virus and glitches):
