@@ -22,8 +22,15 @@ reason = "scan chains are stitched after the first global placement"
 # Crossings (Kahoolawe-CDEQ specification, Clocks, resets and crossings)
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_port.request", "u_engine.acknowledge", "u_clk_reset_sync.retimed_n"]
-reason = "the handshake's request into clk and acknowledge into reg_clk, and the clk domain's reset state for IN_RESET"
+from = ["u_reg_port.request"]
+stages = 3
+reason = "the handshake's request into clk, three flops as the crossing table gives"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_engine.acknowledge", "u_clk_reset_sync.retimed_n"]
+stages = 2
+reason = "the handshake's acknowledge into reg_clk and the clk domain's reset state for IN_RESET, two flops each"
 
 [[crossing]]
 scheme = "reset"
