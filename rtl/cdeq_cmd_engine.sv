@@ -44,11 +44,11 @@ module cdeq_cmd_engine
   localparam logic [2:0] CODE_SWAP = 3'd3;
   localparam logic [2:0] CODE_BIST = 3'd4;
 
-  // Request synchronizer, which rst_n leaves alone
+  // Request synchronizer, three flops into clk, which rst_n leaves alone
   logic request_synced;
 
   cdeq_sync #(
-    .STAGES (2)
+    .STAGES (3)
   ) u_request_sync (
     .clk (clk),
     .d   (request),
