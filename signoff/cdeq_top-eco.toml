@@ -3,12 +3,11 @@
 include = ["signoff/cdeq_top.limits.toml", "signoff/cdeq_top.common.toml", "signoff/cdeq_top.store.toml",
   "signoff/cdeq_top.grade-1500.toml", "signoff/cdeq_top.eco.toml"]
 
-# The ECO's own target: the top's worst drop no higher than its routed start, rounded up to 0.01%. At release
-# 1.7's virus the start (5_route, signoff/cdeq_top-route.toml with --only power,ir, 212.7 mW) reads 1.435%
-# (VSS, 10.0 mV at u_tile1's feed point; VDD 1.353%), so the goal is 1.44. Earlier starts: 1.285% on release
-# 1.0's layout, 1.306% on the base with spares, 1.128% on release 1.3's outline at release 1.6's virus. The
-# drop follows from the distance to the nearest bump of the net; the straps lower the spine and leave the
-# worst drop no higher.
+# The ECO's own target: the top's worst drop no higher than its routed start, rounded up to 0.01%. On release
+# 1.8's layout the start (5_route, signoff/cdeq_top-route.toml with --only power,ir, 212.0 mW) reads 1.434%
+# (VSS, 10.0 mV at u_tile1's feed point; VDD 1.351%), so the goal is 1.44, as from release 1.7's start of
+# 1.435%. The drop follows from the distance to the nearest bump of the net; the straps lower the spine and
+# leave the worst drop no higher.
 [[goal]]
 figure = "ir_drop_pct"
 max = 1.44

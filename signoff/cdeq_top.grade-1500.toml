@@ -13,9 +13,9 @@ gds = "build/cdeq_tile/final.gds"
 lib = { slow = "build/cdeq_tile/views/cdeq_tile_slow.lib", fast = "build/cdeq_tile/views/cdeq_tile_fast.lib", typical = "build/cdeq_tile/views/cdeq_tile_typical.lib" }
 report = "build/signoff/cdeq_tile/report.json"
 
-# Power of the block at the virus: release 1.7's virus on release 1.7's layout draws 212.9 mW, and the goal
-# is that plus at most 2% (Kahoolawe-CDEQ specification, Power virus and glitches). make power-compare still
-# holds release 1.6's virus to release 1.6's goal of 170.7 mW.
+# Power of the block at the virus: release 1.7's virus on release 1.7's layout drew 212.9 mW, and the goal is
+# that plus at most 2%; on release 1.8's layout it draws 212.3 mW (Kahoolawe-CDEQ specification, Power virus
+# and glitches). make power-compare still holds release 1.6's virus to release 1.6's goal of 170.7 mW.
 [[goal]]
 figure = "power_mw"
 max = 217.1

@@ -17,9 +17,9 @@ report = "build/signoff/cdeq_tile-1600/report.json"
 figure = "period_ns"
 max = 0.625
 
-# Power of the block at the 1.6 GHz virus: release 1.7's virus on release 1.7's layout draws 241.3 mW, and
-# the goal is that plus at most 2% (Kahoolawe-CDEQ specification, Power virus and glitches). make
-# power-compare still holds release 1.6's virus to the base's goal of 182.0 mW.
+# Power of the block at the 1.6 GHz virus: release 1.7's virus on release 1.7's layout drew 241.3 mW, and the
+# goal is that plus at most 2%; on release 1.8's layout it draws 242.6 mW (Kahoolawe-CDEQ specification, Power
+# virus and glitches). make power-compare still holds release 1.6's virus to the base's goal of 182.0 mW.
 [[goal]]
 figure = "power_mw"
 max = 246.1

@@ -14,7 +14,7 @@ level and rail has one fixed scale, so maps of different runs compare directly. 
 ``LEVEL_RAIL_GRADE_before.png`` and ``LEVEL_RAIL_GRADE_after.png``, GRADE 1500 for 1.5 GHz and 1600 for
 1.6 GHz; each was drawn with::
 
-   make ir-maps IR_MAP_LEVELS=LEVEL IR_MAP_RUN_LEVEL=RUN IR_MAP_LABEL_LEVEL="before ECO, 1.5 GHz, release 1.7 virus" IR_MAP_NAME_LEVEL=1500_before
+   make ir-maps IR_MAP_LEVELS=LEVEL IR_MAP_RUN_LEVEL=RUN IR_MAP_LABEL_LEVEL="before ECO, 1.5 GHz, release 1.8" IR_MAP_NAME_LEVEL=1500_before
 
 where RUN is, after the ECO, the grade's whole sign-off run (``build/signoff/cdeq_tile``,
 ``build/signoff/cdeq_top``, ``build/signoff/cdeq_tile-1600``, ``build/signoff/cdeq_top-1600``) and, before
@@ -23,11 +23,13 @@ it, the output folder of ``signoff run signoff/cdeq_tile-route.toml --only power
 the tile's run of the same grade for the tiles' power), each on the ECO's start database, the routed
 layout before the ECO.
 
-The maps are release 1.7's, at its power virus (Kahoolawe-CDEQ specification, Power virus and glitches):
-after each ECO from the record runs at commits 7a69599, 94647cf and e805ba7, and before it from the
-``-route`` runs with ``--only power,ir`` on the same layouts. The tile's scale rose to 5.0 mV (VDD) and
-3.0 mV (VSS) for the higher drop; the tops keep 17 and 16 mV. Release 1.6's maps, at its virus, are in the
-history at commit bdeef45. All are on release 1.3's outline (tile 59.724 by 59.670 um, top 350.352 by
+The maps are at release 1.7's power virus (Kahoolawe-CDEQ specification, Power virus and glitches). The
+tile's are from its record runs at commit 7a69599 and, before its ECO, the ``-route`` runs with ``--only
+power,ir`` on the same layout, which release 1.8 keeps. Both tops' maps are release 1.8's: after each ECO from
+the record runs at commit 52d60a3, and before it from the ``-route`` runs with ``--only power,ir`` on the same
+layouts. The tile's scale is 5.0 mV (VDD) and 3.0 mV (VSS); the tops keep 17 and 16 mV. Release 1.7's maps
+of the tops, on its layouts, are in the history at commit 9100429, and release 1.6's, at its virus, at commit
+bdeef45. All are on release 1.3's outline (tile 59.724 by 59.670 um, top 350.352 by
 194.670 um). The ``wide`` and ``first`` maps of the top are release 1.0's earlier grids, on the outline of
 releases 1.0 to 1.2 (360.72 by 200.61 um), kept as the record of how the grid was chosen.
 
@@ -73,7 +75,7 @@ releases 1.0 to 1.2 (360.72 by 200.61 um), kept as the record of how the grid wa
      - 3.0 mV
    * - ``cdeq_top_VDD_1500_before.png``
      - 1.5 GHz, base before its ECO, ``signoff/cdeq_top-route.toml``
-     - 9.47 mV (1.35%)
+     - 9.46 mV (1.35%)
      - 17 mV
    * - ``cdeq_top_VSS_1500_before.png``
      - the same
@@ -81,7 +83,7 @@ releases 1.0 to 1.2 (360.72 by 200.61 um), kept as the record of how the grid wa
      - 16 mV
    * - ``cdeq_top_VDD_1500_after.png``
      - 1.5 GHz, base after its ECO, record run of ``signoff/cdeq_top-eco.toml``
-     - 9.41 mV (1.34%)
+     - 9.40 mV (1.34%)
      - 17 mV
    * - ``cdeq_top_VSS_1500_after.png``
      - the same
@@ -89,7 +91,7 @@ releases 1.0 to 1.2 (360.72 by 200.61 um), kept as the record of how the grid wa
      - 16 mV
    * - ``cdeq_top_VDD_1600_before.png``
      - 1.6 GHz, base before its ECO, ``signoff/cdeq_top-1600-route.toml``
-     - 10.10 mV (1.44%)
+     - 10.09 mV (1.44%)
      - 17 mV
    * - ``cdeq_top_VSS_1600_before.png``
      - the same
@@ -97,15 +99,15 @@ releases 1.0 to 1.2 (360.72 by 200.61 um), kept as the record of how the grid wa
      - 16 mV
    * - ``cdeq_top_VDD_1600_after.png``
      - 1.6 GHz, base after its ECO, record run of ``signoff/cdeq_top-1600.toml``
-     - 10.04 mV (1.43%)
+     - 10.03 mV (1.43%)
      - 17 mV
    * - ``cdeq_top_VSS_1600_after.png``
      - the same
-     - 10.65 mV (1.52%)
+     - 10.64 mV (1.52%)
      - 16 mV
    * - ``cdeq_top128_VDD_1500_before.png``
      - 1.5 GHz, derivative before its ECO, ``signoff/cdeq_top128-route.toml``
-     - 15.79 mV (2.26%) at store macro 3
+     - 15.80 mV (2.26%) at store macro 3
      - 17 mV
    * - ``cdeq_top128_VSS_1500_before.png``
      - the same
@@ -113,7 +115,7 @@ releases 1.0 to 1.2 (360.72 by 200.61 um), kept as the record of how the grid wa
      - 16 mV
    * - ``cdeq_top128_VDD_1500_after.png``
      - 1.5 GHz, derivative after its ECO with the store straps, record run of ``signoff/cdeq_top128-eco.toml``
-     - 11.95 mV (1.71%) at store macro 3
+     - 11.97 mV (1.71%) at store macro 3
      - 17 mV
    * - ``cdeq_top128_VSS_1500_after.png``
      - the same
@@ -121,7 +123,7 @@ releases 1.0 to 1.2 (360.72 by 200.61 um), kept as the record of how the grid wa
      - 16 mV
    * - ``cdeq_top128_VDD_1600_before.png``
      - 1.6 GHz, derivative before its ECO, ``signoff/cdeq_top128-1600-route.toml``
-     - 16.40 mV (2.34%) at store macro 3
+     - 16.42 mV (2.35%) at store macro 3
      - 17 mV
    * - ``cdeq_top128_VSS_1600_before.png``
      - the same
@@ -129,7 +131,7 @@ releases 1.0 to 1.2 (360.72 by 200.61 um), kept as the record of how the grid wa
      - 16 mV
    * - ``cdeq_top128_VDD_1600_after.png``
      - 1.6 GHz, derivative after its ECO with the store straps, record run of ``signoff/cdeq_top128-1600.toml``
-     - 12.43 mV (1.78%) at store macro 3
+     - 12.45 mV (1.78%) at store macro 3
      - 17 mV
    * - ``cdeq_top128_VSS_1600_after.png``
      - the same
