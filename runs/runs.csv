@@ -113,3 +113,12 @@ cdeq_top-record-1.7,cdeq_top,eco,94647cf,0.0877,,0.0115,0,0,16613,,"record runs 
 cdeq_top128-1600-record-stopped,cdeq_top128,eco,8efb0e5,,,,,,,,"record run of cdeq_top128-1600 stopped at its start: its new power goal was not yet committed"
 cdeq_top128-record-1.7,cdeq_top128,eco,e805ba7,0.0743,,0.0116,0,0,16079,,"record runs of cdeq_top128-eco and cdeq_top128-1600 with the store straps: SIGNOFF PASS; 226.7 and 241.3 mW; IR 1.708% and 1.775%"
 virus-candidates-cdeq_top128-stopped,cdeq_top128,signoff,8efb0e5,,,,,,,,"candidate runs at the derivative stopped twice to leave memory to record runs and once after a record run emptied build/signoff/cdeq_top128"
+crossings-request-1.7-layouts,cdeq_top,signoff,c7eed6d,,,,,,,,"signoff run signoff/TOP-eco.toml --only crossings with the request's entry at stages = 3, on release 1.7's layouts rebuilt from 9100429 (16613 and 16079 cells): FAIL at both tops, stage 2 of 3 of u_engine.u_request_sync feeds the engine's logic (8 of 9, 9 of 10 items)"
+bench-request-sync-3,cdeq_top,signoff,52d60a3,,,,,,,,"signoff run --only bench on a clone with the three-flop request synchronizer: cdeq_top at 1.5 GHz and cdeq_top128-1600 at 1.6 GHz, 16 of 16 each; BUSY probes with +busy_bist_short: longest BUSY 90, 85, 176 and 165 as in release 1.7"
+cdeq_top-layout-1.8,cdeq_top,eco,52d60a3,0.0410,0.0000,0.0121,0,0,16932,32318.8,"new layout with the three-flop request synchronizer: 135 clock balance buffers (target 323.1 ps), 2064 hold cells (76.6% before detailed routing), route stage mean clk arrival 297.9 ps"
+cdeq_top128-layout-1.8,cdeq_top128,eco,52d60a3,0.0223,0.0000,0.0126,0,0,17265,32252.9,"new layout with the three-flop request synchronizer and the store straps: control region's leaves the latest groups at 332.2 ps (release 1.7 311.8), 129 balance buffers, 1925 hold cells (67.4%), route stage mean clk arrival 304.3 ps"
+cdeq_top-signoff-oom-1.8,cdeq_top,signoff,52d60a3,,,,,,,,"first whole sign-off of cdeq_top-eco started beside cdeq_top128-eco's ran out of memory in its timing step and was killed; run again alone"
+cdeq_top-record-1.8,cdeq_top,eco,52d60a3,0.0815,,0.0114,0,0,16932,,"record runs of cdeq_top-eco and cdeq_top-1600: SIGNOFF PASS; 212.3 and 226.1 mW; IR 1.425% and 1.521% (starts 1.434% and 1.530%); setup +81.5 and +39.8 ps"
+cdeq_top128-record-1.8,cdeq_top128,eco,52d60a3,0.0711,,0.0120,0,0,17265,,"record runs of cdeq_top128-eco and cdeq_top128-1600: SIGNOFF PASS; 227.9 and 242.6 mW; IR 1.711% and 1.778% at store macro 3 (starts 2.257% and 2.346%); setup +71.1 and +29.4 ps"
+cdeq_tile-record-1.8,cdeq_tile,eco,52d60a3,0.0604,,0.0096,0,0,16352,,"record runs of cdeq_tile-eco and cdeq_tile-1600 on the unchanged tile: SIGNOFF PASS, the recorded figures unchanged"
+power-compare-stopped-1.8,cdeq_top,signoff,52d60a3,,,,,,,,"make power-compare without POWER_UNITS stopped during its first top run and started again with POWER_UNITS=1"
