@@ -54,9 +54,10 @@ The extra flop delays a command's start by one ``clk`` cycle, 0.67 ns at 1.5 GHz
 period of 10 ns. Before the commit, sign-off's bench alone (``--only bench``) on a clone with the fix passed
 16 of 16 items for ``cdeq_top`` at 1.5 GHz and for ``cdeq_top128-1600`` at 1.6 GHz. The whole sign-off runs
 below pass the bench at every configuration, with the BUSY bounds of 6 ``reg_clk`` cycles after a WRITE, LOAD
-or SWAP and 92, 178 and 167 after a BIST, the COMMAND windows around ``rst_n`` (accepted up to 2 cycles after
-its fall, refused outside the window of 3 cycles after its rise) and the minimum reset lengths, whose
-derivation (interface, Resets) counts no request flop.
+or SWAP and 92, 178 and 167 after a BIST, the COMMAND windows around ``rst_n`` (either outcome up to 3
+``reg_clk`` cycles after its fall and up to 4 after its rise, the exact outcome outside them) and the
+minimum reset lengths. The lengths' derivation (interface, Resets) counts the request's fall through the
+``clk`` domain inside whole ``reg_clk`` cycles, which the one ``clk`` cycle more does not change.
 
 The longest BUSY after a BIST, by the bench's ``+busy_bist_short`` on the fixed RTL (``+test=bist``, the
 simulator in four states, seed 1, each design file's ``+period_ns``), is the same as release 1.7's:
@@ -129,6 +130,11 @@ cell counts as release 1.7's records.
      - 297.9; 300.4 ps
      - 286.4; 287.7 ps
      - 304.3; 307.7 ps
+   * - clock tree buffers' power at the virus, 1.5 GHz (``flow/checks/power_units.py`` on sign-off's table)
+     - 3.84 mW
+     - 3.80 mW
+     - 3.73 mW
+     - 3.87 mW
    * - tiles' clock pins, route stage
      - 158.7 ps
      - 165.0 ps
@@ -170,9 +176,11 @@ x = 280 to 310 um, y = 130 um) are the latest groups at the clock stage, 332.2 p
 311.8 ps. Traced in the clock stage's DEF, their branch runs from the root at x = 145 um east to a buffer at
 x = 219 um, on to x = 281 um, back west to a leaf buffer at x = 219 um and east again to x = 282 um before
 the region's buffers. The balancer raises every group to within 8 ps of the latest, so the tiles' clock
-pins got two or three balance buffers each (one in release 1.7) and the mean arrival rose by 20 ps. The
-tree was not tuned again; the mean arrival's own target of 300 ps (release 1.6) is missed by 0.4 ps in the
-base and 7.7 ps in the derivative, and every sign-off limit on the clock passes.
+pins got two or three balance buffers each (one in release 1.7) and the mean arrival rose by 18 ps. The
+tree was not tuned again. Release 1.6's own targets for the tree are then missed in the derivative: the mean
+arrival at the route stage, 304.3 ps against 300 ps (the base's 297.9 ps meets it), and its clock tree
+buffers' power, 3.87 mW against the base's 3.80 mW (4.13 against 4.06 mW at 1.6 GHz). Every sign-off limit
+on the clock passes.
 
 Sign-off
 --------

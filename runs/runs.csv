@@ -121,4 +121,4 @@ cdeq_top-signoff-oom-1.8,cdeq_top,signoff,52d60a3,,,,,,,,"first whole sign-off o
 cdeq_top-record-1.8,cdeq_top,eco,52d60a3,0.0815,,0.0114,0,0,16932,,"record runs of cdeq_top-eco and cdeq_top-1600: SIGNOFF PASS; 212.3 and 226.1 mW; IR 1.425% and 1.521% (starts 1.434% and 1.530%); setup +81.5 and +39.8 ps"
 cdeq_top128-record-1.8,cdeq_top128,eco,52d60a3,0.0711,,0.0120,0,0,17265,,"record runs of cdeq_top128-eco and cdeq_top128-1600: SIGNOFF PASS; 227.9 and 242.6 mW; IR 1.711% and 1.778% at store macro 3 (starts 2.257% and 2.346%); setup +71.1 and +29.4 ps"
 cdeq_tile-record-1.8,cdeq_tile,eco,52d60a3,0.0604,,0.0096,0,0,16352,,"record runs of cdeq_tile-eco and cdeq_tile-1600 on the unchanged tile: SIGNOFF PASS, the recorded figures unchanged"
-power-compare-stopped-1.8,cdeq_top,signoff,52d60a3,,,,,,,,"make power-compare without POWER_UNITS stopped during its first top run and started again with POWER_UNITS=1"
+power-compare-stopped-1.8,cdeq_top,signoff,52d60a3,,,,,,,,"make power-compare in the working tree stopped twice to leave the cores to the release run: without POWER_UNITS during its first top run, and with POWER_UNITS=1 after the base at 1.5 GHz (virus16 159.9 mW against 170.7, 76.2%, 74.5% and 74.5% of the virus); the release run gives all four"
