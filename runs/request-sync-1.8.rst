@@ -1,5 +1,5 @@
 Release 1.8: the request's synchronizer into ``clk``
-===================================================
+====================================================
 
 Kahoolawe-CDEQ specification, Clocks, resets and crossings, gives the handshake's request from ``reg_clk``
 into ``clk`` a synchronizer of three flops, and the acknowledge and the ``clk`` domain's reset state into
@@ -271,3 +271,12 @@ On the record runs and layouts above, in the working tree at commit 52d60a3 and 
 - ``make glitch-estimate``: 24.029 against 21.069 mW, ratio 1.140 over 1,994 cycles, as in release 1.7 (the
   tile is unchanged).
 - ``make hold-estimate``: as in the table above.
+
+Release run and CI
+------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit 8d3261c gave SIGNOFF PASS in all six
+release runs, with the lock and the record checks, and passed every project check
+(``runs/project-checks-1.8.rst``), 194 min 33 s, exit 0. ``bash .ci/run`` on a clean clone of commit 3ec2234,
+with an empty HOME and environment, passed 35 of 35 steps in 36 min 7 s. The final DEFs of the tile and both
+tops are identical in the working tree, the release clone and the CI clone.
