@@ -469,10 +469,13 @@ takes effect and what it clears are in Kahoolawe-CDEQ interface, Resets.
 Software
 --------
 
-After power-up, software waits for STATUS to read BUSY = 0 and IN_RESET = 0 (the port runs a status
-refresh when ``reg_rst_n`` ends). It then runs the BIST if wanted, writes the banks it will use, and loads
-and swaps one of them before the first window. The coefficient registers have no reset, so the outputs are
-undefined until that first LOAD and SWAP.
+After power-up, software waits for STATUS to read BUSY = 0 and IN_RESET = 0 (the port runs a status refresh
+when ``reg_rst_n`` ends). The refresh keeps BUSY high for at most 6 ``reg_clk`` cycles, counted from the later
+of the port's first sampling edge (the fifth ``reg_clk`` edge after ``reg_rst_n`` rises) and the first
+``reg_clk`` edge after the ``clk`` domain leaves reset, so a read acknowledged 7 or more edges after that edge
+reads BUSY 0, unless the bound of a command still running in the ``clk`` domain ends later. Software then
+runs the BIST if wanted, writes the banks it will use, and loads and swaps one of them before the first
+window. The coefficient registers have no reset, so the outputs are undefined until that first LOAD and SWAP.
 
 A bank change goes as follows:
 
@@ -485,9 +488,10 @@ A bank change goes as follows:
    uses it from one output cycle on.
 
 BUSY stays high for at most 6 ``reg_clk`` cycles after a WRITE, LOAD or SWAP and at most 92 after a BIST,
-which software can use as time-outs. Check STATUS.REFUSED after each command. A refused command changed
-nothing, and writing 1 to STATUS bit 1 clears the flag. A STAGE or BANK write while BUSY reads 1 is refused
-too. Writing all 64 banks once takes about 64 x 16 register transfers.
+counted from the edge that acknowledges the COMMAND write, so a read acknowledged 7 or more edges after it (93
+after a BIST) reads BUSY 0. Software can use these bounds as time-outs. Check STATUS.REFUSED after each
+command. A refused command changed nothing, and writing 1 to STATUS bit 1 clears the flag. A STAGE or BANK
+write while BUSY reads 1 is refused too. Writing all 64 banks once takes about 64 x 16 register transfers.
 
 Release 1.1 has revision 1 of the register map (ID 0xCDE1_0810), whose STATUS bit 5, SWAP_DONE, tells
 software that a SWAP has taken effect without keeping the ACTIVE_BANK it expects. Write 1 to bit 5 before
@@ -578,10 +582,11 @@ on ``clk``, two on ``reg_clk``), which are on no chain, so the reset ports reach
 directly during test. In operation both ``scan_en`` and ``test_mode`` must be 0.
 
 ``scan_en`` drives the SE pin of every scan flop and every clock gate through a buffer tree, and at 1 it
-forces every clock gate open. The top's clock-tree stage reports that tree with 2,894 pins and 421 buffers
-and inverters on 14 levels, with a largest fanout of 23 (release 1.3). The flow times ``scan_en`` and ``test_mode``
-against one 666.7 ps cycle from their pins, but sign-off holds both constant in each mode and does not
-check how fast a change settles.
+forces every clock gate open. The top's clock-tree stage reports that tree with 2,894 pins and 421 buffers and
+inverters on 14 levels, with a largest fanout of 23 (release 1.3). The flow times ``scan_en`` into the scan
+flops, and ``test_mode``, against one ``clk`` period of the grade from their pins (666.7 ps at 1.5 GHz, 625 ps
+at 1.6 GHz), but not ``scan_en``'s setup into the clock gates' SE pins. Sign-off holds both constant in each
+mode, so how fast a change settles is not checked.
 
 SRAM
 ----
@@ -678,7 +683,8 @@ modes, clocks, constraints, resets, latency and throughput are the base's too. S
 by ID, which reads register map revision 2 (Kahoolawe-CDEQ interface, Register map revision 2): BANK,
 ACTIVE_BANK and SHADOW_BANK are 7 bits wide and BIST_FAIL names the failing macro. A BIST takes at most
 2,600 ``clk`` cycles, and BUSY stays high for at most 178 ``reg_clk`` cycles after it at 1.5 GHz and 167 at
-1.6 GHz.
+1.6 GHz, counted as in the Software section, so a read acknowledged 179 or 168 or more edges after the
+COMMAND write reads BUSY 0.
 
 Its top module, LEF macro, GDS top cell and Liberty cell are all named ``cdeq_top128``, so both tops can stand
 in one library. The coefficient store is four ``fakeram7_128x64``, each behind its own clock gate, all R0:

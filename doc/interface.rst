@@ -106,19 +106,22 @@ taken only when the ``clk`` domain is out of reset (see Resets).
 Register port protocol
 ----------------------
 
-A transfer starts when ``reg_req`` is sampled high, with ``reg_write``, ``reg_addr`` and ``reg_wdata``
-valid. These stay valid and ``reg_req`` stays high until ``reg_ack`` has been high for one ``reg_clk``
-cycle. ``reg_rdata`` is valid in that cycle. The master then lowers ``reg_req`` for at least one cycle
-before the next transfer, because a transfer starts only on a request that was sampled low after the
-previous acknowledge.
+A transfer starts when ``reg_req`` is sampled high, with ``reg_write``, ``reg_addr`` and ``reg_wdata`` valid.
+These stay valid and ``reg_req`` stays high until ``reg_ack`` has been high for one ``reg_clk`` cycle.
+``reg_rdata`` is valid in that cycle. A transfer is performed on the edge at which ``reg_ack`` rises: a write
+acts on that edge, and a read's ``reg_rdata`` carries the register as it stood before it. The master then
+lowers ``reg_req`` for at least one cycle before the next transfer, because a transfer starts only on a
+request that was sampled low after the previous acknowledge.
 
 When the port is out of reset, ``reg_ack`` rises at the edge after the one at which the request was first
 sampled high, so every transfer takes exactly two ``reg_clk`` edges. This holds for every address, and a
 COMMAND write is acknowledged at once, whether it is accepted or refused. The command then runs on its own
 and software follows it through STATUS.
 
-A request that is raised while the port is in reset waits, and is acknowledged as above once the port
-leaves reset.
+A request that is raised while the port is in reset waits, and is acknowledged as above once the port leaves
+reset. A transfer that the port's reset cuts before its acknowledge has no effect, and its request, still
+high, is served in the same way. Either is acknowledged while the status refresh runs (Resets), so a write to
+BANK, STAGEk or COMMAND is then refused.
 
 Example, a read of STATUS::
 
@@ -156,7 +159,7 @@ Addresses are byte addresses of 32-bit registers. An address that is not listed,
      - COMMAND
      - W
      - reads 0
-     - [2:0] command code; a write starts the command
+     - [2:0] command code, [31:3] ignored; a write starts the command
    * - 0x000C
      - BANK
      - RW
@@ -202,7 +205,8 @@ STATUS
    * - 2
      - IN_RESET
      - live
-     - the ``clk`` domain is in reset, as seen through a synchronizer
+     - reads 1 while the ``clk`` domain is in reset, as seen through a synchronizer; in the 3 ``reg_clk``
+       cycles after ``rst_n`` falls and the 4 after it rises it may read either value
    * - 3
      - BIST_DONE
      - refreshed
@@ -278,7 +282,9 @@ lanes change in the same cycle. A SWAP copies, so a second SWAP without a LOAD c
 
 Command durations, in ``clk`` cycles from the start in the ``clk`` domain to the acknowledge there, are at
 most 8 for WRITE, 16 for LOAD, 8 for SWAP and 1,320 for BIST. With the handshake, BUSY stays high for at most
-6 ``reg_clk`` cycles after a WRITE, LOAD or SWAP is accepted and at most 92 after a BIST.
+6 ``reg_clk`` cycles after a WRITE, LOAD or SWAP is accepted and at most 92 after a BIST, counted from the
+edge that acknowledges the COMMAND write, so a read acknowledged 7 or more edges after it (93 after a BIST)
+reads BUSY 0.
 
 BIST
 ~~~~
@@ -345,12 +351,14 @@ then BIST_DONE, BIST_PASS and BIST_FAIL read 0 after the next refresh or command
 completes with its status. ``out_valid`` stays low and the window is ignored until the reset ends. The
 register port keeps working and shows IN_RESET.
 
-``reg_rst_n`` alone returns every register port register with a reset value to it and the handshake to
-idle, and leaves the datapath and any running command alone. When it ends, the port runs a status refresh
-through the handshake and shows BUSY until it completes. A command still running in the ``clk`` domain (a
-BIST, say) answers the refresh with its own acknowledge, so no later command can take a stale acknowledge,
-and STATUS is true again when BUSY clears. A command whose request ``reg_rst_n`` cuts before the ``clk``
-domain starts it is lost.
+``reg_rst_n`` alone returns every register port register with a reset value to it and the handshake to idle,
+and leaves the datapath and any running command alone. When it ends, the port runs a status refresh through
+the handshake and shows BUSY until it completes. A command still running in the ``clk`` domain (a BIST, say)
+answers the refresh with its own acknowledge, so no later command can take a stale acknowledge, and STATUS is
+true again when BUSY clears. The refresh keeps BUSY high for at most 6 ``reg_clk`` cycles, counted as for a
+command from the later of the port's first sampling edge and the first ``reg_clk`` edge after the ``clk``
+domain leaves reset, or until the bound of a command still running there if that ends later. A command whose
+request ``reg_rst_n`` cuts before the ``clk`` domain starts it is lost.
 
 Both resets together lose any command not yet acknowledged. A LOAD cut by both may leave the shadow
 coefficients a mix of two banks while SHADOW_BANK keeps the earlier number, and a BIST cut by both leaves the
@@ -450,7 +458,8 @@ elements run upwards from word 0 to 127 and downwards from 127 to 0. BIST_FAIL r
 Durations in revision 2: a BIST takes at most 2,600 ``clk`` cycles from its start in the ``clk`` domain to the
 acknowledge there, and BUSY stays high for at most 178 ``reg_clk`` cycles after an accepted BIST at the
 1.5 GHz grade and 167 at the 1.6 GHz grade (the BIST's cycles at the grade's period, plus the 4 cycles of the
-handshake that revision 1's bound of 92 also holds). WRITE, LOAD and SWAP keep revision 1's bounds.
+handshake that revision 1's bound of 92 also holds). They are counted as in revision 1, so a read acknowledged
+179 or 168 or more edges after the COMMAND write reads BUSY 0. WRITE, LOAD and SWAP keep revision 1's bounds.
 
 WRITE, LOAD and BIST never meet on one macro or bank, because the command engine runs one command at a time
 and a COMMAND write while BUSY is refused (Conflicts and their outcomes). A LOAD of bank b after a WRITE of
