@@ -124,3 +124,4 @@ cdeq_tile-record-1.8,cdeq_tile,eco,52d60a3,0.0604,,0.0096,0,0,16352,,"record run
 power-compare-stopped-1.8,cdeq_top,signoff,52d60a3,,,,,,,,"make power-compare in the working tree stopped twice to leave the cores to the release run: without POWER_UNITS during its first top run, and with POWER_UNITS=1 after the base at 1.5 GHz (virus16 159.9 mW against 170.7, 76.2%, 74.5% and 74.5% of the virus); the release run gives all four"
 ci-1.8,all,ci,3ec2234,,,,,,,,"bash .ci/run on a clean clone with an empty HOME and environment, beside the release run: 35 of 35 steps in 36 min 7 s"
 release-1.8,all,signoff,8d3261c,,,,,,,,"make signoff SIGNOFF_FLAGS=--release on a clean clone: six release runs SIGNOFF PASS (29, 31, 31, 29, 31, 31 checks, lock and record among them), every project check passed, the derivative's glitch budget open; 194 min 33 s, exit 0; final DEFs identical to the record runs' and the CI clone's"
+ci-51fcf41,all,ci,51fcf41,,,,,,,,"bash .ci/run on a clean clone with an empty HOME and environment, alone on the machine: 35 of 35 steps in 24 min 16 s, exit 0"
