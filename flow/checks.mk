@@ -39,6 +39,14 @@ $(call check_targets,ir-budget): ir-budget-%:
 	python3 flow/checks/ir_budget.py $(CHECK_SIGNOFF_DIR) $(GRADE_RUN_$(check_grade)) --top $(check_top) \
 	  --glitch $(GLITCH_OUT_DIR)/report.txt
 
+# The derivative's clock tree buffers against the base's at the virus, at each grade, from the two tops'
+# sign-off runs' power tables
+.PHONY: clock-power
+clock-power: $(addprefix clock-power-,$(GRADES))
+
+$(addprefix clock-power-,$(GRADES)): clock-power-%:
+	python3 flow/checks/clock_power.py $(CHECK_SIGNOFF_DIR)/cdeq_top$(GRADE_RUN_$*) $(CHECK_SIGNOFF_DIR)/cdeq_top128$(GRADE_RUN_$*)
+
 # Static IR-drop maps of the last 1.5 GHz sign-off runs, one picture per level and rail in runs/ir. Each level and
 # rail has a fixed top of scale in mV, so that maps of other runs drawn with it compare directly;
 # runs/ir/README.rst gives the command lines of the maps before the ECOs and at 1.6 GHz.
@@ -170,7 +178,8 @@ hold-estimate-%:
 	$(call hold_session,$*,clock_nets,5_route.odb)
 	$(call hold_session,$*,estimates,5_route.odb)
 	$(call hold_session,$*,hold_cells,6_eco.odb)
-	python3 flow/checks/hold_estimate.py $(call hold_dir,$*) --top $*
+	python3 flow/checks/hold_estimate.py $(call hold_dir,$*) --top $* \
+	  --repaired $(HOLD_BUILD_DIR)/$*/reports/5_route.hold_estimate.tsv
 
 # Power and toggle rates by unit of the power virus's candidates at 1.5 GHz, from the bench on the routed tile
 # (in the top's RTL) or on a routed top with its tiles; VIRUS_CANDIDATES names some, all when empty

@@ -165,10 +165,76 @@ def read_hold_cells(path):
     return cells, counts
 
 
+REPAIR_STAGES = {"cts": "clock stage, placement", "route": "route stage, global routes"}
+
+
+def read_repaired(path):
+    """The endpoints repaired before detailed routing: {(stage, kind): [error ps, ...]}. The route stage
+    writes them, those of the clock stage too, each with its estimate after the repair and its extracted
+    slack. A table of an earlier flow, without the stage column, holds the route stage's alone."""
+    if not path.is_file():
+        raise CheckError(f"missing file {path}")
+    errors = {}
+    with path.open(newline="") as handle:
+        reader = csv.reader(handle, delimiter="\t")
+        header = next(reader, None)
+        if header == ["endpoint", "kind", "stage", "estimated_ps", "extracted_ps", "error_ps"]:
+            staged = True
+        elif header == ["endpoint", "kind", "estimated_ps", "extracted_ps", "error_ps"]:
+            staged = False
+        else:
+            raise CheckError(f"{path}: unexpected header {header}")
+        for number, fields in enumerate(reader, start=2):
+            if len(fields) != len(header) or fields[1] not in KINDS:
+                raise CheckError(f"{path}:{number}: unparsed line {fields}")
+            stage = fields[2] if staged else "route"
+            if stage not in REPAIR_STAGES:
+                raise CheckError(f"{path}:{number}: unknown stage {stage!r}")
+            try:
+                estimated, extracted, error = (float(field) for field in fields[-3:])
+            except ValueError:
+                raise CheckError(f"{path}:{number}: unparsed value in {fields[-3:]}") from None
+            if abs(estimated - extracted - error) > 0.11:
+                raise CheckError(f"{path}:{number}: error {error} is not estimate less extraction")
+            errors.setdefault((stage, fields[1]), []).append(error)
+    if not errors:
+        raise CheckError(f"{path}: no endpoints")
+    return errors
+
+
+def repaired_verdict(path):
+    """Lines on the endpoints repaired before detailed routing, and whether they meet release 1.6's target
+    (Kahoolawe-CDEQ specification, Clock and hold recovery, Targets of release 1.6)."""
+    errors = read_repaired(path)
+    every = [error for values in errors.values() for error in values]
+    rows = []
+    for stage in REPAIR_STAGES:
+        for kind in KINDS:
+            values = errors.get((stage, kind))
+            if not values:
+                continue
+            within = sum(abs(error) <= WITHIN_PS for error in values) / len(values)
+            rows.append((REPAIR_STAGES[stage], KIND_TITLES[kind], len(values), f"{100 * within:.1f}%",
+                         f"{max(values):+.1f}"))
+    within = sum(abs(error) <= WITHIN_PS for error in every) / len(every)
+    worst = max(every)
+    rows.append(("both", "all", len(every), f"{100 * within:.1f}%", f"{worst:+.1f}"))
+    met = within >= WITHIN_SHARE and worst <= OPTIMISTIC_PS
+    lines = [f"Endpoints repaired before detailed routing ({path}), their estimate after the repair against"
+             f" the route stage's extraction", "",
+             rst_table(("Stage", "Kind", "Endpoints", "Within 10 ps", "Most optimistic"), rows), "",
+             f"{'pass' if met else 'FAIL'} repaired before routing: {100 * within:.1f}% within {WITHIN_PS:.0f} ps"
+             f" (at least {100 * WITHIN_SHARE:.0f}%), most optimistic {worst:+.1f} ps (at most"
+             f" {OPTIMISTIC_PS:+.0f} ps), {sum(error > OPTIMISTIC_PS for error in every)} of {len(every)} over"]
+    return lines, met
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder", type=Path, help="folder of the TSVs of hold_estimate.tcl")
     parser.add_argument("--top", required=True)
+    parser.add_argument("--repaired", type=Path, required=True,
+                        help="the route stage's table of the endpoints repaired before routing (5_route.hold_estimate.tsv)")
     args = parser.parse_args()
 
     figures = {}
@@ -241,9 +307,14 @@ def main():
     lines += [f"Hold cells of the ECO by the kinds of the endpoints that they feed ({cells} cells)", "",
               rst_table(("Kind", "Hold cells"), [(KIND_TITLES[kind], counts[kind]) for kind in KINDS]), ""]
 
+    repaired_lines, met = repaired_verdict(args.repaired)
+    lines += repaired_lines
+
     text = "\n".join(lines)
     (args.folder / "summary.rst").write_text(text + "\n")
     print(text)
+    if not met:
+        sys.exit(1)
 
 
 if __name__ == "__main__":

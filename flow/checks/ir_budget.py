@@ -24,6 +24,11 @@ M6_TERM_POWER_MW = 16.89
 LIMIT_PCT = 2.4
 VIRUS_SCALE = 1.25
 
+# The glitch budget is release 1.7's own target, 3% at 1.25 times the virus power. The derivative misses it
+# at release 1.7's figures, listed as a miss: 3.01% at 1.5 GHz and 3.14% at 1.6 GHz, to two decimals at
+# 1.25 times. A listed miss must not grow: past its listed figure the budget fails.
+LISTED_GLITCH_PCT = {("cdeq_top128", ""): 3.01, ("cdeq_top128", "-1600"): 3.14}
+
 # The rail figures of report.json and of the voltage tables must agree to this
 AGREEMENT_PCT = 0.01
 
@@ -136,17 +141,27 @@ if arguments.glitch:
         top_rail, top_drop = worst[arguments.top]
         m6_glitch = M6_TERM_PCT * tile_power_mw * ratio / M6_TERM_POWER_MW
         total = tile_drop * ratio + top_drop * top_scale + m6_glitch
-        # A miss of this release's own target is reported open, not failed: the requirement is the budget above
-        verdict = "pass" if total <= LIMIT_PCT else "open"
+        # A miss of the glitch budget within its listed figure is reported open, not failed: the requirement is
+        # the budget above
+        listed = LISTED_GLITCH_PCT.get((arguments.top, run_suffix))
+        if total <= LIMIT_PCT:
+            verdict = "pass"
+        elif listed is not None and round(total * VIRUS_SCALE, 2) <= listed:
+            verdict = "open"
+        else:
+            verdict = "FAIL"
         print(f"{verdict} ir/budget-glitch: ratio {ratio:.3f} from {arguments.glitch}: cdeq_tile{run_suffix} "
               f"{tile_drop * ratio:.3f}% + {arguments.top}{run_suffix} {top_drop * top_scale:.3f}% (times "
               f"{top_scale:.3f}, eight tiles of {tile_power_mw:.2f} mW in {top_power_mw:.1f} mW) + tile M6 "
               f"{m6_glitch:.3f}% = {total:.3f}% against {LIMIT_PCT}% at the virus power ({total * VIRUS_SCALE:.2f}% "
-              f"against 3% at {VIRUS_SCALE} times)")
+              f"against 3% at {VIRUS_SCALE} times"
+              + (f", listed miss at {listed:.2f}%)" if listed is not None else ")"))
         if verdict == "pass":
             passed += 1
-        else:
+        elif verdict == "open":
             missed += 1
+        else:
+            failed += 1
 
 print(f"ir budget: {passed} passed, {failed} failed, {missed} open")
 sys.exit(1 if failed else 0)

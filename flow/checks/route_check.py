@@ -14,9 +14,12 @@ stage = sys.argv[3] if len(sys.argv) == 4 else "6_eco"
 
 ITEMS = ["unmatched_constraints", "unconstrained_endpoints", "illegal_macros", "unconnected_supplies",
          "unrouted_nets", "router_violations", "negative_slack"]
-# A top's clock report on the routed wires counts the store's macros whose clock is outside its bounds
+# A top's clock report on the routed wires counts the store's macros whose clock is outside its bounds, and
+# gives the registers' mean clk arrival at SS, which may be at most 300 ps at the route stage
+# (Kahoolawe-CDEQ specification, Clock and hold recovery, Targets of release 1.6)
+CLK_LATENCY_LIMIT_PS = 300.0
 if level.startswith("cdeq_top"):
-    ITEMS.append("store_clock_over")
+    ITEMS += ["store_clock_over", "clk_latency_over_ps"]
 
 
 def read_pairs(path, strict=True):
@@ -45,6 +48,11 @@ if "store_clock_over" in ITEMS:
     routed = read_pairs(os.path.join(folder, "5_route.summary"), strict=False)
     if "store_clock_over" in routed:
         counts["store_clock_over"] = routed["store_clock_over"]
+    if "clk_latency_slow_ps" in routed:
+        latency = routed["clk_latency_slow_ps"]
+        print(f"{level}: registers' mean clk arrival at SS at the route stage {latency:.1f} ps, "
+              f"at most {CLK_LATENCY_LIMIT_PS:.0f} ps")
+        counts["clk_latency_over_ps"] = round(max(0.0, latency - CLK_LATENCY_LIMIT_PS), 1)
 
 pending = set()
 if os.path.exists("signoff/pending"):
