@@ -60,6 +60,28 @@ clock_tree_synthesis -clk_nets {clk reg_clk} \
   -buf_list [list BUFx12f$main_suffix] \
   {*}[run_hook cts_options]
 
+# SLVT buffers with slack to spare back to LVT: at least 40 ps of setup slack at the output after the swap,
+# as downsize_buffers keeps, and a slew of at most 100 ps, a third of the libraries' limit of 320 ps.
+proc buffers_to_lvt {} {
+  set swapped 0
+  set kept 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_SL$} [[$inst getMaster] getName] -> size]} continue
+    set name [$inst getName]
+    if {[string match clkbuf* $name] || [$inst isDoNotTouch]} continue
+    set pin [get_pins $name/Y]
+    if {[get_property $pin slack_max] < 40} continue
+    replace_cell $name ${size}_ASAP7_75t_L
+    if {[get_property $pin slack_max] < 40 || [get_property $pin slew_max] > 100} {
+      replace_cell $name ${size}_ASAP7_75t_SL
+      incr kept
+      continue
+    }
+    incr swapped
+  }
+  puts "lvt: $swapped SLVT buffers with slack to spare to LVT, $kept kept"
+}
+
 # The ungated clk leaf buffer nearest a point, in database units: a buffer that drives registers and
 # reaches the clk port through buffers and inverters alone
 proc ungated_clk_net {net} {
@@ -120,11 +142,10 @@ store_clock_aim
 read_modes
 estimate_parasitics -placement
 
-# Limits, then setup in every mode at both corners. Hold waits for the extracted wires, in the ECO: on
-# placement estimates the window ports' registers read 45 ps later than the tree's mean arrival at the fast
-# corner, where the routed tree puts them 29 ps later, so hold repair here padded their paths with two HB3xp67
-# that cost 138 ps at SS and left win_i[162] 3 ps short of setup at 625 ps, with 60 ps of hold to spare at
-# sign-off.
+# Limits, then setup in every mode at both corners. Hold of the window port registers waits for the route
+# stage: repaired here on the placement's wires, which came within 4 ps of extraction for them, their paths
+# ended within a few ps of the margin, and the derivative's ECO then put 723 hold cells on those that the
+# routed wires left short, against 370 with the repair on the global routes.
 repair_design
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
@@ -133,17 +154,20 @@ repair_timing -setup -setup_margin $setup_margin
 # margin needs; these go back down, and to LVT where that meets timing.
 repair_timing -recover_power 100
 downsize_buffers
+buffers_to_lvt
 
 # Hold of the store's inputs
 # The macros' data and address pins are repaired here, on placement estimates from the extraction rules,
 # which came within 10 ps of extraction on 95% of them and never over 5 ps optimistic on both tops. The global
 # routes read them up to 5.3 ps optimistic (runs/hold-estimate-1.6.rst). Every other endpoint waits for the
-# route stage.
+# route stage. The endpoints repaired here are written with their estimates after the repair, which the route
+# stage sets against its extraction.
 source $::env(FLOW_DIR)/cdeq_top/hold_kinds.tcl
 if {[run_hook estimate_from_rules $platform_dir/rcx_patterns.rules] ne "done"} {
   error "cts: the layout tool gives no estimates from the extraction rules"
 }
 estimate_parasitics -placement
+set kinds [endpoint_kinds]
 set other_ends [concat [register_data_pins] [all_outputs] [ends_of_tiles]]
 set modes [lmap sdc $mode_files { file rootname [file tail $sdc] }]
 foreach mode $modes {
@@ -151,17 +175,20 @@ foreach mode $modes {
   set_false_path -hold -to $other_ends
 }
 set_mode [lindex $modes 0]
+set store_ends [hold_short_ends $kinds $hold_margin]
 set before [llength [$block getInsts]]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -setup_margin 55
 set_dont_use $hold_cells
-puts "cts: [expr {[llength [$block getInsts]] - $before}] hold cells on the store's inputs"
+puts "cts: [expr {[llength [$block getInsts]] - $before}] hold cells on the store's inputs, [dict size $store_ends] endpoints"
 foreach mode $modes {
   set_mode $mode
   unset_path_exceptions -hold -to $other_ends
 }
 set_mode [lindex $modes 0]
 read_modes
+estimate_parasitics -placement
+write_hold_ends [hold_end_slacks $store_ends] $report_dir/4_cts.hold_ends.tsv
 
 # Legal placement
 detailed_placement

@@ -3,8 +3,7 @@
 
 proc endpoint_kinds {} {
   set kinds [dict create]
-  foreach pin [get_fanout -from [get_ports -quiet win_i*] -endpoints_only] {
-    if {[get_property $pin is_port]} continue
+  foreach pin [window_ends] {
     dict set kinds [get_full_name $pin] window
   }
   foreach pin [get_fanout -from [get_ports -quiet scan_in*] -endpoints_only] {
@@ -20,6 +19,46 @@ proc endpoint_kinds {} {
     }
   }
   return $kinds
+}
+
+# Data pins of the window port registers, the first registers behind win_valid, win_i and win_q, as objects
+proc window_ends {} {
+  set pins {}
+  foreach pin [get_fanout -from [get_ports -quiet {win_valid win_i* win_q*}] -endpoints_only] {
+    if {![get_property $pin is_port]} { lappend pins $pin }
+  }
+  return $pins
+}
+
+# The window ports' buffers whose output wire spans more than LIMIT um (the box around the buffer and its
+# loads, half its perimeter), which are not dont_touch
+proc long_window_port_buffers {limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set found {}
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^win_(valid|i|q)} [$bterm getName]]} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [$inst isDoNotTouch]} continue
+      set output [$inst findITerm Y]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+      lassign [$inst getLocation] x_low y_low
+      set x_high $x_low
+      set y_high $y_low
+      foreach load [[$output getNet] getITerms] {
+        lassign [[$load getInst] getLocation] x y
+        set x_low [expr {min($x_low, $x)}]
+        set x_high [expr {max($x_high, $x)}]
+        set y_low [expr {min($y_low, $y)}]
+        set y_high [expr {max($y_high, $y)}]
+      }
+      if {double($x_high - $x_low + $y_high - $y_low) / $dbu > $limit} {
+        lappend found $inst
+      }
+    }
+  }
+  return $found
 }
 
 # Pins of the kinds left to the ECO, the store's inputs and the scan-in first flops, as objects: names of
@@ -80,19 +119,48 @@ proc hold_end_slacks {ends} {
   return $slacks
 }
 
-# The endpoints repaired on the estimates against their extracted hold slack: the table in FILE, and the
-# share within 10 ps and the most optimistic estimate by kind and in all
-proc hold_estimate_report {estimated file} {
+# A stage's repaired endpoints with their estimates, as hold_end_slacks gives them, to FILE, and back
+proc write_hold_ends {ends file} {
   set table [open $file w]
-  puts $table "endpoint\tkind\testimated_ps\textracted_ps\terror_ps"
-  set errors [dict create]
-  dict for {pin figure} $estimated {
+  puts $table "endpoint\tkind\testimated_ps"
+  dict for {pin figure} $ends {
     lassign $figure kind estimate
-    set extracted [get_property [get_pins $pin] slack_min]
-    set error [expr {$estimate - $extracted}]
-    puts $table [format "%s\t%s\t%.1f\t%.1f\t%+.1f" $pin $kind $estimate $extracted $error]
-    dict lappend errors $kind $error
-    dict lappend errors all $error
+    puts $table [format "%s\t%s\t%.3f" $pin $kind $estimate]
+  }
+  close $table
+}
+proc read_hold_ends {file} {
+  set table [open $file]
+  set lines [split [string trim [read $table]] \n]
+  close $table
+  if {[lindex $lines 0] ne "endpoint\tkind\testimated_ps"} { error "hold ends: unexpected header in $file" }
+  set ends [dict create]
+  foreach line [lrange $lines 1 end] {
+    set fields [split $line \t]
+    if {[llength $fields] != 3 || ![string is double -strict [lindex $fields 2]]} {
+      error "hold ends: unparsed line in $file: $line"
+    }
+    dict set ends [lindex $fields 0] [lrange $fields 1 2]
+  }
+  return $ends
+}
+
+# The endpoints repaired on the estimates against their extracted hold slack: the table in FILE, and the
+# share within 10 ps and the most optimistic estimate by kind and in all. STAGES is {stage ends ...}, each
+# ends as hold_end_slacks gives them.
+proc hold_estimate_report {stages file} {
+  set table [open $file w]
+  puts $table "endpoint\tkind\tstage\testimated_ps\textracted_ps\terror_ps"
+  set errors [dict create]
+  foreach {stage estimated} $stages {
+    dict for {pin figure} $estimated {
+      lassign $figure kind estimate
+      set extracted [get_property [get_pins $pin] slack_min]
+      set error [expr {$estimate - $extracted}]
+      puts $table [format "%s\t%s\t%s\t%.1f\t%.1f\t%+.1f" $pin $kind $stage $estimate $extracted $error]
+      dict lappend errors "$stage $kind" $error
+      dict lappend errors all $error
+    }
   }
   close $table
   if {![dict size $errors]} {

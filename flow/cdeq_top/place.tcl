@@ -237,6 +237,55 @@ buffer_ports
 # Placement for timing, from the start, with the chains and port buffers in
 global_placement -timing_driven -density $density
 
+# Clock gates at the centre of the registers that they gate, once placement for timing has put them near
+# their enables: there they stood in the gaps between the regions, up to 167 um from their registers. The
+# tree builder taps a gate where it stands, so the tree ran out to the gate and back: in release 1.8's
+# derivative the branch to the control region's leaves ran east to x = 281 um, back west to a column's output
+# gate at x = 219 um and east again, and those leaves, 332 ps late at the clock stage, set the balance's
+# target for every other group. A gate stays free of the region, and legal placement puts it in the nearest
+# free rows beside it.
+proc gated_registers {gate} {
+  set found {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+          lappend next [[$inst findITerm Y] getNet]
+        } else {
+          lappend found $inst
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [$inst getRegion] ne "NULL"} continue
+  set registers [gated_registers $inst]
+  set regions {}
+  set xs {}
+  set ys {}
+  foreach register $registers {
+    set region [$register getRegion]
+    dict set regions [expr {$region eq "NULL" ? "none" : [$region getName]}] 1
+    lassign [$register getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[dict size $regions] != 1 || [dict exists $regions none]} continue
+  lassign [$inst getLocation] x0 y0
+  set x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+  set y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+  $inst setLocation $x $y
+  puts [format "place: %s from %.1f um to its %d registers' centre in %s" [$inst getName] \
+    [expr {double(abs($x - $x0) + abs($y - $y0)) / $dbu}] [llength $registers] [lindex [dict keys $regions] 0]]
+}
+
 # Electrical repair
 estimate_parasitics -placement
 repair_design

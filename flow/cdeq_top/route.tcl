@@ -30,13 +30,15 @@ repair_design -slew_margin 10
 # estimated from the extraction rules, the clock error falls to a few ps. On release 1.5's routed tops
 # (runs/hold-estimate-1.5.rst) the estimate on the global routes then came within 10 ps of extraction on
 # 98 to 100% of the window port registers, scan hops and the rest, and these are repaired here. The store's
-# inputs (macro clock and data pins up to 7.3 ps optimistic) and the first flops of the chains behind the
-# scan_in ports (their port wires 6 to 9 ps optimistic) wait for the ECO. Each repaired path keeps 55 ps of
-# setup, one HB4xp67 at SS, so that the ECO can still add a delay cell to it. Aimed 5 ps past the ECO's
-# margin, the repair took 555 cells more in the derivative (2,173 in all against release 1.5's 1,972) to
-# spare the ECO 166, so both repairs aim at the same margin.
+# inputs are repaired in the clock stage, and the first flops of the chains behind the scan_in ports (their
+# port wires 6 to 9 ps optimistic) wait for the ECO. Each repaired path keeps 55 ps of setup, one HB4xp67 at
+# SS, so that the ECO can still add a delay cell to it. Aimed 5 ps past the ECO's margin, the repair took 555
+# cells more in the derivative (2,173 in all against release 1.5's 1,972) to spare the ECO 166, so both
+# repairs aim at the same margin. The endpoints repaired here and in the clock stage are written with their
+# estimates after the repair and their extracted slack.
 set block [ord::get_db_block]
 source $::env(FLOW_DIR)/cdeq_top/hold_kinds.tcl
+set clock_stage_ends [read_hold_ends $report_dir/4_cts.hold_ends.tsv]
 if {[run_hook estimate_from_rules $platform_dir/rcx_patterns.rules] ne "done"} {
   error "route: the layout tool gives no estimates from the extraction rules"
 }
@@ -50,10 +52,23 @@ foreach mode $modes {
 }
 set_mode [lindex $modes 0]
 set early_ends [hold_short_ends $kinds $hold_margin]
+# A window port buffer whose wire to its register spans more than 10 um keeps its cell through the repair.
+# Made an HB1xp67 by the repair, such a buffer drives that wire weakly, and the estimate's error on it
+# becomes delay: on release 1.8's base the global route lifted one 18 um wire to M7 through a stack of vias
+# at each end, the estimate from the rules put 4.57 fF on it against 3.43 fF extracted, and window_i[17]
+# came 7.1 ps optimistic. Of the 370 window port buffers, about 20 drive wires that long.
+set window_buffers [long_window_port_buffers 10.0]
+foreach inst $window_buffers {
+  $inst setDoNotTouch 1
+}
 set before [llength [$block getInsts]]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -setup_margin 55
 set_dont_use $hold_cells
+foreach inst $window_buffers {
+  $inst setDoNotTouch 0
+}
+puts "route: [llength $window_buffers] window port buffers with a long wire kept their cells through hold repair"
 puts "route: [expr {[llength [$block getInsts]] - $before}] hold cells on the global routes for [dict size $early_ends] endpoints"
 foreach mode $modes {
   set_mode $mode
@@ -100,6 +115,6 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef [file rootname $::env(STAGE_OUTPUT)].spef
 read_modes
 read_spef [file rootname $::env(STAGE_OUTPUT)].spef
-hold_estimate_report $early_ends $report_dir/5_route.hold_estimate.tsv
+hold_estimate_report [list cts $clock_stage_ends route $early_ends] $report_dir/5_route.hold_estimate.tsv
 stage_report 5_route
 report_clock_tree 5_route
