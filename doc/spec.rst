@@ -962,9 +962,20 @@ ps. On the global routes the window port registers, the scan hops and the rest t
 extraction on 98 to 100% of their endpoints, while the store's data pins were up to 7.3 ps optimistic and
 the scan-in first flops, behind long port wires, 6 to 9 ps. On the placement's wires the store's inputs came
 within 10 ps on 95% and more and never over 5.4 ps optimistic, and on release 1.6's own layouts, among the
-endpoints under 60 ps of hold, on 98.5% and more and never over 4.9 ps optimistic. The route stage writes
-each endpoint that it repaired with its estimated slack after the repair and its extracted slack
-(``5_route.hold_estimate.tsv``), and logs the share within 10 ps and the most optimistic estimate by kind.
+endpoints under 60 ps of hold, on 98.5% and more and never over 4.9 ps optimistic. The window port
+registers are the first registers behind ``win_valid``, ``win_i`` and ``win_q``.
+
+A window port buffer whose wire to its register spans more than 10 um keeps its cell through the route stage's
+repair. The repair otherwise makes port buffers into delay cells, and an HB1xp67 on such a wire turns the
+estimate's error on the wire into delay. In release 1.8's base the global route lifted one 18 um port wire to
+M7 through a stack of vias at each end, the estimate from the rules put 4.57 fF on it against 3.43 fF
+extracted, and the register's hold slack came 7.1 ps optimistic. About 20 of each top's 370 window port
+buffers drive wires that long.
+
+The clock stage writes the store inputs that it repaired with their estimated slack after the repair, and the
+route stage writes them beside its own endpoints, each with its extracted slack
+(``5_route.hold_estimate.tsv``, with a stage column), and logs the share within 10 ps and the most optimistic
+estimate by stage and kind. ``make hold-estimate`` judges the target below on every endpoint of the table.
 
 Clock trees
 ~~~~~~~~~~~
@@ -975,6 +986,14 @@ north-east corner and moved the tree's first branch onto one 144 um wire from th
 (``runs/clock-tree-groups-1.5.rst``). The base's new gate did the same to the base. Both tops now keep
 their store gates off the tree while it is built, and each gate then takes the input of the ungated leaf
 buffer nearest to it.
+
+Every other clock gate whose registers all lie in one placement region is moved to the centre of those
+registers once placement for timing has run, and legal placement puts it in the free rows beside the region.
+Placed near their enables, the gates stood in the gaps between the regions, up to 167 um from their
+registers, and the tree builder taps a gate where it stands, so that the tree ran out to a gate and back. In
+release 1.8's derivative the branch to the control region's leaves ran east to x = 281 um, back west to an
+output column's gate at x = 219 um and east again, and those leaves, 332 ps late at the clock stage, set the
+balance's target for every other group (``runs/clock-hold-1.9.rst``).
 
 Two more changes keep the tree shallow. The tree builder's skew bound at a top is 33 ps, the figure that the
 builder itself asks for once it has kept back its reserve for routing. At 15 ps it met the bound with chains
@@ -987,6 +1006,11 @@ Each store gate is then aimed at the slow corner on the placement's wires: one t
 one level up the tree and one that is early gets a balance buffer ahead of it. The base aims at its window.
 The derivative aims at -20 to +10 ps, because every ps that a macro comes late costs a ps of hold on each of
 its 73 inputs, and a macro on time or somewhat early is best (Clocks of the coefficient store).
+
+The earlier tree leaves less time to ``scan_en``, whose paths to the scan flops are bounded by one clock
+period against each flop's clock. Setup repair in the clock stage then makes much of the ``scan_en`` tree SLVT,
+and power recovery leaves it so once the worst path ends near the margin. The clock stage therefore returns
+each SLVT buffer that keeps 40 ps of setup slack, with a slew of at most 100 ps, to LVT.
 
 Targets of release 1.6
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1024,12 +1048,12 @@ These are the release's own targets. The locked limits and goals still bind.
    * - hold cells in all
      - no more than release 1.5 (base 2,119, derivative 1,972)
      - flow logs
-   * - estimated hold slack, endpoints repaired before routing
+   * - estimated hold slack, endpoints repaired before routing (clock and route stages)
      - within 10 ps of extraction on 95%, never more than 5 ps optimistic
      - ``make hold-estimate-TOP`` on the routed database
    * - registers' mean clock arrival at SS
      - at most 300 ps
-     - flow clock report, route stage
+     - flow clock report, route stage (``make route-check-TOP``)
    * - clock balance buffers
      - at most 180
      - clock stage log
@@ -1038,7 +1062,7 @@ These are the release's own targets. The locked limits and goals still bind.
      - route stage summary
    * - derivative's clock-tree buffer power
      - no more than the base's
-     - sign-off power by units
+     - sign-off power by units (``make clock-power``)
    * - router violations and global-route overflow
      - none
      - route stage
