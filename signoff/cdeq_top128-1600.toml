@@ -4,9 +4,9 @@ include = ["signoff/cdeq_top128.limits.toml", "signoff/cdeq_top.common.toml", "s
   "signoff/cdeq_top128.grade-1600.toml", "signoff/cdeq_top128.eco.toml"]
 
 # The ECO's own target at this grade: the top's worst drop no higher than its routed start, rounded up to
-# 0.01%. On release 1.8's layout the start (5_route, signoff/cdeq_top128-1600-route.toml with --only
-# power,ir, 242.1 mW) reads 2.346% (VDD, 16.4 mV at store macro 3's feed point), so the goal is 2.35, as from
-# release 1.7's start of 2.343%; the locked limit of 1.8% binds below it.
+# 0.01%. On release 1.9's layout the start (5_route, signoff/cdeq_top128-1600-route.toml with --only
+# levels,power,ir, 239.7 mW) reads 2.335% (VDD, 16.3 mV at store macro 3's feed point), so the goal is 2.34;
+# the locked limit of 1.8% binds below it.
 [[goal]]
 figure = "ir_drop_pct"
-max = 2.35
+max = 2.34
