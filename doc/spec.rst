@@ -1281,22 +1281,22 @@ Static drop at the virus
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off's drops at the virus, after the ECOs, are 0.354% and 0.378% in the tile at 1.5 and 1.6 GHz
-(bar 0.5%), 1.425% and 1.521% in the base (bar 1.8%), and 1.711% and 1.778% in the derivative. The tile and
+(bar 0.5%), 1.421% and 1.516% in the base (bar 1.8%), and 1.701% and 1.768% in the derivative. The tile and
 the base needed no change of grid. Their worst points stay where release 1.6 had them, a port buffer in the
 tile and u_tile1's feed point in the base, each about a quarter higher with the tile's power.
 
 The derivative's worst point moved to its store. The virus's BISTs clock all four macros in every BIST cycle,
 so each macro draws about 2.7 mW by its Liberty model on top of the 1.5 mW that sign-off adds, and sign-off
-feeds each macro at one point near its centre. Before its ECO the derivative reads 2.257% and 2.346% at macro
-3's feed point (15.8 and 16.4 mV), the north-east macro, farthest from the VDD bumps, against 10.0 mV at the
+feeds each macro at one point near its centre. Before its ECO the derivative reads 2.248% and 2.335% at macro
+3's feed point (15.7 and 16.3 mV), the north-east macro, farthest from the VDD bumps, against 10.0 mV at the
 worst tile. The cells beside the other macros stand 3 to 6 mV above their macros' feed points, so a third to a half of
 the drop lay between the feed point and the grid around the macro. The derivative's IR ECO therefore adds straps over the store
 (``flow/cdeq_top128/eco_store.tcl``): three M5 straps between each two of the macro grid's, three M6 straps
 between each two of the core's over each macro, and three M7 straps between each two over the cluster, each
 a quarter of the gap from its neighbours, with the grid's vias at every crossing of the same net, down to
 the macros' M4 pins. On release 1.7's layout straps at half the gap on M5 and M6 gave 2.075%, with M7 added
-1.939%, and the quarter pitch 1.708% (``runs/virus-1.7.rst``); on release 1.8's layout the quarter pitch gives
-1.711% and 1.778%. The outline, bumps and keep-out are unchanged, 405 signal nets are routed again around the
+1.939%, and the quarter pitch 1.708% (``runs/virus-1.7.rst``); on release 1.9's layout the quarter pitch gives
+1.701% and 1.768%. The outline, bumps and keep-out are unchanged, 292 signal nets are routed again around the
 store's straps, and sign-off timing holds.
 
 M6 term and budget
@@ -1327,24 +1327,24 @@ share of the block's current that the eight tiles add with it.
      - derivative 1.5 GHz
      - derivative 1.6 GHz
    * - sign-off's power
-     - 2.35
-     - 2.51
-     - 2.71
-     - 2.83
+     - 2.34
+     - 2.50
+     - 2.70
+     - 2.82
    * - tiles' current times 1.140
-     - 2.63
-     - 2.81
-     - 3.01
-     - 3.15
+     - 2.62
+     - 2.80
+     - 3.00
+     - 3.14
 
 Goals
 ~~~~~
 
 Each ECO and 1.6 GHz configuration's ``ir_drop_pct`` goal is its routed start at the virus, rounded up to
-0.01%: 0.61% and 0.65% in the tile (the locked 0.5% binds below), 1.44% and 1.54% in the base, 2.26% and 2.35%
-in the derivative (the locked 1.8% binds below); release 1.8's starts round to the same goals. The
-``power_mw`` goals are each level's figure at the virus on release 1.7's layouts plus at most 2%; the figures in
-the table are those. Release 1.8's tops draw 212.3 and 226.1 mW (base) and 227.9 and 242.6 mW (derivative).
+0.01%: 0.61% and 0.65% in the tile (the locked 0.5% binds below), 1.43% and 1.53% in the base, 2.25% and 2.34%
+in the derivative (the locked 1.8% binds below), from release 1.9's starts. The ``power_mw`` goals are each
+level's figure at the virus on release 1.7's layouts plus at most 2%; the figures in the table are those.
+Release 1.9's tops draw 211.7 and 225.6 mW (base) and 225.4 and 239.9 mW (derivative).
 
 .. list-table::
    :header-rows: 1

@@ -14,23 +14,24 @@ level and rail has one fixed scale, so maps of different runs compare directly. 
 ``LEVEL_RAIL_GRADE_before.png`` and ``LEVEL_RAIL_GRADE_after.png``, GRADE 1500 for 1.5 GHz and 1600 for
 1.6 GHz; each was drawn with::
 
-   make ir-maps IR_MAP_LEVELS=LEVEL IR_MAP_RUN_LEVEL=RUN IR_MAP_LABEL_LEVEL="before ECO, 1.5 GHz, release 1.8" IR_MAP_NAME_LEVEL=1500_before
+   make ir-maps IR_MAP_LEVELS=LEVEL IR_MAP_RUN_LEVEL=RUN IR_MAP_LABEL_LEVEL="before ECO, 1.5 GHz, release 1.9" IR_MAP_NAME_LEVEL=1500_before
 
 where RUN is, after the ECO, the grade's whole sign-off run (``build/signoff/cdeq_tile``,
 ``build/signoff/cdeq_top``, ``build/signoff/cdeq_tile-1600``, ``build/signoff/cdeq_top-1600``) and, before
 it, the output folder of ``signoff run signoff/cdeq_tile-route.toml --only power,ir`` and of
-``signoff run signoff/cdeq_top-route.toml --only power,ir`` (``-1600-route`` for 1.6 GHz; the top needs
-the tile's run of the same grade for the tiles' power), each on the ECO's start database, the routed
+``signoff run signoff/cdeq_top-route.toml --only levels,power,ir`` (``-1600-route`` for 1.6 GHz; the top
+needs the tile's run of the same grade for the tiles' power), each on the ECO's start database, the routed
 layout before the ECO.
 
 The maps are at release 1.7's power virus (Kahoolawe-CDEQ specification, Power virus and glitches). The
 tile's are from its record runs at commit 7a69599 and, before its ECO, the ``-route`` runs with ``--only
-power,ir`` on the same layout, which release 1.8 keeps. Both tops' maps are release 1.8's: after each ECO from
-the record runs at commit 52d60a3, and before it from the ``-route`` runs with ``--only power,ir`` on the same
-layouts. The tile's scale is 5.0 mV (VDD) and 3.0 mV (VSS); the tops keep 17 and 16 mV. Release 1.7's maps
-of the tops, on its layouts, are in the history at commit 9100429, and release 1.6's, at its virus, at commit
-bdeef45. All are on release 1.3's outline (tile 59.724 by 59.670 um, top 350.352 by
-194.670 um). The ``wide`` and ``first`` maps of the top are release 1.0's earlier grids, on the outline of
+power,ir`` on the same layout, which release 1.9 keeps. Both tops' maps are release 1.9's: after each ECO
+from the record runs at commit 0dd735e, and before it from the ``-route`` runs with ``--only
+levels,power,ir`` on the same layouts (flow of commit 0c83abd). The tile's scale is 5.0 mV (VDD) and 3.0 mV
+(VSS); the tops keep 17 and 16 mV. Release 1.8's maps of the tops, on its layouts, are in the history at
+commit 0b63849, release 1.7's at commit 9100429, and release 1.6's, at its virus, at commit bdeef45. All
+are on release 1.3's outline (tile 59.724 by 59.670 um, top 350.352 by 194.670 um). The ``wide`` and
+``first`` maps of the top are release 1.0's earlier grids, on the outline of
 releases 1.0 to 1.2 (360.72 by 200.61 um), kept as the record of how the grid was chosen.
 
 .. list-table::
@@ -75,67 +76,67 @@ releases 1.0 to 1.2 (360.72 by 200.61 um), kept as the record of how the grid wa
      - 3.0 mV
    * - ``cdeq_top_VDD_1500_before.png``
      - 1.5 GHz, base before its ECO, ``signoff/cdeq_top-route.toml``
-     - 9.46 mV (1.35%)
+     - 9.47 mV (1.35%)
      - 17 mV
    * - ``cdeq_top_VSS_1500_before.png``
      - the same
-     - 10.04 mV (1.43%)
+     - 10.01 mV (1.43%)
      - 16 mV
    * - ``cdeq_top_VDD_1500_after.png``
      - 1.5 GHz, base after its ECO, record run of ``signoff/cdeq_top-eco.toml``
-     - 9.40 mV (1.34%)
+     - 9.41 mV (1.34%)
      - 17 mV
    * - ``cdeq_top_VSS_1500_after.png``
      - the same
-     - 9.98 mV (1.43%)
+     - 9.94 mV (1.42%)
      - 16 mV
    * - ``cdeq_top_VDD_1600_before.png``
      - 1.6 GHz, base before its ECO, ``signoff/cdeq_top-1600-route.toml``
-     - 10.09 mV (1.44%)
+     - 10.10 mV (1.44%)
      - 17 mV
    * - ``cdeq_top_VSS_1600_before.png``
      - the same
-     - 10.71 mV (1.53%)
+     - 10.68 mV (1.52%)
      - 16 mV
    * - ``cdeq_top_VDD_1600_after.png``
      - 1.6 GHz, base after its ECO, record run of ``signoff/cdeq_top-1600.toml``
-     - 10.03 mV (1.43%)
+     - 10.04 mV (1.43%)
      - 17 mV
    * - ``cdeq_top_VSS_1600_after.png``
      - the same
-     - 10.64 mV (1.52%)
+     - 10.61 mV (1.52%)
      - 16 mV
    * - ``cdeq_top128_VDD_1500_before.png``
      - 1.5 GHz, derivative before its ECO, ``signoff/cdeq_top128-route.toml``
-     - 15.80 mV (2.26%) at store macro 3
+     - 15.73 mV (2.25%) at store macro 3
      - 17 mV
    * - ``cdeq_top128_VSS_1500_before.png``
      - the same
-     - 10.03 mV (1.43%)
+     - 10.01 mV (1.43%)
      - 16 mV
    * - ``cdeq_top128_VDD_1500_after.png``
      - 1.5 GHz, derivative after its ECO with the store straps, record run of ``signoff/cdeq_top128-eco.toml``
-     - 11.97 mV (1.71%) at store macro 3
+     - 11.91 mV (1.70%) at store macro 3
      - 17 mV
    * - ``cdeq_top128_VSS_1500_after.png``
      - the same
-     - 9.97 mV (1.42%)
+     - 9.95 mV (1.42%)
      - 16 mV
    * - ``cdeq_top128_VDD_1600_before.png``
      - 1.6 GHz, derivative before its ECO, ``signoff/cdeq_top128-1600-route.toml``
-     - 16.42 mV (2.35%) at store macro 3
+     - 16.35 mV (2.34%) at store macro 3
      - 17 mV
    * - ``cdeq_top128_VSS_1600_before.png``
      - the same
-     - 10.70 mV (1.53%)
+     - 10.68 mV (1.53%)
      - 16 mV
    * - ``cdeq_top128_VDD_1600_after.png``
      - 1.6 GHz, derivative after its ECO with the store straps, record run of ``signoff/cdeq_top128-1600.toml``
-     - 12.45 mV (1.78%) at store macro 3
+     - 12.38 mV (1.77%) at store macro 3
      - 17 mV
    * - ``cdeq_top128_VSS_1600_after.png``
      - the same
-     - 10.64 mV (1.52%)
+     - 10.61 mV (1.52%)
      - 16 mV
    * - ``cdeq_top_VDD_wide.png``
      - release 1.0, an earlier grid: 2.0 um M8 and M9 without the M7 centre pair (power and ir checks only)
@@ -159,7 +160,7 @@ um, in the band of port buffers that the ECO's added straps clear; after the ECO
 leaf buffer (VDD) and an output buffer (VSS) inside the tile. The base's worst pins are the feed points of
 u_tile0 (VDD) and u_tile1 (VSS), which follow from their distance to the nearest bump of the net. The
 derivative's worst pin is store macro 3's feed point, the north-east macro, farthest from the VDD bumps,
-which its BISTs drive under the virus; the straps over the store brought it from 15.8 to 12.0 mV at 1.5 GHz.
+which its BISTs drive under the virus; the straps over the store bring it from 15.7 to 11.9 mV at 1.5 GHz.
 The 1.6 GHz maps read about 6.7% more than the 1.5 GHz ones, the frequency's share of the power. The voltage
 tables of release 1.0's first grid were not kept, so its two maps are still the earlier drawings, each
 coloured from green to red up to its own worst drop, with no legend and no axes.
