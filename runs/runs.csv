@@ -125,3 +125,22 @@ power-compare-stopped-1.8,cdeq_top,signoff,52d60a3,,,,,,,,"make power-compare in
 ci-1.8,all,ci,3ec2234,,,,,,,,"bash .ci/run on a clean clone with an empty HOME and environment, beside the release run: 35 of 35 steps in 36 min 7 s"
 release-1.8,all,signoff,8d3261c,,,,,,,,"make signoff SIGNOFF_FLAGS=--release on a clean clone: six release runs SIGNOFF PASS (29, 31, 31, 29, 31, 31 checks, lock and record among them), every project check passed, the derivative's glitch budget open; 194 min 33 s, exit 0; final DEFs identical to the record runs' and the CI clone's"
 ci-51fcf41,all,ci,51fcf41,,,,,,,,"bash .ci/run on a clean clone with an empty HOME and environment, alone on the machine: 35 of 35 steps in 24 min 16 s, exit 0"
+clock-hold-checks-1.8,all,signoff,d88e0a5,,,,,,,,"the new checks on release 1.8's layouts and record runs (flow of 52d60a3): route-check-cdeq_top128 FAIL at 304.3 ps against 300; clock-power FAIL 3.874 against 3.802 mW and 4.132 against 4.056 mW; hold-estimate-cdeq_top FAIL +7.1 ps (1 of 648 over 5 ps), derivative pass +3.4 ps; ir-budget-cdeq_top128-1600 FAIL 3.15% against its listed 3.14%, 1.5 GHz open at 3.01%"
+clock-gates-regions-scratch,cdeq_top128,place,0b63849-dirty,,,,,,,,"scratch: each clock gate added to its registers' region before global placement; detailed placement failed (DPL-0036) on all 40 registers of column_output_1, its gate and 11 repair buffers; not kept"
+clock-gates-centre-scratch,cdeq_top128,eco,0b63849-dirty,0.0664,0.0000,0.0121,0,0,15931,32150.4,"scratch: clock gates moved to their registers' centre after placement for timing: 62 balance buffers (target 312.3 ps), route-stage mean clk arrival 291.4 ps, but 8.0% SLVT routed (the scan_en tree); hold cells 1957"
+clock-gates-centre-base-scratch,cdeq_top,eco,0b63849-dirty,,,,,,,,"scratch: the same flow on the base; the ECO stopped on a wiring fault (a loop on clknet_leaf_2_reg_clk after its detailed route); a later scratch run of the same stage passed"
+scratch-collision-base,cdeq_top,cts,0b63849-dirty,,,,,,,,"scratch: a second make of the base's clock stage started by mistake beside the first in the same build folder; both stopped, the stage run again alone"
+lvt-60ps-scratch,all,eco,0b63849-dirty,,,,,,,,"scratch: SLVT buffers back to LVT with 40 ps of slack and a slew of at most 60 ps: 360 swapped and 611 kept in the derivative (5.7% SLVT routed), base 4.4%; slew bound raised to 100 ps"
+window-hold-at-cts-scratch,cdeq_top128,eco,0b63849-dirty,0.0732,0.0000,0.0123,0,0,15969,,"scratch: window port registers repaired in the clock stage on the placement's wires: estimate within +1.5 ps on 369 endpoints with 726 hold cells, but the ECO put 723 more on those the routed wires left short: 1982 in all, 60.3% before detailed routing; not kept"
+store-ends-recorded-scratch,all,eco,0b63849-dirty,,,,,,,,"scratch: the clock stage's store inputs set against the route stage's extraction beside its own endpoints: base window +5.0 ps, store +6.5 ps and 93.8% within 10 ps; derivative store +5.1 ps"
+window-buffers-kept-scratch,cdeq_top,eco,0b63849-dirty,0.0709,0.0000,0.0122,0,0,16294,,"scratch: every window port buffer kept through the route stage's hold repair: window estimate +2.2 ps but 1580 hold cells at the route stage, 2281 in all (over release 1.5's 2119); not kept"
+cdeq_top-layout-1.9,cdeq_top,eco,0c83abd,0.0702,0.0000,0.0121,0,0,16091,32251.0,"clock gates at their registers' centre, SLVT buffers with slack to LVT, 23 window port buffers on long wires kept through hold repair: 122 balance buffers (target 308.8 ps), route-stage mean clk arrival 279.2 ps, 2078 hold cells (76.1% before detailed routing), estimate within 10 ps on 99.0% of 734, most optimistic +4.3 ps, SLVT 2.1% routed"
+cdeq_top128-layout-1.9,cdeq_top128,eco,0c83abd,0.0340,0.0000,0.0122,0,0,15948,32151.8,"the same flow: 62 balance buffers (target 312.3 ps), route-stage mean clk arrival 290.9 ps, 1975 hold cells (78.1%), estimate within 10 ps on 100% of 713, most optimistic +4.5 ps, SLVT 2.6% routed; the same figures as the scratch build of the flow"
+cdeq_top-route-start-1.9,cdeq_top,route,0c83abd,,,,,,,,"signoff run signoff/cdeq_top-route.toml and -1600-route.toml --only levels,power,ir on the new 5_route: 211.5 and 225.3 mW, worst drop 1.429% and 1.525% (VSS at u_tile1's feed); the ECO's goals become 1.43 and 1.53"
+cdeq_top128-route-start-1.9,cdeq_top128,route,0c83abd,,,,,,,,"signoff run signoff/cdeq_top128-route.toml and -1600-route.toml --only levels,power,ir on the new 5_route: 225.2 and 239.7 mW, worst drop 2.248% and 2.335% (VDD at store macro 3's feed, over the locked 1.8% before the straps, SIGNOFF FAIL as expected); the goals become 2.25 and 2.34"
+signoff-stopped-1.9,all,signoff,0c83abd,,,,,,,,"make signoff SIGNOFF_FLAGS=--record stopped during cdeq_top-1600: the ECO goals came from release 1.8's starts; the tile's two record runs (SIGNOFF PASS, figures unchanged) stand, the base's and derivative's 1.5 GHz runs (SIGNOFF PASS against the old goals) were run again after the goals were updated"
+cdeq_tile-record-1.9,cdeq_tile,eco,0c83abd,0.0604,,0.0096,0,0,16352,,"record runs of cdeq_tile-eco and cdeq_tile-1600 on the unchanged tile: SIGNOFF PASS, the recorded figures unchanged"
+cdeq_top-record-1.9,cdeq_top,signoff,0dd735e,0.1083,,0.0116,0,0,16091,,"record runs of cdeq_top-eco and cdeq_top-1600 on the new layout, one at a time: SIGNOFF PASS (30 checks each); 211.7 and 225.6 mW, setup +108.3 and +66.6 ps, hold +11.6 ps, IR 1.421% and 1.516% (goals 1.43, 1.53), clk arrival 282.1 ps at SS, clock tree buffers 3.575 and 3.813 mW"
+cdeq_top128-record-1.9,cdeq_top128,signoff,0dd735e,0.0837,,0.0112,0,0,15948,,"record runs of cdeq_top128-eco and cdeq_top128-1600 on the new layout, one at a time: SIGNOFF PASS (30 checks each); 225.4 and 239.9 mW, setup +83.7 and +42.0 ps, hold +11.2 ps, IR 1.701% and 1.768% (goals 2.25, 2.34), clk arrival 292.0 ps at SS, clock tree buffers 3.497 and 3.730 mW"
+ci-0dd735e,all,ci,0dd735e,,,,,,,,"bash .ci/run on a clean clone with an empty HOME and environment, beside make signoff's project checks: 37 of 37 steps (hold-estimate of both tops among them) in 30 min 27 s, exit 0"
+project-checks-1.9,all,signoff,0dd735e,,,,,,,,"make signoff SIGNOFF_FLAGS=--record with SIGNOFF_RUNS set to the four tops, in the working tree: four record runs SIGNOFF PASS, then every project check passed (route, floorplan, SLVT, equivalence and scan shift of each level; hold-estimate; sources, reset and register port benches; flat timing; glitch estimate; ir-budget with the derivative's 1.6 GHz glitch budget open at its listed 3.14%; clock-power; power-compare; handoff and handoff-check, largest gap 0.3 ps); 11,400 s, exit 0"
