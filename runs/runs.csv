@@ -144,3 +144,4 @@ cdeq_top-record-1.9,cdeq_top,signoff,0dd735e,0.1083,,0.0116,0,0,16091,,"record r
 cdeq_top128-record-1.9,cdeq_top128,signoff,0dd735e,0.0837,,0.0112,0,0,15948,,"record runs of cdeq_top128-eco and cdeq_top128-1600 on the new layout, one at a time: SIGNOFF PASS (30 checks each); 225.4 and 239.9 mW, setup +83.7 and +42.0 ps, hold +11.2 ps, IR 1.701% and 1.768% (goals 2.25, 2.34), clk arrival 292.0 ps at SS, clock tree buffers 3.497 and 3.730 mW"
 ci-0dd735e,all,ci,0dd735e,,,,,,,,"bash .ci/run on a clean clone with an empty HOME and environment, beside make signoff's project checks: 37 of 37 steps (hold-estimate of both tops among them) in 30 min 27 s, exit 0"
 project-checks-1.9,all,signoff,0dd735e,,,,,,,,"make signoff SIGNOFF_FLAGS=--record with SIGNOFF_RUNS set to the four tops, in the working tree: four record runs SIGNOFF PASS, then every project check passed (route, floorplan, SLVT, equivalence and scan shift of each level; hold-estimate; sources, reset and register port benches; flat timing; glitch estimate; ir-budget with the derivative's 1.6 GHz glitch budget open at its listed 3.14%; clock-power; power-compare; handoff and handoff-check, largest gap 0.3 ps); 11,400 s, exit 0"
+ci-ac50cb9,all,ci,ac50cb9,,,,,,,,"bash .ci/run on a clean clone with an empty HOME and environment, alone on the machine: 37 of 37 steps in 25 min 12 s, exit 0"
