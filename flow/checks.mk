@@ -181,6 +181,14 @@ hold-estimate-%:
 	python3 flow/checks/hold_estimate.py $(call hold_dir,$*) --top $* \
 	  --repaired $(HOLD_BUILD_DIR)/$*/reports/5_route.hold_estimate.tsv
 
+# Hold cells in each top's final netlist, the ECO's drivers included, against release 1.5's counted alike, and
+# their share placed before detailed routing, from the route stage's netlist
+.PHONY: hold-cells
+hold-cells: $(addprefix hold-cells-,$(TOPS))
+
+hold-cells-%: $(BUILD_DIR)/%/final.v
+	python3 flow/checks/hold_cells.py $* $< $(BUILD_DIR)/$*/5_route.v
+
 # Power and toggle rates by unit of the power virus's candidates at 1.5 GHz, from the bench on the routed tile
 # (in the top's RTL) or on a routed top with its tiles; VIRUS_CANDIDATES names some, all when empty
 VIRUS_CANDIDATES ?=

@@ -6,11 +6,11 @@
 CI_STEPS ?= tools-check model-check cases-check \
   cdeq_tile-final route-check-cdeq_tile floorplan-check-cdeq_tile slvt-check-cdeq_tile early-cdeq_tile \
   cdeq_tile-equiv scan-shift-cdeq_tile \
-  cdeq_top-final route-check-cdeq_top hold-estimate-cdeq_top sources-check floorplan-check-cdeq_top \
-  slvt-check-cdeq_top early-cdeq_top \
+  cdeq_top-final route-check-cdeq_top hold-estimate-cdeq_top hold-cells-cdeq_top sources-check \
+  floorplan-check-cdeq_top slvt-check-cdeq_top early-cdeq_top \
   cdeq_top-equiv scan-shift-cdeq_top reset-x-check-cdeq_top reg-port-bench keepout-test \
-  cdeq_top128-final route-check-cdeq_top128 hold-estimate-cdeq_top128 floorplan-check-cdeq_top128 \
-  slvt-check-cdeq_top128 early-cdeq_top128 \
+  cdeq_top128-final route-check-cdeq_top128 hold-estimate-cdeq_top128 hold-cells-cdeq_top128 \
+  floorplan-check-cdeq_top128 slvt-check-cdeq_top128 early-cdeq_top128 \
   cdeq_top128-equiv scan-shift-cdeq_top128 reset-x-check-cdeq_top128 \
   signoff-function-cdeq_tile signoff-function-cdeq_top signoff-function-cdeq_top128 \
   signoff-function-cdeq_tile-1600 signoff-function-cdeq_top-1600 signoff-function-cdeq_top128-1600
@@ -72,7 +72,7 @@ signoff-function-%-1600:
 # the run continues past a failing step so that every result is seen.
 SIGNOFF_RUNS := cdeq_tile cdeq_top cdeq_top128 cdeq_tile-1600 cdeq_top-1600 cdeq_top128-1600
 PROJECT_CHECKS := $(foreach level,$(LEVELS),route-check-$(level) floorplan-check-$(level) slvt-check-$(level) \
-  $(level)-equiv scan-shift-$(level)) hold-estimate sources-check reset-x-check reg-port-bench \
+  $(level)-equiv scan-shift-$(level)) hold-estimate hold-cells sources-check reset-x-check reg-port-bench \
   flat-timing glitch-estimate ir-budget clock-power power-compare handoff handoff-check
 
 signoff: $(addsuffix -final,$(TOPS))
