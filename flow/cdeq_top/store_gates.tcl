@@ -88,7 +88,9 @@ proc store_clock_attach {detached} {
 
 # Each gate's tap aimed into its window at the slow corner once the tree is balanced, or into the narrower
 # store_clock_aim_window where a top sets one. A gate late of its window moves one level up the tree, onto
-# the input of the buffer that drives it, and one early of it gets a balance buffer ahead of its clock pin.
+# the input of the buffer that drives it, and one early of it gets a balance buffer ahead of its clock pin:
+# a BUFx4f (17 ps at SS) or a BUFx2 (22 ps), whichever brings it nearer the aim's centre. With the BUFx2
+# alone, the base's SRAM went from -4.2 to +17.7 ps, over an aim of +8 to +18 ps, and back to -3.1 ps.
 # Needs clock_report.tcl.
 proc store_clock_aim {} {
   set block [ord::get_db_block]
@@ -118,12 +120,20 @@ proc store_clock_aim {} {
         $gate_clock connect [[$driver findITerm A] getNet]
         puts [format "store: %s %+.1f ps from its registers, one level up beside %s" $name $offset [$driver getName]]
       } else {
+        set cell {}
+        foreach {candidate delay} [list BUFx4f$::main_suffix 17.0 BUFx2$::main_suffix 22.0] {
+          set miss [expr {abs($offset + $delay - ($early + $late) / 2.0)}]
+          if {$cell eq {} || $miss < $best_miss} {
+            set cell $candidate
+            set best_miss $miss
+          }
+        }
         lassign [$gate getLocation] x y
         set dbu [$block getDbUnitsPerMicron]
-        insert_buffer -buffer_cell BUFx2$::main_suffix -load_pins [get_pins [get_full_name [get_cells [$gate getName]]]/CLK] \
+        insert_buffer -buffer_cell $cell -load_pins [get_pins [get_full_name [get_cells [$gate getName]]]/CLK] \
           -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
           -buffer_name clock_balance -net_name clock_balance
-        puts [format "store: %s %+.1f ps from its registers, a balance buffer ahead of its gate" $name $offset]
+        puts [format "store: %s %+.1f ps from its registers, a balance buffer (%s) ahead of its gate" $name $offset $cell]
       }
       $gate setDoNotTouch 1
       incr moved

@@ -45,9 +45,10 @@ proc store_floorplan {east north} {
     [expr {$north_y + $height - $south_y}] [expr {$east_x - $west_x - $width}]]
 }
 
-# The macros' gates are aimed at -20 to +10 ps of their registers' mean at SS on the placement's wires. Each
-# ps that a macro comes late costs a ps of hold on each of its 73 inputs: at +14 to +24 ps after routing the
-# store's inputs took 488 hold cells, against 174 at -7 to +9 ps in release 1.5.
-set store_clock_aim_window {-20.0 10.0}
+# The macros' gates are aimed at -20 to 0 ps of their registers' mean at SS on the placement's wires. Each ps
+# that a macro comes late costs a ps of hold on each of its 73 inputs: at +14 to +24 ps after routing the
+# store's inputs took 488 hold cells, against 174 at -7 to +9 ps in release 1.5, and with an aim up to +10 ps
+# macro 0 stood at +7.8 ps and the store's inputs took 184.
+set store_clock_aim_window {-20.0 0.0}
 
 source $::env(FLOW_DIR)/cdeq_top/store_gates.tcl
