@@ -4,9 +4,9 @@ include = ["signoff/cdeq_top.limits.toml", "signoff/cdeq_top.common.toml", "sign
   "signoff/cdeq_top.grade-1600.toml", "signoff/cdeq_top.eco.toml"]
 
 # The ECO's own target at this grade: the top's worst drop no higher than its routed start, rounded up to
-# 0.01%. On release 1.9's layout the start (5_route, signoff/cdeq_top-1600-route.toml with --only
-# levels,power,ir, 225.3 mW) reads 1.525% (VSS, 10.7 mV at u_tile1's feed point; VDD 1.443%), so the goal is
-# 1.53. The straps lower the spine and leave the worst drop no higher.
+# 0.01%. On release 1.10's layout the start (5_route, signoff/cdeq_top-1600-route.toml with --only
+# levels,power,ir, 225.7 mW) reads 1.531% (VSS, 10.7 mV at u_tile1's feed point; VDD 1.443%), so the goal is
+# 1.54. The straps lower the spine and leave the worst drop no higher.
 [[goal]]
 figure = "ir_drop_pct"
-max = 1.53
+max = 1.54

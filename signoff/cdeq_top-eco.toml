@@ -4,9 +4,9 @@ include = ["signoff/cdeq_top.limits.toml", "signoff/cdeq_top.common.toml", "sign
   "signoff/cdeq_top.grade-1500.toml", "signoff/cdeq_top.eco.toml"]
 
 # The ECO's own target: the top's worst drop no higher than its routed start, rounded up to 0.01%. On release
-# 1.9's layout the start (5_route, signoff/cdeq_top-route.toml with --only levels,power,ir, 211.5 mW) reads
-# 1.429% (VSS, 10.0 mV at u_tile1's feed point; VDD 1.353%), so the goal is 1.43. The drop follows from the
+# 1.10's layout the start (5_route, signoff/cdeq_top-route.toml with --only levels,power,ir, 211.9 mW) reads
+# 1.435% (VSS, 10.0 mV at u_tile1's feed point; VDD 1.353%), so the goal is 1.44. The drop follows from the
 # distance to the nearest bump of the net; the straps lower the spine and leave the worst drop no higher.
 [[goal]]
 figure = "ir_drop_pct"
-max = 1.43
+max = 1.44
