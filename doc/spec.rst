@@ -1003,9 +1003,14 @@ highest tree cell whose groups are all early by at least its delay, so that grou
 share one.
 
 Each store gate is then aimed at the slow corner on the placement's wires: one that is late of its aim moves
-one level up the tree and one that is early gets a balance buffer ahead of it. The base aims at its window.
-The derivative aims at -20 to +10 ps, because every ps that a macro comes late costs a ps of hold on each of
-its 73 inputs, and a macro on time or somewhat early is best (Clocks of the coefficient store).
+one level up the tree, and one that is early gets a balance buffer ahead of it, a BUFx4f (17 ps) or a BUFx2
+(22 ps), whichever brings it nearer the aim's centre. Every ps that a macro comes late costs hold on each of
+its inputs, so both tops aim at the early part of what their bounds allow. The base aims at +8 to +18 ps, and
+the routed wires put the SRAM about 5 ps earlier, still inside its window of +2 to +25 ps. Its 256
+write-data inputs come from registers that are clocked ahead of the mean of the SRAM's registers: aimed at
+the whole window, the SRAM stood at +22.6 ps, 31 ps after those registers at FF, and its inputs took 475 hold
+cells. The derivative aims at -20 to 0 ps, since a macro on time or somewhat early is best for its 73 inputs
+(Clocks of the coefficient store).
 
 The earlier tree leaves less time to ``scan_en``, whose paths to the scan flops are bounded by one clock
 period against each flop's clock. Setup repair in the clock stage then makes much of the ``scan_en`` tree SLVT,
@@ -1044,10 +1049,10 @@ These are the release's own targets. The locked limits and goals still bind.
      - sign-off timing
    * - hold cells placed before detailed routing
      - at least three quarters
-     - flow logs of the route and ECO stages
-   * - hold cells in all
-     - no more than release 1.5 (base 2,119, derivative 1,972)
-     - flow logs
+     - ``make hold-cells``: the route stage's netlist against the final one
+   * - hold cells in the final netlist, the ECO's drivers included
+     - no more than release 1.5's final netlists counted alike (base 2,189, derivative 1,977)
+     - ``make hold-cells``
    * - estimated hold slack, endpoints repaired before routing (clock and route stages)
      - within 10 ps of extraction on 95%, never more than 5 ps optimistic
      - ``make hold-estimate-TOP`` on the routed database
@@ -1066,6 +1071,11 @@ These are the release's own targets. The locked limits and goals still bind.
    * - router violations and global-route overflow
      - none
      - route stage
+
+A hold cell is any cell that a hold repair puts in: the delay cells and buffers of the clock stage's, the
+route stage's and the ECO's hold repairs, the buffers of the hold step that setup repair runs on its own, and
+the ECO's drivers of hold cells on long wires. All of them are counted in the final netlist, and release 1.5's
+bound is its final netlists (commit db9311a, rebuilt) counted the same way.
 
 Power virus and glitches
 ------------------------
@@ -1341,8 +1351,8 @@ Goals
 ~~~~~
 
 Each ECO and 1.6 GHz configuration's ``ir_drop_pct`` goal is its routed start at the virus, rounded up to
-0.01%: 0.61% and 0.65% in the tile (the locked 0.5% binds below), 1.43% and 1.53% in the base, 2.25% and 2.34%
-in the derivative (the locked 1.8% binds below), from release 1.9's starts. The ``power_mw`` goals are each
+0.01%: 0.61% and 0.65% in the tile (the locked 0.5% binds below), 1.44% and 1.54% in the base, 2.25% and 2.34%
+in the derivative (the locked 1.8% binds below), from release 1.10's starts. The ``power_mw`` goals are each
 level's figure at the virus on release 1.7's layouts plus at most 2%; the figures in the table are those.
 Release 1.9's tops draw 211.7 and 225.6 mW (base) and 225.4 and 239.9 mW (derivative).
 
