@@ -71,70 +71,70 @@ cdeq_top-1600,bench_samples_per_cycle,8
 cdeq_top-1600,bench_virus_end_ns,3668
 cdeq_top-1600,bench_virus_saturated_outputs,0
 cdeq_top-1600,bench_virus_start_ns,1096
-cdeq_top-1600,cell_area_um2,2185
+cdeq_top-1600,cell_area_um2,2223.16
 cdeq_top-1600,core_area_um2,45689.8
 cdeq_top-1600,die_area_um2,68203
 cdeq_top-1600,excepted_endpoints,1274
 cdeq_top-1600,exceptions,24
-cdeq_top-1600,hold_slack_ns,0.011591
+cdeq_top-1600,hold_slack_ns,0.011728
 cdeq_top-1600,max_delays_ns,10.625
 cdeq_top-1600,period_ns,0.625
-cdeq_top-1600,power_mw,225.562
-cdeq_top-1600,setup_slack_ns,0.066639
+cdeq_top-1600,power_mw,225.966
+cdeq_top-1600,setup_slack_ns,0.069289
 cdeq_top-1600,synth_cells,6655
 cdeq_top-1600,timed_endpoints,17742
-cdeq_top-1600,wire_length_um,383840
+cdeq_top-1600,wire_length_um,401024
 cdeq_top-eco,bench_latency_cycles,10
 cdeq_top-eco,bench_samples_per_cycle,8
 cdeq_top-eco,bench_virus_end_ns,3758
 cdeq_top-eco,bench_virus_saturated_outputs,0
 cdeq_top-eco,bench_virus_start_ns,1098
-cdeq_top-eco,cell_area_um2,2185
+cdeq_top-eco,cell_area_um2,2223.16
 cdeq_top-eco,core_area_um2,45689.8
 cdeq_top-eco,die_area_um2,68203
 cdeq_top-eco,excepted_endpoints,1274
 cdeq_top-eco,exceptions,24
-cdeq_top-eco,hold_slack_ns,0.011591
+cdeq_top-eco,hold_slack_ns,0.011728
 cdeq_top-eco,max_delays_ns,10.6667
 cdeq_top-eco,period_ns,0.6667
-cdeq_top-eco,power_mw,211.737
-cdeq_top-eco,setup_slack_ns,0.108339
+cdeq_top-eco,power_mw,212.115
+cdeq_top-eco,setup_slack_ns,0.110989
 cdeq_top-eco,synth_cells,6655
 cdeq_top-eco,timed_endpoints,17742
-cdeq_top-eco,wire_length_um,383840
+cdeq_top-eco,wire_length_um,401024
 cdeq_top128-1600,bench_latency_cycles,10
 cdeq_top128-1600,bench_samples_per_cycle,8
 cdeq_top128-1600,bench_virus_end_ns,3168
 cdeq_top128-1600,bench_virus_saturated_outputs,0
 cdeq_top128-1600,bench_virus_start_ns,1096
-cdeq_top128-1600,cell_area_um2,2197.32
+cdeq_top128-1600,cell_area_um2,2169.2
 cdeq_top128-1600,core_area_um2,45689.8
 cdeq_top128-1600,die_area_um2,68203
 cdeq_top128-1600,excepted_endpoints,1298
 cdeq_top128-1600,exceptions,24
-cdeq_top128-1600,hold_slack_ns,0.011153
+cdeq_top128-1600,hold_slack_ns,0.009969
 cdeq_top128-1600,max_delays_ns,10.625
 cdeq_top128-1600,period_ns,0.625
-cdeq_top128-1600,power_mw,239.888
-cdeq_top128-1600,setup_slack_ns,0.042015
+cdeq_top128-1600,power_mw,239.769
+cdeq_top128-1600,setup_slack_ns,0.040156
 cdeq_top128-1600,synth_cells,6751
 cdeq_top128-1600,timed_endpoints,17872
-cdeq_top128-1600,wire_length_um,387562
+cdeq_top128-1600,wire_length_um,386933
 cdeq_top128-eco,bench_latency_cycles,10
 cdeq_top128-eco,bench_samples_per_cycle,8
 cdeq_top128-eco,bench_virus_end_ns,3288
 cdeq_top128-eco,bench_virus_saturated_outputs,0
 cdeq_top128-eco,bench_virus_start_ns,1098
-cdeq_top128-eco,cell_area_um2,2197.32
+cdeq_top128-eco,cell_area_um2,2169.2
 cdeq_top128-eco,core_area_um2,45689.8
 cdeq_top128-eco,die_area_um2,68203
 cdeq_top128-eco,excepted_endpoints,1298
 cdeq_top128-eco,exceptions,24
-cdeq_top128-eco,hold_slack_ns,0.011153
+cdeq_top128-eco,hold_slack_ns,0.009969
 cdeq_top128-eco,max_delays_ns,10.6667
 cdeq_top128-eco,period_ns,0.6667
-cdeq_top128-eco,power_mw,225.39
-cdeq_top128-eco,setup_slack_ns,0.083715
+cdeq_top128-eco,power_mw,225.277
+cdeq_top128-eco,setup_slack_ns,0.081856
 cdeq_top128-eco,synth_cells,6751
 cdeq_top128-eco,timed_endpoints,17872
-cdeq_top128-eco,wire_length_um,387562
+cdeq_top128-eco,wire_length_um,386933
