@@ -145,3 +145,15 @@ cdeq_top128-record-1.9,cdeq_top128,signoff,0dd735e,0.0837,,0.0112,0,0,15948,,"re
 ci-0dd735e,all,ci,0dd735e,,,,,,,,"bash .ci/run on a clean clone with an empty HOME and environment, beside make signoff's project checks: 37 of 37 steps (hold-estimate of both tops among them) in 30 min 27 s, exit 0"
 project-checks-1.9,all,signoff,0dd735e,,,,,,,,"make signoff SIGNOFF_FLAGS=--record with SIGNOFF_RUNS set to the four tops, in the working tree: four record runs SIGNOFF PASS, then every project check passed (route, floorplan, SLVT, equivalence and scan shift of each level; hold-estimate; sources, reset and register port benches; flat timing; glitch estimate; ir-budget with the derivative's 1.6 GHz glitch budget open at its listed 3.14%; clock-power; power-compare; handoff and handoff-check, largest gap 0.3 ps); 11,400 s, exit 0"
 ci-ac50cb9,all,ci,ac50cb9,,,,,,,,"bash .ci/run on a clean clone with an empty HOME and environment, alone on the machine: 37 of 37 steps in 25 min 12 s, exit 0"
+hold-cells-check-1.9,all,eco,ff33dd4,,,,,,,,"make hold-cells (flow/checks/hold_cells.py) on release 1.9's final netlists (15ff4fa): base 2,220 over release 1.5's 2,189 and derivative 1,984 over 1,977, FAIL on both; with a later scratch build's route-stage netlist beside release 1.9's final netlist it failed on 1,060 hold cells missing from the final netlist"
+hold-cells-1.5-rebuilt,all,eco,db9311a,,,,,,,,"release 1.5 rebuilt on a clone with make cdeq_tile-final cdeq_top-final cdeq_top128-final, counted by flow/checks/hold_cells.py: base 2,189 (its ECO's 65 drivers included), derivative 1,977 (85); 17,025 and 17,184 cells"
+hold-1.10-setup-buffers-out,cdeq_top,eco,15ff4fa-dirty,,,0.0119,0,0,,,"scratch: the setup repair's own hold buffers taken out after it in the clock and route stages: base 2,304 hold cells (store step 257, route 1,422, ECO 485, drivers 140), derivative 1,991; not kept"
+hold-1.10-exceptions,cdeq_top,route,15ff4fa-dirty,,,,,,,,"scratch: hold exceptions on every endpoint during setup repair in both stages: the clock stage's setup repair still put in 117 hold buffers; with the exceptions taken off the route stage put in 2,680 hold cells and stopped in its hold estimate report (both tops); not kept"
+hold-1.10-pad-route,all,eco,15ff4fa-dirty,,,0.0122,0,0,,,"scratch: route stage's hold repair padding no endpoint beyond the margin: base 2,216, derivative 2,001 hold cells; not kept"
+hold-1.10-pad-store,all,eco,15ff4fa-dirty,,,0.0122,0,0,,,"scratch: the clock stage's store step padding no endpoint beyond the margin: base 2,207 (store 138), derivative 2,001 (store 110); not kept"
+hold-1.10-pad-both,all,eco,15ff4fa-dirty,,,0.0118,0,0,,,"scratch: no padding beyond the margin in both stages, the setup repair's hold buffers taken out: base 2,054 and derivative 1,990, but the ECO took 789 and 833 and 55.6% of the base's were placed before detailed routing; not kept"
+hold-1.10-last-steps,all,cts,15ff4fa-dirty,,,,,,,,"scratch: the clock stage's setup repair without its last steps: the same 109 hold buffers in the base's; not kept"
+hold-1.10-aim-bufx2,all,eco,15ff4fa-dirty,,,0.0119,0,0,,,"scratch: base aimed at +2 to +12 ps (and +2 to +8 ps) with the BUFx2 balance buffer alone, derivative at -20 to 0 ps (and -20 to -5 ps): base 1,871, derivative 1,847 hold cells, but the SRAM ended at -3.1 ps at the clock stage and -8.0 ps at SS after routing, outside its window, which the routed clock report flags; not kept"
+cdeq_top-layout-1.10,cdeq_top,eco,1501d52,0.0689,0.0000,0.0121,0,0,16309,,"new layout: SRAM aimed at +8 to +18 ps, a BUFx4f balance buffer brings it from -4.2 to +13.2 ps at the clock stage; +8.1 ps at SS and -0.7 ps at FF after routing; hold cells 1,837 (78.9% before detailed routing), 45 on the store's inputs in the clock stage; clk arrival 279.9 ps at the route stage, 122 balance buffers, routed SLVT 1.6%; flow slack at 625 ps"
+cdeq_top128-layout-1.10,cdeq_top128,eco,1501d52,0.0467,0.0000,0.0120,0,0,15647,,"new layout: macros aimed at -20 to 0 ps, -14.6 to -8.8 ps at the clock stage, -17.5 to -13.8 ps at SS after routing; hold cells 1,847 (81.4%), 56 on the store's inputs in the clock stage; clk arrival 292.3 ps at the route stage, 62 balance buffers, routed SLVT 3.0%; flow slack at 625 ps"
+route-starts-1.10,all,route,1501d52,,,,,,,,"signoff run signoff/TOP[-1600]-route.toml --only levels,power,ir on the new 5_route: base 211.9 and 225.7 mW, 1.435% and 1.531% (VSS at u_tile1); derivative 225.1 and 239.5 mW, 2.247% and 2.335% (VDD at store macro 3, SIGNOFF FAIL before its straps as expected); goals 1.44, 1.54, 2.25, 2.34"

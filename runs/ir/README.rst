@@ -14,7 +14,7 @@ level and rail has one fixed scale, so maps of different runs compare directly. 
 ``LEVEL_RAIL_GRADE_before.png`` and ``LEVEL_RAIL_GRADE_after.png``, GRADE 1500 for 1.5 GHz and 1600 for
 1.6 GHz; each was drawn with::
 
-   make ir-maps IR_MAP_LEVELS=LEVEL IR_MAP_RUN_LEVEL=RUN IR_MAP_LABEL_LEVEL="before ECO, 1.5 GHz, release 1.9" IR_MAP_NAME_LEVEL=1500_before
+   make ir-maps IR_MAP_LEVELS=LEVEL IR_MAP_RUN_LEVEL=RUN IR_MAP_LABEL_LEVEL="before ECO, 1.5 GHz, release 1.10" IR_MAP_NAME_LEVEL=1500_before
 
 where RUN is, after the ECO, the grade's whole sign-off run (``build/signoff/cdeq_tile``,
 ``build/signoff/cdeq_top``, ``build/signoff/cdeq_tile-1600``, ``build/signoff/cdeq_top-1600``) and, before
@@ -25,11 +25,12 @@ layout before the ECO.
 
 The maps are at release 1.7's power virus (Kahoolawe-CDEQ specification, Power virus and glitches). The
 tile's are from its record runs at commit 7a69599 and, before its ECO, the ``-route`` runs with ``--only
-power,ir`` on the same layout, which release 1.9 keeps. Both tops' maps are release 1.9's: after each ECO
-from the record runs at commit 0dd735e, and before it from the ``-route`` runs with ``--only
-levels,power,ir`` on the same layouts (flow of commit 0c83abd). The tile's scale is 5.0 mV (VDD) and 3.0 mV
-(VSS); the tops keep 17 and 16 mV. Release 1.8's maps of the tops, on its layouts, are in the history at
-commit 0b63849, release 1.7's at commit 9100429, and release 1.6's, at its virus, at commit bdeef45. All
+power,ir`` on the same layout, which release 1.10 keeps. Both tops' maps are release 1.10's: after each ECO
+from the record runs at commit 233eb86, and before it from the ``-route`` runs with ``--only
+levels,power,ir`` on the same layouts (flow of commit 1501d52). The tile's scale is 5.0 mV (VDD) and 3.0 mV
+(VSS); the tops keep 17 and 16 mV. Release 1.9's maps of the tops, on its layouts, are in the history at
+commit 15ff4fa, release 1.8's at commit 0b63849, release 1.7's at commit 9100429, and release 1.6's, at its
+virus, at commit bdeef45. All
 are on release 1.3's outline (tile 59.724 by 59.670 um, top 350.352 by 194.670 um). The ``wide`` and
 ``first`` maps of the top are release 1.0's earlier grids, on the outline of
 releases 1.0 to 1.2 (360.72 by 200.61 um), kept as the record of how the grid was chosen.
@@ -80,7 +81,7 @@ releases 1.0 to 1.2 (360.72 by 200.61 um), kept as the record of how the grid wa
      - 17 mV
    * - ``cdeq_top_VSS_1500_before.png``
      - the same
-     - 10.01 mV (1.43%)
+     - 10.04 mV (1.44%)
      - 16 mV
    * - ``cdeq_top_VDD_1500_after.png``
      - 1.5 GHz, base after its ECO, record run of ``signoff/cdeq_top-eco.toml``
@@ -88,7 +89,7 @@ releases 1.0 to 1.2 (360.72 by 200.61 um), kept as the record of how the grid wa
      - 17 mV
    * - ``cdeq_top_VSS_1500_after.png``
      - the same
-     - 9.94 mV (1.42%)
+     - 9.98 mV (1.43%)
      - 16 mV
    * - ``cdeq_top_VDD_1600_before.png``
      - 1.6 GHz, base before its ECO, ``signoff/cdeq_top-1600-route.toml``
@@ -96,7 +97,7 @@ releases 1.0 to 1.2 (360.72 by 200.61 um), kept as the record of how the grid wa
      - 17 mV
    * - ``cdeq_top_VSS_1600_before.png``
      - the same
-     - 10.68 mV (1.52%)
+     - 10.72 mV (1.53%)
      - 16 mV
    * - ``cdeq_top_VDD_1600_after.png``
      - 1.6 GHz, base after its ECO, record run of ``signoff/cdeq_top-1600.toml``
@@ -104,7 +105,7 @@ releases 1.0 to 1.2 (360.72 by 200.61 um), kept as the record of how the grid wa
      - 17 mV
    * - ``cdeq_top_VSS_1600_after.png``
      - the same
-     - 10.61 mV (1.52%)
+     - 10.65 mV (1.52%)
      - 16 mV
    * - ``cdeq_top128_VDD_1500_before.png``
      - 1.5 GHz, derivative before its ECO, ``signoff/cdeq_top128-route.toml``
@@ -116,7 +117,7 @@ releases 1.0 to 1.2 (360.72 by 200.61 um), kept as the record of how the grid wa
      - 16 mV
    * - ``cdeq_top128_VDD_1500_after.png``
      - 1.5 GHz, derivative after its ECO with the store straps, record run of ``signoff/cdeq_top128-eco.toml``
-     - 11.91 mV (1.70%) at store macro 3
+     - 11.90 mV (1.70%) at store macro 3
      - 17 mV
    * - ``cdeq_top128_VSS_1500_after.png``
      - the same
@@ -124,7 +125,7 @@ releases 1.0 to 1.2 (360.72 by 200.61 um), kept as the record of how the grid wa
      - 16 mV
    * - ``cdeq_top128_VDD_1600_before.png``
      - 1.6 GHz, derivative before its ECO, ``signoff/cdeq_top128-1600-route.toml``
-     - 16.35 mV (2.34%) at store macro 3
+     - 16.34 mV (2.33%) at store macro 3
      - 17 mV
    * - ``cdeq_top128_VSS_1600_before.png``
      - the same
@@ -132,7 +133,7 @@ releases 1.0 to 1.2 (360.72 by 200.61 um), kept as the record of how the grid wa
      - 16 mV
    * - ``cdeq_top128_VDD_1600_after.png``
      - 1.6 GHz, derivative after its ECO with the store straps, record run of ``signoff/cdeq_top128-1600.toml``
-     - 12.38 mV (1.77%) at store macro 3
+     - 12.37 mV (1.77%) at store macro 3
      - 17 mV
    * - ``cdeq_top128_VSS_1600_after.png``
      - the same
