@@ -30,8 +30,8 @@ set store_clock_window {slow {2.0 25.0} fast {-100.0 10.0}}
 # The gate is aimed at +8 to +18 ps on the placement's wires, the early part of the window. Every ps that the
 # SRAM comes late costs hold on each of its 256 write-data inputs, whose registers' clocks lead the mean of the
 # SRAM's registers: aimed at the whole window, the SRAM stood at +22.6 ps, 31 ps after its write-data
-# registers at FF, and its inputs took 475 hold cells. The routed wires put the SRAM about 5 ps earlier than
-# the placement's, which the aim's early bound leaves above the window's +2 ps.
+# registers at FF, and 553 hold cells reached its write data. The routed wires put the SRAM about 5 ps earlier
+# than the placement's, which the aim's early bound leaves above the window's +2 ps.
 set store_clock_aim_window {8.0 18.0}
 
 source $::env(FLOW_DIR)/cdeq_top/store_gates.tcl
