@@ -227,20 +227,20 @@ beside sign-off's figure for chip-level power planning.
      - 0.7
      - nominal, 0.63 at the SS corner
    * - power at the virus, whole block, 1.5 GHz (mW)
-     - 211.7 (base), 225.4 (derivative)
+     - 212.1 (base), 225.3 (derivative)
      - whole sign-off of ``cdeq_top-eco`` and ``cdeq_top128-eco``, each tile at 21.24 mW, the store at its
        Liberty power under the virus's BISTs plus 3 mW (base) or 1.5 mW a macro
    * - current at 0.7 V, 1.5 GHz (mA)
-     - 302 (base), 322 (derivative)
+     - 303 (base), 322 (derivative)
      - the power above over 0.7 V
    * - power at the virus, whole block, 1.6 GHz (mW)
-     - 225.6 (base), 239.9 (derivative)
+     - 226.0 (base), 239.8 (derivative)
      - whole sign-off of ``cdeq_top-1600`` and ``cdeq_top128-1600``, each tile at 22.66 mW
    * - current at 0.7 V, 1.6 GHz (mA)
-     - 322 (base), 343 (derivative)
+     - 323 (base), 343 (derivative)
      - the power above over 0.7 V
    * - with the glitch estimate, 1.5 and 1.6 GHz (mW)
-     - base 235.5 and 250.9, derivative 249.2 and 265.3
+     - base 235.9 and 251.3, derivative 249.1 and 265.1
      - each tile's power times 1.140, the ratio of the routed tile's timed to zero-delay power under the virus
        (``make glitch-estimate``); the top's own cells at zero delay
 
@@ -252,10 +252,10 @@ drop along a tile's M6 straps between the top's M7 vias, which neither level's a
 is linear in current, so the drop at 1.25 times the virus power is 1.25 times the drop at the virus power.
 Sign-off holds each level to its share at the virus power, given in the limit column, and the M6 term has
 the rest. The tile and top rows are sign-off's static drop at the virus power of each speed grade in the
-whole runs of the tile and of the base of release 1.9, after the ECOs, at release 1.7's virus. The M6 term is the
+whole runs of the tile and of the base of release 1.10, after the ECOs, at release 1.7's virus. The M6 term is the
 specification's estimate for release 1.3's grid (0.080% at 16.89 mW), scaled by the tile's power in the
-grade's run (Kahoolawe-CDEQ specification, Power virus and glitches). The derivative's top reads 1.701% and
-1.768% (VDD, at store macro 3), so its totals are 2.70% and 2.82% at 1.25 times.
+grade's run (Kahoolawe-CDEQ specification, Power virus and glitches). The derivative's top reads 1.700% and
+1.767% (VDD, at store macro 3), so its totals are 2.69% and 2.82% at 1.25 times.
 
 .. list-table::
    :header-rows: 1
@@ -278,16 +278,16 @@ grade's run (Kahoolawe-CDEQ specification, Power virus and glitches). The deriva
      - 1.435, 1.793
      - 1.8, 2.25
    * - top, VSS
-     - 1.421, 1.776
-     - 1.516, 1.894
+     - 1.426, 1.783
+     - 1.521, 1.901
      - 1.8, 2.25
    * - tile's M6 straps between the top's M7 vias
      - 0.101, 0.126
      - 0.107, 0.134
      - 0.1, 0.125
    * - both levels, worst rails
-     - 1.876, 2.34
-     - 2.001, 2.50
+     - 1.881, 2.35
+     - 2.007, 2.51
      - 2.4, 3.0
 
 Clocks
@@ -310,11 +310,11 @@ pin. The table gives that arrival, measured from the pin on the routed top by th
      - slow corner, SS (ps)
      - fast corner, FF (ps)
    * - ``clk``
-     - 282.1
-     - 174.1
+     - 280.9
+     - 173.3
    * - ``reg_clk``
-     - 163.2
-     - 100.1
+     - 162.9
+     - 100.0
 
 The tree keeps the SRAM's clock gate off the tree while it is built and bounds the tree builder's skew at
 33 ps, and each clock gate of the spine and the control pocket stands at the centre of its registers.
@@ -420,26 +420,26 @@ period; what changes is clk's period and the bounds that stand for one of its pe
      - unchanged
      - unchanged
    * - power at the virus, whole block
-     - 211.7 mW (goal 217.1)
-     - 225.6 mW (goal 231.3)
+     - 212.1 mW (goal 217.1)
+     - 226.0 mW (goal 231.3)
    * - static drop at the virus, tile and top
-     - 0.354%, 1.421%
-     - 0.378%, 1.516%
+     - 0.354%, 1.426%
+     - 0.378%, 1.521%
    * - both levels and the M6 term at 1.25 times the virus
-     - 2.34%
-     - 2.50%
+     - 2.35%
+     - 2.51%
    * - mean ``clk`` arrival at the registers, SS and FF
-     - 282.1, 174.1 ps
-     - 282.1, 174.1 ps
+     - 280.9, 173.3 ps
+     - 280.9, 173.3 ps
    * - setup slack inside, SS, tile and top
-     - +60.4, +108.3 ps
-     - +18.7, +66.6 ps
+     - +60.4, +111.0 ps
+     - +18.7, +69.3 ps
    * - hold slack inside, FF, tile and top
-     - +9.6, +11.6 ps
-     - +9.6, +11.6 ps
+     - +9.6, +11.7 ps
+     - +9.6, +11.7 ps
 
 The figures come from the whole sign-off runs of ``cdeq_tile-eco``, ``cdeq_top-eco``, ``cdeq_tile-1600`` and
-``cdeq_top-1600`` on release 1.9's layouts. The chip's timing of the faster grade uses the ``_1600`` SDCs of
+``cdeq_top-1600`` on release 1.10's layouts. The chip's timing of the faster grade uses the ``_1600`` SDCs of
 the hand-off; the Liberty views hold no period and serve both grades.
 
 Resets
@@ -713,8 +713,8 @@ As with the base's SRAM, the kit has no layout of these macros: the GDS holds ea
 ``fakeram7_128x64`` cell, a black box that the chip team fills with a real macro of the same abstract, and
 the figures that rest on their typical-only timing view and counted power are estimates.
 
-Figures beside the base's, from the record runs of both tops on release 1.9's layouts, at release 1.7's
-virus (``runs/clock-hold-1.9.rst``):
+Figures beside the base's, from the record runs of both tops on release 1.10's layouts, at release 1.7's
+virus (``runs/hold-cells-1.10.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -726,32 +726,32 @@ virus (``runs/clock-hold-1.9.rst``):
      - base 1.6 GHz
      - cdeq_top128 1.6 GHz
    * - power at the virus
-     - 211.7 mW
-     - 225.4 mW
-     - 225.6 mW
-     - 239.9 mW
+     - 212.1 mW
+     - 225.3 mW
+     - 226.0 mW
+     - 239.8 mW
    * - of it, the store's macros counted on top of their Liberty power
      - 3.0 mW
      - 6.0 mW
      - 3.0 mW
      - 6.0 mW
    * - static drop of the top, worst rail
-     - 1.421%
-     - 1.701%
-     - 1.516%
-     - 1.768%
+     - 1.426%
+     - 1.700%
+     - 1.521%
+     - 1.767%
    * - registers' mean ``clk`` arrival, SS (sign-off clocks)
-     - 282.1 ps
-     - 292.0 ps
+     - 280.9 ps
+     - 293.6 ps
      - the same
      - the same
    * - store's clock pins from their registers' mean, SS (flow, routed)
-     - +19.3 ps
-     - -18.1 to +7.8 ps
+     - +8.1 ps
+     - -17.5 to -13.8 ps
      - the same
      - the same
 
-The two tops' trees differ by 10 ps at SS, so a chip that times both tops against one ``clk`` should still
+The two tops' trees differ by 13 ps at SS, so a chip that times both tops against one ``clk`` should still
 take each top's own timing model, which carries its latency.
 
 Hand-off

@@ -1008,9 +1008,9 @@ one level up the tree, and one that is early gets a balance buffer ahead of it, 
 its inputs, so both tops aim at the early part of what their bounds allow. The base aims at +8 to +18 ps, and
 the routed wires put the SRAM about 5 ps earlier, still inside its window of +2 to +25 ps. Its 256
 write-data inputs come from registers that are clocked ahead of the mean of the SRAM's registers: aimed at
-the whole window, the SRAM stood at +22.6 ps, 31 ps after those registers at FF, and its inputs took 475 hold
-cells. The derivative aims at -20 to 0 ps, since a macro on time or somewhat early is best for its 73 inputs
-(Clocks of the coefficient store).
+the whole window, the SRAM stood at +22.6 ps, 31 ps after those registers at FF, and 553 hold cells
+reached its write data. The derivative aims at -20 to 0 ps, since a macro on time or somewhat early is best
+for its 73 inputs (Clocks of the coefficient store).
 
 The earlier tree leaves less time to ``scan_en``, whose paths to the scan flops are bounded by one clock
 period against each flop's clock. Setup repair in the clock stage then makes much of the ``scan_en`` tree SLVT,
@@ -1291,13 +1291,13 @@ Static drop at the virus
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off's drops at the virus, after the ECOs, are 0.354% and 0.378% in the tile at 1.5 and 1.6 GHz
-(bar 0.5%), 1.421% and 1.516% in the base (bar 1.8%), and 1.701% and 1.768% in the derivative. The tile and
+(bar 0.5%), 1.426% and 1.521% in the base (bar 1.8%), and 1.700% and 1.767% in the derivative. The tile and
 the base needed no change of grid. Their worst points stay where release 1.6 had them, a port buffer in the
 tile and u_tile1's feed point in the base, each about a quarter higher with the tile's power.
 
 The derivative's worst point moved to its store. The virus's BISTs clock all four macros in every BIST cycle,
 so each macro draws about 2.7 mW by its Liberty model on top of the 1.5 mW that sign-off adds, and sign-off
-feeds each macro at one point near its centre. Before its ECO the derivative reads 2.248% and 2.335% at macro
+feeds each macro at one point near its centre. Before its ECO the derivative reads 2.247% and 2.335% at macro
 3's feed point (15.7 and 16.3 mV), the north-east macro, farthest from the VDD bumps, against 10.0 mV at the
 worst tile. The cells beside the other macros stand 3 to 6 mV above their macros' feed points, so a third to a half of
 the drop lay between the feed point and the grid around the macro. The derivative's IR ECO therefore adds straps over the store
@@ -1305,8 +1305,8 @@ the drop lay between the feed point and the grid around the macro. The derivativ
 between each two of the core's over each macro, and three M7 straps between each two over the cluster, each
 a quarter of the gap from its neighbours, with the grid's vias at every crossing of the same net, down to
 the macros' M4 pins. On release 1.7's layout straps at half the gap on M5 and M6 gave 2.075%, with M7 added
-1.939%, and the quarter pitch 1.708% (``runs/virus-1.7.rst``); on release 1.9's layout the quarter pitch gives
-1.701% and 1.768%. The outline, bumps and keep-out are unchanged, 292 signal nets are routed again around the
+1.939%, and the quarter pitch 1.708% (``runs/virus-1.7.rst``); on release 1.10's layout the quarter pitch gives
+1.700% and 1.767%. The outline, bumps and keep-out are unchanged, 292 signal nets are routed again around the
 store's straps, and sign-off timing holds.
 
 M6 term and budget
@@ -1337,15 +1337,15 @@ share of the block's current that the eight tiles add with it.
      - derivative 1.5 GHz
      - derivative 1.6 GHz
    * - sign-off's power
-     - 2.34
-     - 2.50
-     - 2.70
+     - 2.35
+     - 2.51
+     - 2.69
      - 2.82
    * - tiles' current times 1.140
-     - 2.62
-     - 2.80
+     - 2.63
+     - 2.81
      - 3.00
-     - 3.14
+     - 3.13
 
 Goals
 ~~~~~
@@ -1354,7 +1354,7 @@ Each ECO and 1.6 GHz configuration's ``ir_drop_pct`` goal is its routed start at
 0.01%: 0.61% and 0.65% in the tile (the locked 0.5% binds below), 1.44% and 1.54% in the base, 2.25% and 2.34%
 in the derivative (the locked 1.8% binds below), from release 1.10's starts. The ``power_mw`` goals are each
 level's figure at the virus on release 1.7's layouts plus at most 2%; the figures in the table are those.
-Release 1.9's tops draw 211.7 and 225.6 mW (base) and 225.4 and 239.9 mW (derivative).
+Release 1.10's tops draw 212.1 and 226.0 mW (base) and 225.3 and 239.8 mW (derivative).
 
 .. list-table::
    :header-rows: 1

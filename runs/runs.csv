@@ -157,3 +157,9 @@ hold-1.10-aim-bufx2,all,eco,15ff4fa-dirty,,,0.0119,0,0,,,"scratch: base aimed at
 cdeq_top-layout-1.10,cdeq_top,eco,1501d52,0.0689,0.0000,0.0121,0,0,16309,,"new layout: SRAM aimed at +8 to +18 ps, a BUFx4f balance buffer brings it from -4.2 to +13.2 ps at the clock stage; +8.1 ps at SS and -0.7 ps at FF after routing; hold cells 1,837 (78.9% before detailed routing), 45 on the store's inputs in the clock stage; clk arrival 279.9 ps at the route stage, 122 balance buffers, routed SLVT 1.6%; flow slack at 625 ps"
 cdeq_top128-layout-1.10,cdeq_top128,eco,1501d52,0.0467,0.0000,0.0120,0,0,15647,,"new layout: macros aimed at -20 to 0 ps, -14.6 to -8.8 ps at the clock stage, -17.5 to -13.8 ps at SS after routing; hold cells 1,847 (81.4%), 56 on the store's inputs in the clock stage; clk arrival 292.3 ps at the route stage, 62 balance buffers, routed SLVT 3.0%; flow slack at 625 ps"
 route-starts-1.10,all,route,1501d52,,,,,,,,"signoff run signoff/TOP[-1600]-route.toml --only levels,power,ir on the new 5_route: base 211.9 and 225.7 mW, 1.435% and 1.531% (VSS at u_tile1); derivative 225.1 and 239.5 mW, 2.247% and 2.335% (VDD at store macro 3, SIGNOFF FAIL before its straps as expected); goals 1.44, 1.54, 2.25, 2.34"
+cdeq_tile-record-1.10,cdeq_tile,eco,233eb86,0.0604,,0.0096,0,0,16352,,"record runs of cdeq_tile-eco and cdeq_tile-1600 on the unchanged tile, after the tops: SIGNOFF PASS (28 checks each), the recorded figures unchanged"
+cdeq_top-record-1.10,cdeq_top,signoff,233eb86,0.1110,,0.0117,0,0,16309,,"record runs of cdeq_top-eco and cdeq_top-1600 on the new layout, one at a time: SIGNOFF PASS (30 checks each); 212.1 and 226.0 mW, setup +111.0 and +69.3 ps, hold +11.7 ps, IR 1.426% and 1.521% (goals 1.44, 1.54), clk arrival 280.9 ps at SS"
+cdeq_top128-record-1.10,cdeq_top128,signoff,233eb86,0.0819,,0.0100,0,0,15647,,"record runs of cdeq_top128-eco and cdeq_top128-1600 on the new layout, one at a time: SIGNOFF PASS (30 checks each); 225.3 and 239.8 mW, setup +81.9 and +40.2 ps, hold +10.0 ps (scan hop g_column[2].held_i[114] to column_valid[2]/SI), IR 1.700% and 1.767% (goals 2.25, 2.34), clk arrival 293.6 ps at SS"
+signoff-loop-stopped-1.10,all,signoff,233eb86,,,,,,,,"make signoff SIGNOFF_FLAGS=--record with the tops first: its serial loop was stopped once the six record runs had passed, and its project checks ran in two make calls side by side (the four power comparisons; every other check in the loop's order)"
+ci-233eb86,all,ci,233eb86,,,,,,,,"bash .ci/run on a clean clone with an empty HOME and environment, beside the record runs: 39 of 39 steps (hold-cells of both tops among them) in 42 min 26 s, exit 0"
+layout-verify-211bb70,all,eco,211bb70,,,,,,,,"scratch build of the tile and both tops at commit 211bb70 (one comment changed in flow/cdeq_top/store.tcl): 6_eco.def of each level byte for byte identical to the record runs' layouts"
