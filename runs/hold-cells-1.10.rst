@@ -225,7 +225,8 @@ one, every other check in the other, each step in the loop's order. All passed:
 - ``make handoff`` and ``make handoff-check``: 48 of 48 within 3 ps of sign-off, largest gap 0.3 ps.
 
 CI: ``bash .ci/run`` on a clean clone of commit 233eb86, with an empty HOME and environment, beside the
-record runs, passed 39 of 39 steps in 42 min 26 s.
+record runs, passed 39 of 39 steps in 42 min 26 s, and on a clean clone of commit 37e504f, alone on the
+machine, in 32 min 16 s.
 
 Commit 211bb70 changes one comment in ``flow/cdeq_top/store.tcl`` after the record runs. The tile and both
 tops rebuilt from it in a scratch build to DEFs identical to those of the record runs (``6_eco.def``, byte

@@ -163,3 +163,4 @@ cdeq_top128-record-1.10,cdeq_top128,signoff,233eb86,0.0819,,0.0100,0,0,15647,,"r
 signoff-loop-stopped-1.10,all,signoff,233eb86,,,,,,,,"make signoff SIGNOFF_FLAGS=--record with the tops first: its serial loop was stopped once the six record runs had passed, and its project checks ran in two make calls side by side (the four power comparisons; every other check in the loop's order)"
 ci-233eb86,all,ci,233eb86,,,,,,,,"bash .ci/run on a clean clone with an empty HOME and environment, beside the record runs: 39 of 39 steps (hold-cells of both tops among them) in 42 min 26 s, exit 0"
 layout-verify-211bb70,all,eco,211bb70,,,,,,,,"scratch build of the tile and both tops at commit 211bb70 (one comment changed in flow/cdeq_top/store.tcl): 6_eco.def of each level byte for byte identical to the record runs' layouts"
+ci-37e504f,all,ci,37e504f,,,,,,,,"bash .ci/run on a clean clone with an empty HOME and environment, alone on the machine: 39 of 39 steps in 32 min 16 s, exit 0"
